@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	JIRD_TEST_FREE=1
 
-.PHONY: all platform inputs synth floorplan place cts route final gds signoff views cells check-floorplan early ci-flow ci timing routed-timing image layout-image clean-flow
+.PHONY: all platform inputs synth floorplan place cts grt route final gds signoff views cells check-floorplan early ci-flow ci timing routed-timing image layout-image clean-flow
 
 all: final
 
@@ -57,7 +57,10 @@ place: floorplan
 cts: place
 	$(ORFS) SKIP_REPORT_METRICS=1 cts
 
-route: cts
+grt: cts
+	$(ORFS) SKIP_REPORT_METRICS=1 grt
+
+route: grt
 	$(ORFS) SKIP_REPORT_METRICS=1 route
 
 # Fill, final report and GDS

@@ -420,7 +420,11 @@ The macros need 50 ps of hold at every corner, and a register's clock to output 
 Clocking
 --------
 
-``core_clk`` drives the 16 macros and every flop outside the ring node, about 12,000 in the plan and 27,600 at the second synthesis. Its tree starts at the pin in the middle of the south edge and is routed on M5 and M6, with double spacing on the trunk. The clock pins of the macros are joined to the register tree after CTS. ``ring_clk`` has its own small tree from the west edge, which serves the ring node and the ring side of the crossing.
+``core_clk`` drives the 16 macros and every flop outside the ring node, about 12,000 in the plan and 27,600 at the second synthesis. Its tree starts at the pin in the middle of the south edge, where a BUFx12 takes the port, and is routed on M5 and M6, with double spacing on the trunk. ``ring_clk`` has its own small tree from the west edge, which serves the ring node and the ring side of the crossing.
+
+The tree builder builds one tree of BUFx12 cells in which every clock gate is a plain sink, at the depth of a register. After CTS, ``flow/cts_balance.tcl`` moves each gate up its own branch to the level whose arrival is the free registers' mean arrival less the delay of the gate's own branch, so that gated and free registers are clocked together. Where more than two gates pick the same net, they are driven in groups of up to six, sorted by position, by a buffer of their own one level higher. The macros' clock pins are taken off before CTS. After it, each pin gets a buffer beside it, hung from the branch of the nearest free register at the level that gives the registers' arrival. The builder's own balancing is not used, because it puts the gates on a short tree of their own and delays every free register by five buffers to match them.
+
+A gate moved up its branch sees its clock edge ahead of the registers that compute its enable, by the delay of its own branch. The enable paths of the largest gates (cost lanes, merge and AMVP builders) therefore have up to 300 ps less than a period, and they are the first paths that timing repair works on after CTS.
 
 Clock gates (``ICGx1``, behind ``clock_gate``) gate each cost lane, the merge and AMVP builders, the context converter, and each entry of the neighbor stores and their corner register (96 gates, see `Neighbor stores`_). Their test enable is ``scan_en``, so every gate is open during shift. The enable of a neighbor store gate is decoded from the registered write command, so the path from the issue decision to the gates starts at a flop and needs no budget of its own.
 

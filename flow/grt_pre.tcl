@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 # Read the project's constraints on the built tree
 set ::clock_tree_built 1
 source $::env(JIRD_READ_SDC)
+source $::env(JIRD_SCAN_TIMING)
 
 # Double spacing on the clock trunk
 # A trunk net drives only the tree's own buffers, from the clock port down to the leaf buffers' inputs. The rule keeps the default width, because double-width trunk wires met their vias in notched shapes on M2 to M5, which the router could not clear (Rect Only).
