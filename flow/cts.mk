@@ -6,6 +6,7 @@
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none -no_insertion_delay
 export JIRD_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export JIRD_CLOCK_BUFFER_DELAY_PS = 32
+export JIRD_GATE_LEAD_PS = 25
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 
 # Repair after the tree
@@ -14,6 +15,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export JIRD_SCAN_TIMING = $(PROJECT_DIR)/flow/scan_timing.tcl
 export JIRD_CLOCK_BALANCE = $(PROJECT_DIR)/flow/cts_balance.tcl
+export JIRD_SCAN_STITCH = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # Setup repair is bounded to the worst endpoints, because the RTL misses the period by far more than repair can recover.
 export TNS_END_PERCENT = 0

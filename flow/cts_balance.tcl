@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer [[ord::get_db] findMaster $::env(JIRD_CLOCK_BUFFER)]
 set buffer_delay $::env(JIRD_CLOCK_BUFFER_DELAY_PS)
+set lead $::env(JIRD_GATE_LEAD_PS)
 set group_size 6
 set new_buffers 0
 
@@ -168,7 +169,7 @@ utl::info FLW 960 [format "clock balance: %d free registers at %.1f ps on averag
   [llength $free_registers] $free_mean [llength $gates]]
 
 # Choose a level for each gate
-# A gate should be clocked as much ahead of the free registers as its own branch takes.
+# A gate should be clocked as much ahead of the free registers as its own branch takes, and a little more. The gated stores are written from free registers over short paths, so gated registers that arrive late need a hold buffer on every bit, while early ones cost setup on a few write paths only.
 set moves {}
 foreach gate $gates {
   set cell [get_cells -of_objects $gate]
@@ -177,7 +178,7 @@ foreach gate $gates {
     continue
   }
   set branch [expr {[::jird_mean $gated_registers] - [::jird_arrival $gate]}]
-  set target [expr {$free_mean - $branch}]
+  set target [expr {$free_mean - $lead - $branch}]
   set chain [::jird_chain $gate]
   set iterm [sta::sta_to_db_pin $gate]
   set box [[$iterm getInst] getBBox]
@@ -242,7 +243,7 @@ foreach gate [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~I
   if {[llength $gated_registers] == 0} {
     continue
   }
-  set error [expr {[::jird_mean $gated_registers] - $free_mean}]
+  set error [expr {[::jird_mean $gated_registers] - $free_mean + $lead}]
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $gate] -filter "direction==output"]]
   if {[string match clkbuf_gate_* [get_full_name $driver]]} {
     dict lappend errors [get_full_name $driver] $error
@@ -304,7 +305,7 @@ foreach item $::jird_macro_clocks {
       set nearest_distance $distance
     }
   }
-  set picked [::jird_pick [::jird_chain $nearest] [expr {$free_mean - $buffer_delay}]]
+  set picked [::jird_pick [::jird_chain $nearest] [expr {$free_mean - $lead - $buffer_delay}]]
   set offset [expr {[$inst getOrient] eq "MY" ? 2 * $dbu : -4 * $dbu}]
   ::jird_add_buffer clkbuf_memory_$new_buffers [lindex $picked 0] {} [expr {$x + $offset}] $y
   set buffer [$block findInst clkbuf_memory_$new_buffers]
@@ -313,6 +314,25 @@ foreach item $::jird_macro_clocks {
   utl::info FLW 963 [format "clock balance: %s/%s from %s at %.1f ps, %.1f um from its nearest register" \
     $inst_name $pin_name [[lindex $picked 0] getName] [lindex $picked 1] [expr {$nearest_distance / double($dbu)}]]
 }
+
+# Correct each memory buffer against its pin's arrival
+# A memory's clock pin loads its buffer far more than a register does, so the first pick arrives late.
+estimate_parasitics -placement
+set corrected 0
+foreach buffer [get_cells clkbuf_memory_*] {
+  set pin [get_pins -of_objects $buffer -filter "direction==input"]
+  set loads [get_pins -of_objects [get_nets -of_objects [::jird_output $buffer]] -filter "direction==input"]
+  set error [expr {[::jird_mean $loads] - $free_mean + $lead}]
+  set chain [::jird_chain $pin]
+  set picked [::jird_pick $chain [expr {[lindex $chain 0 1] - $error}]]
+  if {[lindex $picked 0] ne [lindex $chain 0 0]} {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect [lindex $picked 0]
+    incr corrected
+  }
+}
+utl::info FLW 966 "clock balance: $corrected memory buffers moved again"
 
 # Drop the buffers left without loads
 set removed [::jird_remove_idle_buffers]

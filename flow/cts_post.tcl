@@ -12,6 +12,11 @@ estimate_parasitics -placement
 
 # Balance the gates and join the memories
 source $::env(JIRD_CLOCK_BALANCE)
+
+# Stitch the chains again by leaf clock net
+set ::scan_order_by_clock 1
+source $::env(JIRD_SCAN_STITCH)
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -16,6 +16,10 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
+  # Branches behind the clock gates stay at default spacing, because they crowd the neighbor stores (run 20).
+  if {![regexp {^(core_clk|ring_clk|clkbuf_port_.*|clknet_.*_(core|ring)_clk)$} [$net getName]]} {
+    continue
+  }
   set loads 0
   set tree_loads 0
   foreach iterm [$net getITerms] {

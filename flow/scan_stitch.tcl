@@ -105,22 +105,47 @@ if {$unplaced > 0} {
 puts "scan_stitch: [llength $core_flops] core_clk and [llength $ring_flops] ring_clk scan flops, $synchronizer_flops synchronizer flops left off the chains"
 
 # Order each domain by a serpentine over the rows
+# Once the clock tree is built, the flops are ordered by their leaf clock net first, so that neighbours on a chain share a clock buffer and a shift path needs no hold buffer. The leaf groups follow a serpentine over bands of ten rows by their centres.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set die_width [[$block getDieArea] dx]
+proc ::scan_serpentine {x y band_height die_width} {
+  set band [expr {$y / $band_height}]
+  if {$band % 2} {
+    set x [expr {$die_width - $x}]
+  }
+  expr {wide($band) * 4 * $die_width + $x}
+}
+set by_clock [expr {[info exists ::scan_order_by_clock] && $::scan_order_by_clock}]
 foreach domain {core ring} {
-  set keyed {}
+  set groups {}
   foreach inst [set ${domain}_flops] {
-    lassign [$inst getLocation] x y
-    set band [expr {$y / $row_height}]
-    if {$band % 2} {
-      set x [expr {$die_width - $x}]
+    set leaf [expr {$by_clock ? [[[$inst findITerm CLK] getNet] getName] : "all"}]
+    dict lappend groups $leaf $inst
+  }
+  set group_keys {}
+  dict for {leaf members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
     }
-    lappend keyed [list [expr {wide($band) * 4 * $die_width + $x}] $inst]
+    set count [llength $members]
+    lappend group_keys [list [::scan_serpentine [expr {$x / $count}] [expr {$y / $count}] [expr {10 * $row_height}] $die_width] $leaf]
   }
   set ${domain}_order {}
-  foreach item [lsort -integer -index 0 $keyed] {
-    lappend ${domain}_order [lindex $item 1]
+  foreach group_key [lsort -integer -index 0 $group_keys] {
+    set keyed {}
+    foreach inst [dict get $groups [lindex $group_key 1]] {
+      lassign [$inst getLocation] x y
+      lappend keyed [list [::scan_serpentine $x $y $row_height $die_width] $inst]
+    }
+    foreach item [lsort -integer -index 0 $keyed] {
+      lappend ${domain}_order [lindex $item 1]
+    }
   }
+  puts "scan_stitch: $domain flops in [dict size $groups] order groups"
 }
 
 # Cut the orders into balanced chains
@@ -202,7 +227,7 @@ foreach {index members} $chains {
     }
     set driver_inst [$driver getInst]
     set driver_master [[$driver_inst getMaster] getName]
-    if {[string match TIE* $driver_master]} {
+    if {[string match TIE* $driver_master] || [string match SDF* $driver_master]} {
       break
     }
     if {![string match BUF* $driver_master]} {
@@ -222,7 +247,9 @@ foreach {index members} $chains {
     }
     if {$loads == 0} {
       foreach iterm [$net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
       }
       odb::dbNet_destroy $net
     }
