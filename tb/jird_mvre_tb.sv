@@ -1823,8 +1823,11 @@ module jird_mvre_tb;
 
     // Case: the same timing, with pictures that alternate between low-delay and random-access references
     // The last CU's neighbors are intra and every collocated block is bi-predicted, so its temporal AMVP source leads and
-    // takes its MV from the list that the picture's later references select. The hypotheses of CUs 1 and 2 come after the
-    // next picture's start, and every hypothesis must keep the settings that its AMVP request was served with.
+    // takes its MV from the list that the picture's later references select. With collocated_from_l0 at 0 that choice
+    // differs between the two kinds of picture for list 1 targets only, so every hypothesis is on list 1.
+    // CU 0's hypotheses wait for the next picture's start. CUs 0 and 1 then hold both predictor sets, CU 2's build stops
+    // at its last reference and CU 3's whole build waits in the builder until after the start, while every hypothesis
+    // must keep the settings that its AMVP request was served with.
     begin_case("AMVP request just before a picture start that changes the later references", baseline);
     begin
       picture_t pictures [$];
@@ -1832,6 +1835,7 @@ module jird_mvre_tb;
       for (int index = 0; index < 7; index++) begin
         p = traffic.random_picture(50 + index, 128, 128, 1);
         p.temporal = 1;
+        p.collocated_from_l0 = 0;
         for (int r = 0; r < 4; r++) begin
           p.ref_poc[0][r] = p.poc - 2 * (r + 1);
           p.ref_poc[1][r] = index % 2 == 0 ? p.poc + 2 * (r + 1) : p.poc - 2 * (r + 2);
@@ -1847,6 +1851,7 @@ module jird_mvre_tb;
       end
       traffic.collocated_bi = 1;
       traffic.collocated_intra_pct = 0;
+      traffic.hyp_list = 1;
       first_record = traffic.records.size();
       mark = traffic.ctu_starts.size();
       base_cu = cu_accepted;
@@ -1855,6 +1860,7 @@ module jird_mvre_tb;
       traffic.custom.delete();
       traffic.collocated_bi = 0;
       traffic.collocated_intra_pct = 20;
+      traffic.hyp_list = -1;
       for (int index = 0; index < 6; index++) begin
         cu_record_t last;
         int start;
@@ -1864,9 +1870,9 @@ module jird_mvre_tb;
         traffic.wb_queue[start - base_wb].delay = index;
         traffic.cu_queue[last.amvp - base_cu].need_ring = traffic.wb_queue[start - base_wb].need_ring;
 
-        // Hold the hypotheses of CUs 1 and 2 until after the start, so that the last CU's build waits for a set across it
+        // Hold the hypotheses of CU 0 and all behind them until after the start
         foreach (traffic.hyp_queue[i])
-          if (traffic.hyp_queue[i].need_cu == traffic.records[first_record + 4 * index + 1].amvp + 1) begin
+          if (traffic.hyp_queue[i].need_cu == traffic.records[first_record + 4 * index].amvp + 1) begin
             traffic.hyp_queue[i].need_wb = start + 1;
             traffic.hyp_queue[i].delay = 12;
             break;

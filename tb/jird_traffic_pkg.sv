@@ -102,6 +102,7 @@ package jird_traffic_pkg;
     bit config_readback = 0;
     int illegal_pct = 0;
     int temporal_pct = 80;
+    int hyp_list = -1;
     bit early_header = 0;
     bit early_snapshot = 0;
     bit skip_snapshot = 0;
@@ -550,6 +551,8 @@ package jird_traffic_pkg;
       int list;
       longint x, y;
       list = picture.refs[1] > 0 ? $urandom_range(0, 1) : 0;
+      if (hyp_list >= 0 && picture.refs[1] > 0)
+        list = hyp_list;
       slot = '0;
       if ($urandom_range(0, 2) == 0 || !inter(nearby)) begin
         x = random_mv();
