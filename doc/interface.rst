@@ -396,6 +396,8 @@ The node number of the block is the parameter ``NODE`` (default 0). A request wi
 
 All registers are 32 bits wide and live in the core domain. Writes go into the pending set. The first-CTU-of-picture beat copies the whole pending set into the active set, which the builders use.
 
+Every request taken off the ring is performed exactly once in the core domain, in one core cycle between the arrival of its last flit and the start of its response. A first-CTU-of-picture copy in any later cycle therefore takes the written value and leaves ``STATUS`` bit 0 set, so software can read the active set and ``STATUS`` to learn whether the copy saw its write.
+
 .. list-table::
    :header-rows: 1
 

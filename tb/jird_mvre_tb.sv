@@ -14,6 +14,7 @@ module jird_mvre_tb;
     logic [31:0] allowed [$];
     realtime start;
     logic [31:0] written;
+    bit probe;
   } ring_expect_t;
 
   // Ports
@@ -181,6 +182,9 @@ module jird_mvre_tb;
   ring_expect_t ring_expect [$];
   int ring_errors_seen = 0;
   logic [31:0] flexible_writes [int][$];
+  int ring_writes_sent = 0;
+  bit ring_probe = 0;
+  logic [31:0] probe_values [$];
 
   function automatic void fail(string message);
     errors++;
@@ -578,7 +582,10 @@ module jird_mvre_tb;
     expectation.flexible = 0;
     expectation.start = ring_packet_start;
     expectation.written = {packet.flits[2], packet.flits[1]};
+    expectation.probe = ring_probe && kind == 0;
     error = 0;
+    if (kind == 1)
+      ring_writes_sent++;
     if (kind == 0)
       error = model.register_read(address, value);
     else begin
@@ -639,6 +646,14 @@ module jird_mvre_tb;
     ring_responses++;
     if (flits[0][13])
       ring_errors_seen++;
+
+    // Leave a probe read's value to the case that sent it
+    if (expectation.probe) begin
+      if (flits[0] !== expectation.header)
+        fail($sformatf("ring response %h %h, expected header %h", flits[0], data, expectation.header));
+      probe_values.push_back(data);
+      return;
+    end
     flexible = expectation.flexible || (core_fall_time > expectation.start);
     if (!flexible) begin
       if (flits[0] !== expectation.header || data !== expectation.data)
@@ -2210,6 +2225,96 @@ module jird_mvre_tb;
     wait_idle("status after illegal beats");
     $display("CASE illegal beats counted: %0d", model.illegal_beats);
     end_case("ring", baseline);
+
+    // Case: a register write whose transfer meets a first-of-picture CTU start, one step of two core cycles at a time
+    // The copy lands before the write, in its cycle or after it. Either way the active register must hold the written
+    // value exactly when STATUS bit 0 is set, since the write is performed once.
+    begin_case("ring write meeting a first-of-picture CTU start at each cycle of its transfer", baseline);
+    ring_gap_pct = 0;
+    ring_out_ready_pct = 100;
+    copy_against_write();
+    end_case("ring write against picture start", baseline);
+  endtask
+
+  function automatic item_t picture_start_beat();
+    item_t beat;
+    beat = traffic.item('0);
+    beat.data[95:92] = 4'd1;
+    beat.data[10] = 1'b1;
+    beat.data[11] = 1'b1;
+    return beat;
+  endfunction
+
+  task automatic copy_against_write();
+    logic [31:0] previous;
+    item_t beat;
+    int after_write;
+    int before_write;
+    after_write = 0;
+    before_write = 0;
+    void'(model.register_read(8'h14, previous));
+    for (int step = 0; step < 40; step++) begin
+      logic [31:0] value;
+      logic [31:0] active;
+      logic [31:0] status;
+      int writes;
+      value = 32'h7100 + step;
+
+      // Fill the next collocated buffer, so that the start takes effect a few cycles after it is accepted
+      traffic.push_collocated(0, 0, traffic.picture);
+      while (col_accepted < traffic.col_count)
+        @(posedge core_clk);
+
+      // Release the start 2 * step core cycles after the write's last flit
+      beat = picture_start_beat();
+      beat.need_trigger = trigger + 1;
+      void'(traffic.push_wb(beat));
+      writes = ring_writes_sent;
+      traffic.ring_write(0, 8'h14, value, 0);
+      while (ring_writes_sent == writes)
+        @(posedge core_clk);
+      repeat (2 * step) @(posedge core_clk);
+      trigger++;
+
+      // Read the active copy and the status
+      ring_probe = 1;
+      traffic.ring_read(0, 8'h54, 0);
+      traffic.ring_read(0, 8'h20, 0);
+      wait_idle("ring write against picture start");
+      ring_probe = 0;
+      if (probe_values.size() != 2) begin
+        fail($sformatf("step %0d: %0d probe reads answered, expected 2", step, probe_values.size()));
+        probe_values.delete();
+        continue;
+      end
+      active = probe_values.pop_front();
+      status = probe_values.pop_front();
+      $display("CASE step %0d: active %h, copy status bit %b", step, active, status[0]);
+      if (active === value)
+        after_write++;
+      else if (active === previous)
+        before_write++;
+      else
+        fail($sformatf("step %0d: active COL_REF1_POC[3] %h, expected %h or %h", step, active, previous, value));
+      if (status[0] !== (active === value))
+        fail($sformatf("step %0d: copy status bit %b with active COL_REF1_POC[3] %h after the write of %h",
+                       step, status[0], active, value));
+      previous = value;
+    end
+    $display("CASE copy after the write in %0d steps, before it or in its cycle in %0d", after_write, before_write);
+    if (after_write == 0 || before_write == 0)
+      fail("the CTU starts did not fall on both sides of the write");
+
+    // Bring the model back in step: a write, then a start that waits for its response
+    traffic.ring_write(0, 8'h14, 32'h0, 0);
+    traffic.push_collocated(0, 0, traffic.picture);
+    beat = picture_start_beat();
+    beat.need_ring = traffic.ring_requests;
+    void'(traffic.push_wb(beat));
+    wait_idle("picture start after the write");
+    traffic.ring_read(0, 8'h54, 0);
+    traffic.ring_read(0, 8'h20, 0);
+    wait_idle("active set after the write");
   endtask
 
   // Watchdog of the whole run
