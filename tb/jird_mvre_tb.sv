@@ -1564,6 +1564,27 @@ module jird_mvre_tb;
                  wb_fire_cycle[first_start + 1]);
     end
     end_case("back-to-back CTU starts", baseline);
+
+    // Case: every context at each multiple of 512 in turn
+    // With the low nine bits of a probability zero, the index of a 0 bin is 64 - (p >> 9) exactly, which random
+    // snapshots reach once in 512 draws. Each of 64 CUs is served with its own snapshot, and its merge costs and
+    // hypothesis rates use both bin values of contexts 0 and 1 at that probability.
+    begin_case("context probabilities on every multiple of 512", baseline);
+    p = traffic.random_picture(29, 128, 128, 1);
+    p.max_merge = 6;
+    p.amvr = 1;
+    traffic.custom[0] = {};
+    for (int i = 0; i < 64; i++) begin
+      cu = traffic.plain_cu((i % 8) * 4, (i / 8) * 4, 4, 4);
+      cu.merges = 1;
+      cu.hypotheses = 4;
+      cu.own_snapshot = 1;
+      cu.probability = 15'(512 * i);
+      traffic.custom[0].push_back(cu);
+    end
+    run_one(p, "probabilities on multiples of 512");
+    traffic.custom.delete();
+    end_case("probabilities on multiples of 512", baseline);
   endtask
 
   // Give a CU its number of merge requests and no hypotheses

@@ -36,6 +36,8 @@ package jird_traffic_pkg;
     int tag;
     bit merge_first;
     int illegal_delay;
+    bit own_snapshot;
+    logic [14:0] probability;
   } cu_t;
 
   // Stream positions of the beats of one CU
@@ -469,6 +471,8 @@ package jird_traffic_pkg;
       cu.tag = -1;
       cu.merge_first = 0;
       cu.illegal_delay = -1;
+      cu.own_snapshot = 0;
+      cu.probability = '0;
       return cu;
     endfunction
 
@@ -533,6 +537,16 @@ package jird_traffic_pkg;
       beat.need_wb = need_wb;
       void'(push_cu(beat));
       beat = item({128'b0, second});
+      beat.need_wb = need_wb;
+      void'(push_cu(beat));
+    endfunction
+
+    function void push_snapshot_of(int need_wb, logic [14:0] probability);
+      item_t beat;
+      beat = item({128'b0, 4'd0, {4{probability}}});
+      beat.need_wb = need_wb;
+      void'(push_cu(beat));
+      beat = item({128'b0, 4'd1, {4{probability}}});
       beat.need_wb = need_wb;
       void'(push_cu(beat));
     endfunction
@@ -650,6 +664,10 @@ package jird_traffic_pkg;
         record.first_request = -1;
         record.last_request = -1;
         record.written = motion;
+
+        // Snapshot of the CU's own, every context at one probability
+        if (cu.own_snapshot)
+          push_snapshot_of(need_wb, cu.probability);
 
         // Merge and read requests
         if (cu.merge_first)
