@@ -1857,10 +1857,12 @@ module jird_mvre_tb;
     end
     end_case("AMVP before picture start", baseline);
 
-    // Case: the same timing, with pictures that alternate between low-delay and random-access references
-    // The last CU's neighbors are intra and every collocated block is bi-predicted, so its temporal AMVP source leads and
-    // takes its MV from the list that the picture's later references select. With collocated_from_l0 at 0 that choice
-    // differs between the two kinds of picture for list 1 targets only, so every hypothesis is on list 1.
+    // Case: the same timing, with pictures that alternate between no later reference and exactly one
+    // Each of the eight references in turn is the only one after the current POC, so every later-reference flag is set
+    // and cleared alone across a picture start. The last CU's neighbors are intra and every collocated block is
+    // bi-predicted, so its temporal AMVP source leads and takes its MV from the list that the flags select. With
+    // collocated_from_l0 at 0 that choice differs between the two kinds of picture for list 1 targets only, so every
+    // hypothesis is on list 1.
     // CU 0's hypotheses wait for the next picture's start. CUs 0 and 1 then hold both predictor sets, CU 2's build stops
     // at its last reference and CU 3's whole build waits in the builder until after the start, while every hypothesis
     // must keep the settings that its AMVP request was served with.
@@ -1868,14 +1870,14 @@ module jird_mvre_tb;
     begin
       picture_t pictures [$];
       int first_record;
-      for (int index = 0; index < 7; index++) begin
+      for (int index = 0; index < 17; index++) begin
         p = traffic.random_picture(50 + index, 128, 128, 1);
         p.temporal = 1;
         p.collocated_from_l0 = 0;
-        for (int r = 0; r < 4; r++) begin
-          p.ref_poc[0][r] = p.poc - 2 * (r + 1);
-          p.ref_poc[1][r] = index % 2 == 0 ? p.poc + 2 * (r + 1) : p.poc - 2 * (r + 2);
-        end
+        p.refs = '{4, 4};
+        for (int l = 0; l < 2; l++)
+          for (int r = 0; r < 4; r++)
+            p.ref_poc[l][r] = index % 2 == 1 && 4 * l + r == index / 2 ? p.poc + 2 * (r + 1) : p.poc - 2 * (r + 1) - 8 * l;
         pictures.push_back(p);
       end
       traffic.custom[0] = {};
@@ -1897,13 +1899,13 @@ module jird_mvre_tb;
       traffic.collocated_bi = 0;
       traffic.collocated_intra_pct = 20;
       traffic.hyp_list = -1;
-      for (int index = 0; index < 6; index++) begin
+      for (int index = 0; index < 16; index++) begin
         cu_record_t last;
         int start;
         last = traffic.records[first_record + 4 * index + 3];
         start = traffic.ctu_starts[mark + index + 1];
         traffic.wb_queue[start - base_wb].need_cu = last.amvp + 1;
-        traffic.wb_queue[start - base_wb].delay = index;
+        traffic.wb_queue[start - base_wb].delay = index % 6;
         traffic.cu_queue[last.amvp - base_cu].need_ring = traffic.wb_queue[start - base_wb].need_ring;
 
         // Hold the hypotheses of CU 0 and all behind them until after the start
