@@ -56,7 +56,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The current POC and a reference POC are written in separate ring transfers, and a merge request between them scales with one old and one new value.
      - Medium
      - Writes go to a pending set, which the first-CTU-of-picture beat copies into the active set, with a status bit.
-     - ``+test=directed``, case ``R9 pending set written while the current picture's requests are in flight``
+     - ``+test=directed``, case ``R9 pending set written while the current picture's requests are in flight``, and ``+test=ring``, case ``ring write meeting a first-of-picture CTU start at each cycle of its transfer``, which checks the status bit against the active copy
    * - R10
      - A hypothesis whose tag never gets a predictor set waits at the intake forever, both sets stay held and the CU stream stops.
      - Medium

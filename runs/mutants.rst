@@ -160,7 +160,7 @@ The same seed on commit 635a571 caught survivor 2 in ``test=directed`` and left 
      - 29 of 30, 19 of 20
      - survivors 16 and 103
 
-Every draw passes its bars (26 of 30 and 14 of 20). Two mutants of each of the second and third draws were proved equivalent or set aside by signoff.
+Every draw passes its bars (26 of 30 and 14 of 20). Two mutants of each of the second and third draws were proved equivalent or set aside by signoff. Survivors 16 and 103 are answered on the rebuilt RTL in *Seeds 2 and 3 on the rebuilt RTL* below.
 
 First run in CI form
 --------------------
@@ -257,3 +257,137 @@ The same command, ``signoff run signoff/jird_mvre.toml --only lock,design,bench,
    * - 107
      - Second CTU start swaps the collocated buffers back before its entries arrive
      - ``CTU start right behind another whose buffer has just completed``
+
+Seeds 2 and 3 on the rebuilt RTL
+--------------------------------
+
+``signoff run signoff/jird_mvre.toml --only lock,design,bench,mutants --seed 2 -j 3`` and the same command with ``--seed 3`` were run on commit 90ce059, whose RTL has the registered issue, the configuration reset register and the rebuilt neighbor stores. The draws were made again from the new netlist, so their numbers differ from the sections above:
+
+.. code-block:: text
+
+   --seed 2
+   PASS  mutants      2 of 2 items passed, 386 s
+           note: survivor 98 (control): rtl/neighbor_store.sv:492: bit 1 of 'settle - 3'd1' stuck at 0, in the logic of neighbor_store.settle (Yosys's $sub, pin Y, bit 1 of 3)
+   --seed 3
+   PASS  mutants      2 of 2 items passed, 472 s
+           note: survivor 14 (all): rtl/context_cost.sv:155: bit 4 of '~index_one + 6'd1' stuck at 1 in 'index_zero = 6'd63;', in the logic of context_cost.index_zero (Yosys's $mux, pin A, bit 4 of 6)
+           note: survivor 15 (all): rtl/candidate_output.sv:74: candidate_output.count_next[0] inverted in 'count_next <= 2'd1', in the logic of candidate_output.beat_space (Yosys's $le, pin A, bit 0 of 2)
+           note: survivor 16 (all): rtl/config_regs.sv:155: config_regs.request_synchronizer.q stuck at 0 in 'acknowledge <= 1'b0;', in the logic of config_regs.acknowledge
+           note: survivor 102 (control): rtl/amvp_builder.sv:126: amvp_builder.constants_follow stuck at 1 as the condition of 'if (constants_follow) begin', in the logic of amvp_builder.later_reference
+
+Seed 2 caught 30 of 30 mutants over all modules and 19 of 20 in control logic, and one more was proved equivalent. Seed 3 caught 27 of 30 and 19 of 20, with one more proved equivalent. Survivor 98 is survivor 97 of the second draw, and survivors 16 and 102 are survivors 16 and 103 of the third draw, which were open on commit 635a571. Survivors 14 and 15 are new.
+
+Survivors 14, 16 and 102 were applied by hand to a scratch copy of the RTL outside the repository and run on the bench, and the signoff netlist of the seed 3 draw (``mutated.v`` with ``+signoff_mutant``) was rebuilt with the new bench to see each new check fail on the mutant that survived. Survivor 15 was checked with Yosys, and survivor 98 is argued from the RTL. Note that the mutant runs start every variable at all ones (``+verilator+rand+reset+1``) and the bench runs at zero.
+
+Survivor 98 changes nothing at the ports, for the reason given for survivor 97, which still holds on this RTL. The settle counter of ``neighbor_store`` is loaded with 4 in the cycle after a first-of-picture CTU start takes effect (cycle 1) and after reset. The mutant counts 4, 1, 0 instead of 4, 3, 2, 1, 0, so it releases requests in cycles 3 and 4. ``picture_start`` is registered and high in cycle 1, so from cycle 2 ``merge_builder`` holds merges for 24 cycles and ``amvp_builder`` holds AMVP requests until its own settle count of 4 has run out in cycle 6. After reset all three counters start together, and ``amvp_builder``'s reaches zero in the same cycle as the unmutated one. Cycle 1 is the only one in which the ``neighbor_store`` counter alone holds a request, and the mutant still holds it there.
+
+Survivor 15 is equivalent to the RTL. A two-bit ``count_next`` is at most 1 exactly when its bit 1 is clear, so ``beat_space`` does not depend on bit 0, and inverting it changes nothing. Yosys's ``equiv_make``, ``equiv_simple -seq 2`` and ``equiv_induct`` proved the module and a mutated copy equal, and the same script leaves an unproven cell when bit 1 is inverted instead. Signoff's proof did not decide the mutant within its time.
+
+Survivor 14 changes the rates. A context probability ``p`` whose low nine bits are zero takes the exact branch of the 0-bin index in ``context_cost``, where the index is 64 - (``p`` >> 9). The mutant sets bit 4 of that index, so for ``p`` = 512 i with i from 17 to 32 or from 49 to 63 a 0 bin is costed from the wrong entry of ``T``. Random snapshots draw such a probability about once in 512 values, and since the mutant survived, no output of the bench depended on one. The directed case ``context probabilities on every multiple of 512`` sends a picture of one CTU split into 64 CUs of 16 x 16 samples, each sent behind a snapshot of its own with all eight contexts at 512 i for i = 0 to 63. Each CU has a merge request with a list of up to six candidates and an AMVP request with four hypotheses, so the merge costs and the rates use both bin values of contexts 0 and 1. The mutant gives (from mutants/runs/14.log of the rerun below):
+
+.. code-block:: text
+
+   MISMATCH cycle 101369: merge section 8b00000000f800f800d800b80098003c, expected 8b00000000f800f800d800b80098004a (tag 2 at (4,8) 4x4: ...)
+
+Survivor 16 clears the acknowledge of ``config_regs`` one cycle after each access while the request is still high, so a ring access is performed again every other core cycle until the ring node drops the request. A repeated write changes the copy status bit when a first-of-picture CTU start falls between the first write and the last repetition, because the repetition clears ``STATUS`` bit 0 after the copy has set it. The specification did not say that an access is performed once, so *Jird-MVRE interface*, section *Register ring*, now gives it as a rule: every request taken off the ring is performed exactly once in the core domain, in one core cycle between the arrival of its last flit and the start of its response. Software that reads the active set and ``STATUS`` after a picture start relies on it to learn whether the copy saw its write.
+
+The ring run has the new case ``ring write meeting a first-of-picture CTU start at each cycle of its transfer``. In 40 steps it fills the next collocated buffer, writes ``COL_REF1_POC[3]`` with a new value and releases a first-of-picture CTU start 2 x step core cycles after the write's last flit is accepted. It then reads the active copy (0x54) and ``STATUS``. The active copy must hold either the new or the previous value, and ``STATUS`` bit 0 must be set exactly when it holds the new one. On the RTL the copy lands before the write or in its cycle in steps 0 to 10 and after it in steps 11 to 39, and the case fails unless both sides are seen. The mutant fails steps 11 to 28 (from mutants/runs/16.log):
+
+.. code-block:: text
+
+   MISMATCH cycle 40866: step 11: copy status bit 0 with active COL_REF1_POC[3] 0000710b after the write of 0000710b
+
+Survivor 102 forces the enable of one flop only. The signoff netlist applies it to the flop that compares ``ref_poc_l0[3]`` with the POC and ``refs_l0`` with 3, which is ``later_reference[3]``. That flag then follows the active set at once, while the other seven wait until no AMVP request holds a buffer. The case ``AMVP request just before a picture start that changes the later references`` had list 1 references after the current POC in every second picture, so flags 4 to 7 were set whenever flag 3 changed and hid it. It also held only the hypotheses of CU 1, which let every reference but the last of the last CU's build issue before the flags changed.
+
+The case now sends 17 pictures of one CTU. In every second picture exactly one of the eight references lies after the current POC, each in turn, and the pictures between have none, so each flag is set and cleared alone across a picture start. ``collocated_from_l0`` is 0, every collocated block is bi-predicted and every hypothesis is on list 1, where the flags choose the collocated list. The hypotheses of CU 0 wait until the next picture's start is accepted, so CUs 0 and 1 hold both predictor sets, CU 2's build stops at its last reference and CU 3's whole build waits in the builder until after the start. That is the timing that was not shown before. The signoff netlist of mutant 102 gives (from mutants/runs/102.log):
+
+.. code-block:: text
+
+   MISMATCH cycle 40106: hypothesis slot 1 result 8014046f, expected 801704af (rate 1135/1199 mvp 0/1 precision 2/3)
+
+On commit a2c8d0b it failed with 3 to 29 mismatches over bench seeds 1 to 4, and a hand-applied copy of the same fault on any one of the eight flags failed with 3 to 30, with zero and with all-ones start values.
+
+While the case was written, a fault of the bench was found. The random CU generator looks up the motion of a CU's neighbors in its record of written motion with ``written.exists(key) && inter(written[key])``. Verilator evaluated both operands and added every missing key with the run's start value. At zero that is intra motion, which the lookup skips, but under the all-ones start of the mutant runs some CUs were written back with all-ones motion (reserved bits set, reference index 15). The RTL and the model treat such motion alike, so no run failed, but the mutant runs drove other traffic than the bench runs, including beats that the interface does not allow. For the same reason a hand-applied copy of survivor 103 on all eight flags had failed the old case with zero start values and passed it with all ones. Commit a1d7681 reads the record only under the ``exists`` check. The ten bench runs print the same output as before with zero start values, and the directed run no longer writes back motion with reserved bits set when started at all ones.
+
+The same commands on commit a1d7681, which holds the three cases and the fix, and the default draw with coverage, ``signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants -j 3``, gave:
+
+.. code-block:: text
+
+   --seed 3
+   PASS  bench        14 of 14 items passed, 47 s
+   PASS  mutants      2 of 2 items passed, 290 s
+           note: survivor 15 (all): rtl/candidate_output.sv:74: candidate_output.count_next[0] inverted in 'count_next <= 2'd1', in the logic of candidate_output.beat_space (Yosys's $le, pin A, bit 0 of 2)
+   --seed 2
+   PASS  bench        14 of 14 items passed, 46 s
+   PASS  mutants      2 of 2 items passed, 276 s
+           note: survivor 98 (control): rtl/neighbor_store.sv:492: bit 1 of 'settle - 3'd1' stuck at 0, in the logic of neighbor_store.settle (Yosys's $sub, pin Y, bit 1 of 3)
+   default
+   PASS  bench        14 of 14 items passed, 64 s
+   PASS  coverage     3 of 3 items passed, 66 s
+   PASS  mutants      2 of 2 items passed, 274 s
+   figures: bench_hypothesis_rate_pct=95.8 bench_merge_interval_cycles=3.13 bench_merge_latency_cycles=6 bench_short_cu_hypothesis_rate_pct=36.3
+
+Seed 3 caught survivor 14 in ``test=directed``, 16 in ``test=ring`` and 102 in ``test=ahead``. The default draw caught 30 of 30 over all modules, with one more proved equivalent, and 20 of 20 in control logic. Lines were 99.5% covered (1,909 of 1,919) and branches 98.9% (875 of 885). The lock check had no locked copy to compare against in this checkout, and gatesim was not run, so the new cases ran on the RTL only. The RTL was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Commit 90ce059
+     - Commit a1d7681
+     - Open
+   * - Default
+     - not run
+     - 30 of 30, 20 of 20
+     - none
+   * - Seed 2
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - survivor 98, which changes nothing
+   * - Seed 3
+     - 27 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+     - survivor 15, which is equivalent
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change at the ports
+     - Answered by
+   * - 14 (seed 3)
+     - Wrong cost of a 0 bin for probabilities 512 i, i = 17 to 32 and 49 to 63
+     - ``test=directed``, ``context probabilities on every multiple of 512``
+   * - 15 (seed 3)
+     - None, the mutant is equivalent
+     - The argument above
+   * - 16 (seed 3)
+     - A ring write is performed again and clears ``STATUS`` bit 0 after a copy that took its value
+     - Exactly-once rule in *Register ring*, checked by ``test=ring``, ``ring write meeting a first-of-picture CTU start at each cycle of its transfer``
+   * - 98 (seed 2)
+     - None, other units hold every request that it releases
+     - The argument above
+   * - 102 (seed 3)
+     - One later-reference flag follows a new picture during a build that waits across its start
+     - ``test=ahead``, ``AMVP request just before a picture start that changes the later references``
+
+The three cases changed only their own runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles, commit 90ce059
+     - Cycles, commit a1d7681
+   * - ``test=ahead``
+     - 38,183
+     - 59,710
+   * - ``test=directed``
+     - 107,536
+     - 110,706
+   * - ``test=ring``
+     - 35,627
+     - 61,173
+
+The ten runs took 7.6 s of simulation on commit 90ce059 and 4.7 s on commit a1d7681, both from the runs' own wall times, which follow the machine's load more than the added cycles.
+
