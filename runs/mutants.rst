@@ -291,7 +291,7 @@ Survivor 14 changes the rates. A context probability ``p`` whose low nine bits a
 
 Survivor 16 clears the acknowledge of ``config_regs`` one cycle after each access while the request is still high, so a ring access is performed again every other core cycle until the ring node drops the request. A repeated write changes the copy status bit when a first-of-picture CTU start falls between the first write and the last repetition, because the repetition clears ``STATUS`` bit 0 after the copy has set it. The specification did not say that an access is performed once, so *Jird-MVRE interface*, section *Register ring*, now gives it as a rule: every request taken off the ring is performed exactly once in the core domain, in one core cycle between the arrival of its last flit and the start of its response. Software that reads the active set and ``STATUS`` after a picture start relies on it to learn whether the copy saw its write.
 
-The ring run has the new case ``ring write meeting a first-of-picture CTU start at each cycle of its transfer``. In 40 steps it fills the next collocated buffer, writes ``COL_REF1_POC[3]`` with a new value and releases a first-of-picture CTU start 2 x step core cycles after the write's last flit is accepted. It then reads the active copy (0x54) and ``STATUS``. The active copy must hold either the new or the previous value, and ``STATUS`` bit 0 must be set exactly when it holds the new one. On the RTL the copy lands before the write or in its cycle in steps 0 to 10 and after it in steps 11 to 39, and the case fails unless both sides are seen. The mutant fails steps 11 to 28 (from mutants/runs/16.log):
+The ring run has the new case ``ring write meeting a first-of-picture CTU start at each cycle of its transfer``. In 40 steps it fills the next collocated buffer, writes ``COL_REF1_POC[3]`` with a new value and releases a first-of-picture CTU start 2 x step core cycles after the write's last flit is accepted. It then reads the active copy (0x54) and ``STATUS``. The active copy must hold either the new or the previous value, and ``STATUS`` bit 0 must be set exactly when it holds the new one. On the RTL the copy lands before the write or in its cycle in steps 0 to 10 and after it in steps 11 to 39, and the case fails unless both sides are seen (a scratch copy of the bench cut to 8 steps fails on that). The mutant fails steps 11 to 28 (from mutants/runs/16.log):
 
 .. code-block:: text
 
@@ -299,7 +299,7 @@ The ring run has the new case ``ring write meeting a first-of-picture CTU start 
 
 Survivor 102 forces the enable of one flop only. The signoff netlist applies it to the flop that compares ``ref_poc_l0[3]`` with the POC and ``refs_l0`` with 3, which is ``later_reference[3]``. That flag then follows the active set at once, while the other seven wait until no AMVP request holds a buffer. The case ``AMVP request just before a picture start that changes the later references`` had list 1 references after the current POC in every second picture, so flags 4 to 7 were set whenever flag 3 changed and hid it. It also held only the hypotheses of CU 1, which let every reference but the last of the last CU's build issue before the flags changed.
 
-The case now sends 17 pictures of one CTU. In every second picture exactly one of the eight references lies after the current POC, each in turn, and the pictures between have none, so each flag is set and cleared alone across a picture start. ``collocated_from_l0`` is 0, every collocated block is bi-predicted and every hypothesis is on list 1, where the flags choose the collocated list. The hypotheses of CU 0 wait until the next picture's start is accepted, so CUs 0 and 1 hold both predictor sets, CU 2's build stops at its last reference and CU 3's whole build waits in the builder until after the start. That is the timing that was not shown before. The signoff netlist of mutant 102 gives (from mutants/runs/102.log):
+The case now sends 17 pictures of one CTU. In every second picture exactly one of the eight references lies after the current POC, each in turn, and the pictures between have none, so each flag is set and cleared alone across a picture start. ``collocated_from_l0`` is 0, every collocated block is bi-predicted and every hypothesis is on list 1, where the flags choose the collocated list. The hypotheses of CU 0 wait until the next picture's start is accepted, so CUs 0 and 1 hold both predictor sets, CU 2's build stops at its last reference and CU 3's whole build waits in the builder until after the start. That is the timing that was not shown before. A trace of the builder in a scratch copy shows it at the starts: ``picture_start`` rises about 11 cycles after CU 3's request issues, and CU 2's last reference and all eight of CU 3's issue about 13 to 27 cycles after it. The signoff netlist of mutant 102 gives (from mutants/runs/102.log):
 
 .. code-block:: text
 
