@@ -2249,7 +2249,7 @@ module jird_mvre_tb;
     $display("CASE illegal beats counted: %0d", model.illegal_beats);
     end_case("ring", baseline);
 
-    // Case: a register write whose transfer meets a first-of-picture CTU start, one step of two core cycles at a time
+    // Case: a register write whose transfer meets a first-of-picture CTU start, one core cycle later in each step
     // The copy lands before the write, in its cycle or after it. Either way the active register must hold the written
     // value exactly when STATUS bit 0 is set, since the write is performed once.
     begin_case("ring write meeting a first-of-picture CTU start at each cycle of its transfer", baseline);
@@ -2276,7 +2276,7 @@ module jird_mvre_tb;
     after_write = 0;
     before_write = 0;
     void'(model.register_read(8'h14, previous));
-    for (int step = 0; step < 40; step++) begin
+    for (int step = 0; step < 80; step++) begin
       logic [31:0] value;
       logic [31:0] active;
       logic [31:0] status;
@@ -2288,7 +2288,7 @@ module jird_mvre_tb;
       while (col_accepted < traffic.col_count)
         @(posedge core_clk);
 
-      // Release the start 2 * step core cycles after the write's last flit
+      // Release the start step core cycles after the write's last flit
       beat = picture_start_beat();
       beat.need_trigger = trigger + 1;
       void'(traffic.push_wb(beat));
@@ -2296,7 +2296,7 @@ module jird_mvre_tb;
       traffic.ring_write(0, 8'h14, value, 0);
       while (ring_writes_sent == writes)
         @(posedge core_clk);
-      repeat (2 * step) @(posedge core_clk);
+      repeat (step) @(posedge core_clk);
       trigger++;
 
       // Read the active copy and the status

@@ -329,8 +329,8 @@ package jird_traffic_pkg;
         keys = '{(y + h - 1) * 1024 + x - 1, (y - 1) * 1024 + x + w - 1, (y - 1) * 1024 + x + w,
                  (y + h) * 1024 + x - 1, (y - 1) * 1024 + x - 1};
         keys.shuffle();
-        // Read a key only once it is known to exist: Verilator evaluates both sides of this && and would add the
-        // key with the start value of the run, all ones in the mutant runs
+        // Check that a key exists before reading it, outside the same && expression: Verilator evaluated both operands
+        // and added the missing key with the run's start value, all ones in the mutant runs
         foreach (keys[i])
           if (x > 0 && y > 0 && written.exists(keys[i]))
             if (inter(written[keys[i]]))
