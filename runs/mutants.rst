@@ -291,11 +291,11 @@ Survivor 14 changes the rates. A context probability ``p`` whose low nine bits a
 
 Survivor 16 clears the acknowledge of ``config_regs`` one cycle after each access while the request is still high, so a ring access is performed again every other core cycle until the ring node drops the request. A repeated write changes the copy status bit when a first-of-picture CTU start falls between the first write and the last repetition, because the repetition clears ``STATUS`` bit 0 after the copy has set it. The specification did not say that an access is performed once, so *Jird-MVRE interface*, section *Register ring*, now gives it as a rule: every request taken off the ring is performed exactly once in the core domain, in one core cycle between the arrival of its last flit and the start of its response. Software that reads the active set and ``STATUS`` after a picture start relies on it to learn whether the copy saw its write.
 
-The ring run has the new case ``ring write meeting a first-of-picture CTU start at each cycle of its transfer``. In 40 steps it fills the next collocated buffer, writes ``COL_REF1_POC[3]`` with a new value and releases a first-of-picture CTU start 2 x step core cycles after the write's last flit is accepted. It then reads the active copy (0x54) and ``STATUS``. The active copy must hold either the new or the previous value, and ``STATUS`` bit 0 must be set exactly when it holds the new one. On the RTL the copy lands before the write or in its cycle in steps 0 to 10 and after it in steps 11 to 39, and the case fails unless both sides are seen (a scratch copy of the bench cut to 8 steps fails on that). The mutant fails steps 11 to 28 (from mutants/runs/16.log):
+The ring run has the new case ``ring write meeting a first-of-picture CTU start at each cycle of its transfer``. In 80 steps it fills the next collocated buffer, writes ``COL_REF1_POC[3]`` with a new value and releases a first-of-picture CTU start ``step`` core cycles after the write's last flit is accepted. It then reads the active copy (0x54) and ``STATUS``. The active copy must hold either the new or the previous value, and ``STATUS`` bit 0 must be set exactly when it holds the new one. On the RTL the copy lands before the write or in its cycle in steps 0 to 20 and after it in steps 21 to 79. The case fails unless both sides are seen, and a scratch copy with the sweep cut to its first 8 steps (of two cycles each in an earlier version) failed on that. The mutant fails 36 steps between 22 and 60 (from mutants/runs/16.log):
 
 .. code-block:: text
 
-   MISMATCH cycle 40866: step 11: copy status bit 0 with active COL_REF1_POC[3] 0000710b after the write of 0000710b
+   MISMATCH cycle 47843: step 22: copy status bit 0 with active COL_REF1_POC[3] 00007116 after the write of 00007116
 
 Survivor 102 forces the enable of one flop only. The signoff netlist applies it to the flop that compares ``ref_poc_l0[3]`` with the POC and ``refs_l0`` with 3, which is ``later_reference[3]``. That flag then follows the active set at once, while the other seven wait until no AMVP request holds a buffer. The case ``AMVP request just before a picture start that changes the later references`` had list 1 references after the current POC in every second picture, so flags 4 to 7 were set whenever flag 3 changed and hid it. It also held only the hypotheses of CU 1, which let every reference but the last of the last CU's build issue before the flags changed.
 
@@ -309,32 +309,32 @@ On commit a2c8d0b it failed with 3 to 29 mismatches over bench seeds 1 to 4, and
 
 While the case was written, a fault of the bench was found. The random CU generator looks up the motion of a CU's neighbors in its record of written motion with ``written.exists(key) && inter(written[key])``. Verilator evaluated both operands and added every missing key with the run's start value. At zero that is intra motion, which the lookup skips, but under the all-ones start of the mutant runs some CUs were written back with all-ones motion (reserved bits set, reference index 15). The RTL and the model treat such motion alike, so no run failed, but the mutant runs drove other traffic than the bench runs, including beats that the interface does not allow. For the same reason a hand-applied copy of survivor 103 on all eight flags had failed the old case with zero start values and passed it with all ones. Commit a1d7681 reads the record only under the ``exists`` check. The ten bench runs print the same output as before with zero start values, and the directed run no longer writes back motion with reserved bits set when started at all ones.
 
-The same commands on commit a1d7681, which holds the three cases and the fix, and the default draw with coverage, ``signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants -j 3``, gave:
+The same commands on commit 227be58, which holds the three cases and the fix, and the default draw with coverage, ``signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants -j 3``, gave:
 
 .. code-block:: text
 
    --seed 3
-   PASS  bench        14 of 14 items passed, 47 s
-   PASS  mutants      2 of 2 items passed, 290 s
+   PASS  bench        14 of 14 items passed, 31 s
+   PASS  mutants      2 of 2 items passed, 277 s
            note: survivor 15 (all): rtl/candidate_output.sv:74: candidate_output.count_next[0] inverted in 'count_next <= 2'd1', in the logic of candidate_output.beat_space (Yosys's $le, pin A, bit 0 of 2)
    --seed 2
-   PASS  bench        14 of 14 items passed, 46 s
-   PASS  mutants      2 of 2 items passed, 276 s
+   PASS  bench        14 of 14 items passed, 49 s
+   PASS  mutants      2 of 2 items passed, 299 s
            note: survivor 98 (control): rtl/neighbor_store.sv:492: bit 1 of 'settle - 3'd1' stuck at 0, in the logic of neighbor_store.settle (Yosys's $sub, pin Y, bit 1 of 3)
    default
-   PASS  bench        14 of 14 items passed, 64 s
-   PASS  coverage     3 of 3 items passed, 66 s
-   PASS  mutants      2 of 2 items passed, 274 s
+   PASS  coverage     3 of 3 items passed, 62 s
+   PASS  bench        14 of 14 items passed, 62 s
+   PASS  mutants      2 of 2 items passed, 262 s
    figures: bench_hypothesis_rate_pct=95.8 bench_merge_interval_cycles=3.13 bench_merge_latency_cycles=6 bench_short_cu_hypothesis_rate_pct=36.3
 
-Seed 3 caught survivor 14 in ``test=directed``, 16 in ``test=ring`` and 102 in ``test=ahead``. The default draw caught 30 of 30 over all modules, with one more proved equivalent, and 20 of 20 in control logic. Lines were 99.5% covered (1,909 of 1,919) and branches 98.9% (875 of 885). The lock check had no locked copy to compare against in this checkout, and gatesim was not run, so the new cases ran on the RTL only. The RTL was not changed.
+Seed 3 caught survivor 14 in ``test=directed``, 16 in ``test=ring`` and 102 in ``test=ahead``. The default draw caught 30 of 30 over all modules, with one more proved equivalent, and 20 of 20 in control logic. Lines were 99.5% covered (1,909 of 1,919) and branches 98.9% (875 of 885). The draws were also run on the commits in between with the same counts, except that on commit bc15943, before the flags were set one at a time, survivor 102 still survived in the seed 3 draw. The lock check had no locked copy to compare against in this checkout, and gatesim was not run, so the new cases ran on the RTL only. The RTL was not changed.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
      - Commit 90ce059
-     - Commit a1d7681
+     - Commit 227be58
      - Open
    * - Default
      - not run
@@ -378,7 +378,7 @@ The three cases changed only their own runs:
 
    * - Run
      - Cycles, commit 90ce059
-     - Cycles, commit a1d7681
+     - Cycles, commit 227be58
    * - ``test=ahead``
      - 38,183
      - 59,710
@@ -387,7 +387,7 @@ The three cases changed only their own runs:
      - 110,706
    * - ``test=ring``
      - 35,627
-     - 61,173
+     - 86,242
 
-The ten runs took 7.6 s of simulation on commit 90ce059 and 4.7 s on commit a1d7681, both from the runs' own wall times, which follow the machine's load more than the added cycles.
+The ten runs took 7.6 s of simulation on commit 90ce059 and 4.9 s on commit 227be58, both from the runs' own wall times, which follow the machine's load more than the added cycles.
 

@@ -22,8 +22,8 @@ The design is not signed off, and the RTL is not frozen. The RTL of commit eff31
 | Merge interval | at most 3.0 cycles | 3.13 (miss) | bench `test=workload`, commit f4c89cc |
 | Merge latency | at most 14 cycles | 6 | bench `test=workload`, commit f4c89cc |
 | Hypothesis rate, CUs of 8 hypotheses | reported | 36.3% | bench `test=short_cu`, commit f4c89cc |
-| Line and branch coverage | 90% | 99.5% and 98.9% | `signoff --only coverage` on commit a1d7681 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor; the draws with `--seed 2` and `--seed 3` leave one survivor each, which changes nothing at the ports (runs/mutants.rst) | `signoff --only mutants` on commit a1d7681 |
+| Line and branch coverage | 90% | 99.5% and 98.9% | `signoff --only coverage` on commit 227be58 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor; the draws with `--seed 2` and `--seed 3` leave one survivor each, which changes nothing at the ports (runs/mutants.rst) | `signoff --only mutants` on commit 227be58 |
 | Early sign-off on the placed database | PARTIAL is its best verdict | PARTIAL | `make early`, run 16 |
 | No control output unknown after reset | Icarus four-state run | PASS | `python3 scripts/check_four_state` on the RTL of commit eff3127 |
 | Insertion delay at SS | 300 ps | 527.7 ps at the tree step, placement parasitics (miss, estimate) | `make cts`, run 17 (RTL of run 7), runs/first_layout.rst |
