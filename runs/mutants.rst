@@ -327,7 +327,7 @@ The same commands on commit 227be58, which holds the three cases and the fix, an
    PASS  mutants      2 of 2 items passed, 262 s
    figures: bench_hypothesis_rate_pct=95.8 bench_merge_interval_cycles=3.13 bench_merge_latency_cycles=6 bench_short_cu_hypothesis_rate_pct=36.3
 
-Seed 3 caught survivor 14 in ``test=directed``, 16 in ``test=ring`` and 102 in ``test=ahead``. The default draw caught 30 of 30 over all modules, with one more proved equivalent, and 20 of 20 in control logic. Lines were 99.5% covered (1,909 of 1,919) and branches 98.9% (875 of 885). The draws were also run on the commits in between with the same counts, except that on commit bc15943, before the flags were set one at a time, survivor 102 still survived in the seed 3 draw. The lock check had no locked copy to compare against in this checkout, and gatesim was not run, so the new cases ran on the RTL only. The RTL was not changed.
+Seed 3 caught survivor 14 in ``test=directed``, 16 in ``test=ring`` and 102 in ``test=ahead``. The default draw caught 30 of 30 over all modules, with one more proved equivalent, and 20 of 20 in control logic. Lines were 99.5% covered (1,909 of 1,919) and branches 98.9% (875 of 885). The three draws were also run on commits a2c8d0b and a1d7681 with the same counts, and seeds 2 and 3 on commit bc15943, where survivor 102 still survived the seed 3 draw (19 of 20 in control logic) because the flags were not yet set one at a time. The lock check had no locked copy to compare against in this checkout, and gatesim was not run, so the new cases ran on the RTL only. The RTL was not changed.
 
 .. list-table::
    :header-rows: 1
