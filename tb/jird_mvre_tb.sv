@@ -14,6 +14,7 @@ module jird_mvre_tb;
     logic [31:0] allowed [$];
     realtime start;
     logic [31:0] written;
+    bit probe;
   } ring_expect_t;
 
   // Ports
@@ -181,6 +182,9 @@ module jird_mvre_tb;
   ring_expect_t ring_expect [$];
   int ring_errors_seen = 0;
   logic [31:0] flexible_writes [int][$];
+  int ring_writes_sent = 0;
+  bit ring_probe = 0;
+  logic [31:0] probe_values [$];
 
   function automatic void fail(string message);
     errors++;
@@ -578,7 +582,10 @@ module jird_mvre_tb;
     expectation.flexible = 0;
     expectation.start = ring_packet_start;
     expectation.written = {packet.flits[2], packet.flits[1]};
+    expectation.probe = ring_probe && kind == 0;
     error = 0;
+    if (kind == 1)
+      ring_writes_sent++;
     if (kind == 0)
       error = model.register_read(address, value);
     else begin
@@ -639,6 +646,14 @@ module jird_mvre_tb;
     ring_responses++;
     if (flits[0][13])
       ring_errors_seen++;
+
+    // Leave a probe read's value to the case that sent it
+    if (expectation.probe) begin
+      if (flits[0] !== expectation.header)
+        fail($sformatf("ring response %h %h, expected header %h", flits[0], data, expectation.header));
+      probe_values.push_back(data);
+      return;
+    end
     flexible = expectation.flexible || (core_fall_time > expectation.start);
     if (!flexible) begin
       if (flits[0] !== expectation.header || data !== expectation.data)
@@ -1549,6 +1564,27 @@ module jird_mvre_tb;
                  wb_fire_cycle[first_start + 1]);
     end
     end_case("back-to-back CTU starts", baseline);
+
+    // Case: every context at each multiple of 512 in turn
+    // With the low nine bits of a probability zero, the index of a 0 bin is 64 - (p >> 9) exactly, which random
+    // snapshots reach once in 512 draws. Each of 64 CUs is served with its own snapshot, and its merge costs and
+    // hypothesis rates use both bin values of contexts 0 and 1 at that probability.
+    begin_case("context probabilities on every multiple of 512", baseline);
+    p = traffic.random_picture(29, 128, 128, 1);
+    p.max_merge = 6;
+    p.amvr = 1;
+    traffic.custom[0] = {};
+    for (int i = 0; i < 64; i++) begin
+      cu = traffic.plain_cu((i % 8) * 4, (i / 8) * 4, 4, 4);
+      cu.merges = 1;
+      cu.hypotheses = 4;
+      cu.own_snapshot = 1;
+      cu.probability = 15'(512 * i);
+      traffic.custom[0].push_back(cu);
+    end
+    run_one(p, "probabilities on multiples of 512");
+    traffic.custom.delete();
+    end_case("probabilities on multiples of 512", baseline);
   endtask
 
   // Give a CU its number of merge requests and no hypotheses
@@ -1821,21 +1857,27 @@ module jird_mvre_tb;
     end
     end_case("AMVP before picture start", baseline);
 
-    // Case: the same timing, with pictures that alternate between low-delay and random-access references
-    // The last CU's neighbors are intra and every collocated block is bi-predicted, so its temporal AMVP source leads and
-    // takes its MV from the list that the picture's later references select. The hypotheses of CUs 1 and 2 come after the
-    // next picture's start, and every hypothesis must keep the settings that its AMVP request was served with.
+    // Case: the same timing, with pictures that alternate between no later reference and exactly one
+    // Each of the eight references in turn is the only one after the current POC, so every later-reference flag is set
+    // and cleared alone across a picture start. The last CU's neighbors are intra and every collocated block is
+    // bi-predicted, so its temporal AMVP source leads and takes its MV from the list that the flags select. With
+    // collocated_from_l0 at 0 that choice differs between the two kinds of picture for list 1 targets only, so every
+    // hypothesis is on list 1.
+    // CU 0's hypotheses wait for the next picture's start. CUs 0 and 1 then hold both predictor sets, CU 2's build stops
+    // at its last reference and CU 3's whole build waits in the builder until after the start, while every hypothesis
+    // must keep the settings that its AMVP request was served with.
     begin_case("AMVP request just before a picture start that changes the later references", baseline);
     begin
       picture_t pictures [$];
       int first_record;
-      for (int index = 0; index < 7; index++) begin
+      for (int index = 0; index < 17; index++) begin
         p = traffic.random_picture(50 + index, 128, 128, 1);
         p.temporal = 1;
-        for (int r = 0; r < 4; r++) begin
-          p.ref_poc[0][r] = p.poc - 2 * (r + 1);
-          p.ref_poc[1][r] = index % 2 == 0 ? p.poc + 2 * (r + 1) : p.poc - 2 * (r + 2);
-        end
+        p.collocated_from_l0 = 0;
+        p.refs = '{4, 4};
+        for (int l = 0; l < 2; l++)
+          for (int r = 0; r < 4; r++)
+            p.ref_poc[l][r] = index % 2 == 1 && 4 * l + r == index / 2 ? p.poc + 2 * (r + 1) : p.poc - 2 * (r + 1) - 8 * l;
         pictures.push_back(p);
       end
       traffic.custom[0] = {};
@@ -1847,6 +1889,7 @@ module jird_mvre_tb;
       end
       traffic.collocated_bi = 1;
       traffic.collocated_intra_pct = 0;
+      traffic.hyp_list = 1;
       first_record = traffic.records.size();
       mark = traffic.ctu_starts.size();
       base_cu = cu_accepted;
@@ -1855,18 +1898,19 @@ module jird_mvre_tb;
       traffic.custom.delete();
       traffic.collocated_bi = 0;
       traffic.collocated_intra_pct = 20;
-      for (int index = 0; index < 6; index++) begin
+      traffic.hyp_list = -1;
+      for (int index = 0; index < 16; index++) begin
         cu_record_t last;
         int start;
         last = traffic.records[first_record + 4 * index + 3];
         start = traffic.ctu_starts[mark + index + 1];
         traffic.wb_queue[start - base_wb].need_cu = last.amvp + 1;
-        traffic.wb_queue[start - base_wb].delay = index;
+        traffic.wb_queue[start - base_wb].delay = index % 6;
         traffic.cu_queue[last.amvp - base_cu].need_ring = traffic.wb_queue[start - base_wb].need_ring;
 
-        // Hold the hypotheses of CUs 1 and 2 until after the start, so that the last CU's build waits for a set across it
+        // Hold the hypotheses of CU 0 and all behind them until after the start
         foreach (traffic.hyp_queue[i])
-          if (traffic.hyp_queue[i].need_cu == traffic.records[first_record + 4 * index + 1].amvp + 1) begin
+          if (traffic.hyp_queue[i].need_cu == traffic.records[first_record + 4 * index].amvp + 1) begin
             traffic.hyp_queue[i].need_wb = start + 1;
             traffic.hyp_queue[i].delay = 12;
             break;
@@ -2204,6 +2248,96 @@ module jird_mvre_tb;
     wait_idle("status after illegal beats");
     $display("CASE illegal beats counted: %0d", model.illegal_beats);
     end_case("ring", baseline);
+
+    // Case: a register write whose transfer meets a first-of-picture CTU start, one core cycle later in each step
+    // The copy lands before the write, in its cycle or after it. Either way the active register must hold the written
+    // value exactly when STATUS bit 0 is set, since the write is performed once.
+    begin_case("ring write meeting a first-of-picture CTU start at each cycle of its transfer", baseline);
+    ring_gap_pct = 0;
+    ring_out_ready_pct = 100;
+    copy_against_write();
+    end_case("ring write against picture start", baseline);
+  endtask
+
+  function automatic item_t picture_start_beat();
+    item_t beat;
+    beat = traffic.item('0);
+    beat.data[95:92] = 4'd1;
+    beat.data[10] = 1'b1;
+    beat.data[11] = 1'b1;
+    return beat;
+  endfunction
+
+  task automatic copy_against_write();
+    logic [31:0] previous;
+    item_t beat;
+    int after_write;
+    int before_write;
+    after_write = 0;
+    before_write = 0;
+    void'(model.register_read(8'h14, previous));
+    for (int step = 0; step < 80; step++) begin
+      logic [31:0] value;
+      logic [31:0] active;
+      logic [31:0] status;
+      int writes;
+      value = 32'h7100 + step;
+
+      // Fill the next collocated buffer, so that the start takes effect a few cycles after it is accepted
+      traffic.push_collocated(0, 0, traffic.picture);
+      while (col_accepted < traffic.col_count)
+        @(posedge core_clk);
+
+      // Release the start step core cycles after the write's last flit
+      beat = picture_start_beat();
+      beat.need_trigger = trigger + 1;
+      void'(traffic.push_wb(beat));
+      writes = ring_writes_sent;
+      traffic.ring_write(0, 8'h14, value, 0);
+      while (ring_writes_sent == writes)
+        @(posedge core_clk);
+      repeat (step) @(posedge core_clk);
+      trigger++;
+
+      // Read the active copy and the status
+      ring_probe = 1;
+      traffic.ring_read(0, 8'h54, 0);
+      traffic.ring_read(0, 8'h20, 0);
+      wait_idle("ring write against picture start");
+      ring_probe = 0;
+      if (probe_values.size() != 2) begin
+        fail($sformatf("step %0d: %0d probe reads answered, expected 2", step, probe_values.size()));
+        probe_values.delete();
+        continue;
+      end
+      active = probe_values.pop_front();
+      status = probe_values.pop_front();
+      $display("CASE step %0d: active %h, copy status bit %b", step, active, status[0]);
+      if (active === value)
+        after_write++;
+      else if (active === previous)
+        before_write++;
+      else
+        fail($sformatf("step %0d: active COL_REF1_POC[3] %h, expected %h or %h", step, active, previous, value));
+      if (status[0] !== (active === value))
+        fail($sformatf("step %0d: copy status bit %b with active COL_REF1_POC[3] %h after the write of %h",
+                       step, status[0], active, value));
+      previous = value;
+    end
+    $display("CASE copy after the write in %0d steps, before it or in its cycle in %0d", after_write, before_write);
+    if (after_write == 0 || before_write == 0)
+      fail("the CTU starts did not fall on both sides of the write");
+
+    // Bring the model back in step: a write, then a start that waits for its response
+    traffic.ring_write(0, 8'h14, 32'h0, 0);
+    traffic.push_collocated(0, 0, traffic.picture);
+    beat = picture_start_beat();
+    beat.need_ring = traffic.ring_requests;
+    void'(traffic.push_wb(beat));
+    wait_idle("picture start after the write");
+    traffic.ring_read(0, 8'h54, 0);
+    traffic.ring_read(0, 8'h20, 0);
+    wait_idle("active set after the write");
   endtask
 
   // Watchdog of the whole run

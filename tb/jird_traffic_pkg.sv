@@ -36,6 +36,8 @@ package jird_traffic_pkg;
     int tag;
     bit merge_first;
     int illegal_delay;
+    bit own_snapshot;
+    logic [14:0] probability;
   } cu_t;
 
   // Stream positions of the beats of one CU
@@ -102,6 +104,7 @@ package jird_traffic_pkg;
     bit config_readback = 0;
     int illegal_pct = 0;
     int temporal_pct = 80;
+    int hyp_list = -1;
     bit early_header = 0;
     bit early_snapshot = 0;
     bit skip_snapshot = 0;
@@ -326,9 +329,12 @@ package jird_traffic_pkg;
         keys = '{(y + h - 1) * 1024 + x - 1, (y - 1) * 1024 + x + w - 1, (y - 1) * 1024 + x + w,
                  (y + h) * 1024 + x - 1, (y - 1) * 1024 + x - 1};
         keys.shuffle();
+        // Check that a key exists before reading it, outside the same && expression: Verilator evaluated both operands
+        // and added the missing key with the run's start value, all ones in the mutant runs
         foreach (keys[i])
-          if (x > 0 && y > 0 && written.exists(keys[i]) && inter(written[keys[i]]))
-            return written[keys[i]];
+          if (x > 0 && y > 0 && written.exists(keys[i]))
+            if (inter(written[keys[i]]))
+              return written[keys[i]];
         if (recent.size() > 0)
           return recent[$urandom_range(0, recent.size() - 1)];
       end
@@ -468,6 +474,8 @@ package jird_traffic_pkg;
       cu.tag = -1;
       cu.merge_first = 0;
       cu.illegal_delay = -1;
+      cu.own_snapshot = 0;
+      cu.probability = '0;
       return cu;
     endfunction
 
@@ -536,6 +544,16 @@ package jird_traffic_pkg;
       void'(push_cu(beat));
     endfunction
 
+    function void push_snapshot_of(int need_wb, logic [14:0] probability);
+      item_t beat;
+      beat = item({128'b0, 4'd0, {4{probability}}});
+      beat.need_wb = need_wb;
+      void'(push_cu(beat));
+      beat = item({128'b0, 4'd1, {4{probability}}});
+      beat.need_wb = need_wb;
+      void'(push_cu(beat));
+    endfunction
+
     function logic [14:0] random_probability();
       case ($urandom_range(0, 4))
         0: return $urandom_range(0, 600);
@@ -550,6 +568,8 @@ package jird_traffic_pkg;
       int list;
       longint x, y;
       list = picture.refs[1] > 0 ? $urandom_range(0, 1) : 0;
+      if (hyp_list >= 0 && picture.refs[1] > 0)
+        list = hyp_list;
       slot = '0;
       if ($urandom_range(0, 2) == 0 || !inter(nearby)) begin
         x = random_mv();
@@ -647,6 +667,10 @@ package jird_traffic_pkg;
         record.first_request = -1;
         record.last_request = -1;
         record.written = motion;
+
+        // Snapshot of the CU's own, every context at one probability
+        if (cu.own_snapshot)
+          push_snapshot_of(need_wb, cu.probability);
 
         // Merge and read requests
         if (cu.merge_first)
