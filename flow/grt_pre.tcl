@@ -7,6 +7,18 @@ set ::clock_tree_built 1
 source $::env(JIRD_READ_SDC)
 source $::env(JIRD_SCAN_TIMING)
 
+# Let incremental routing pass with overflow
+# The stock stage reroutes after power recovery without -allow_congestion, so any overflow left after the first routing would stop it there. The detailed router takes what remains.
+if {[info commands ::jird_stock_global_route] eq ""} {
+  rename ::global_route ::jird_stock_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::jird_stock_global_route {*}$args]
+  }
+}
+
 # Double spacing on the clock trunk
 # A trunk net drives only the tree's own buffers, from the clock port down to the leaf buffers' inputs. The rule keeps the default width, because double-width trunk wires met their vias in notched shapes on M2 to M5, which the router could not clear (Rect Only).
 create_ndr -name clock_trunk -spacing {*2}

@@ -260,3 +260,92 @@ Run 19 is ``make final NUM_CORES=7`` on run 16's placed database (commit eff3127
 
 The 96 clock gates of the neighbor stores now join the five of run 17 on the tree that the builder keeps for clock pins that are not registers, three levels deep, while the free registers sit seven or eight levels down. The gated payload flops are therefore clocked far earlier than the rest, and the memories, joined to register leaves after the tree, far later. Bounded setup repair after the tree ended at WNS -142.4 ps with 23,810 failing endpoints (its worst endpoint is a clock gate's test enable, which the flow leaves free so that shift paths get hold repair), and hold repair inserted 15,318 buffers and stopped at -79.4 ps on the address inputs of a line-buffer macro (RSZ-0064). These figures come from the flow's log with placement parasitics. The tree must be rebuilt before the routed figures of this RTL mean anything: the clock gates need to hang on the register tree at the depth where their subtrees end level with the free leaves, as proposed after run 17.
 
+
+Runs 20 to 22: one clock tree
+-----------------------------
+
+Runs 20 to 22 start from run 16's placed database again (commit eff3127's RTL at S = 270.54 um) and rebuild the clock tree with the flow of commits 7cf5fd0 and 56014d4. The figures below come from the flow's log at the tree step, with placement parasitics at SS unless a corner is named.
+
+The tree builder now builds ``core_clk`` as one tree with every clock gate as a plain sink (``-no_insertion_delay``), and ``flow/cts_balance.tcl`` moves each gate up its own branch after it. A trial on run 16's database, with the tree built and balanced but not repaired, shows where the latency went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins (SS, placement parasitics)
+     - Builder's own balancing (as run 19)
+     - One tree, before balancing
+     - One tree, balanced
+   * - Free registers (12,653)
+     - 578 to 629 ps
+     - 408 to 463 ps
+     - 393 to 444 ps
+   * - Gated registers, group means
+     - 579 to 606 ps
+     - about 580 ps, behind gates at 416 to 431 ps
+     - 378 to 428 ps
+   * - Memory clock pins
+     - 624 to 847 ps
+     - 452 to 682 ps
+     - 458 to 531 ps
+
+The builder's own balancing had put the gates on a short tree and then delayed every free register by five buffers (``delaybuf_18`` to ``delaybuf_22``, 140 ps) to match them, and the clock port took 92 ps, because the SDC's BUFx2 driving cell drove 103 um of wire to the root. A BUFx12 at the port now takes that wire.
+
+Run 20 put this tree through the flow's bounded setup repair and its hold repair. Setup ended at -14.7 ps with 46 failing endpoints, against -142.4 ps and 23,810 in run 19, and hold repair inserted 16,677 buffers and stopped at -41.8 ps at FF. 11,623 of those buffers sat in the neighbor stores, and the sampled ones were on scan inputs. A shift path joins a flop's inverted output straight to the next scan input, so every chain link between two leaf clock nets needs a hold buffer once the leaves are 20 ps apart. Run 20's global routing was stopped while it was still removing overflow in the neighbor stores, where the branches behind the store gates carried the trunk's double-spacing rule.
+
+Run 21 let the gates lead the free registers by 25 ps and moved the memory buffers once more against their pins' arrival. Its hold endpoints before repair fell only from 15,531 to 15,410, which confirmed that the scan links and not the store writes needed the buffers, and it was stopped.
+
+Run 22 stitches the chains again after the tree, ordered by leaf clock net (2,647 groups), and keeps the trunk rule off the branches behind the gates (93 trunk nets):
+
+.. code-block:: text
+
+   [INFO FLW-0960] clock balance: 12653 free registers at 374.5 ps on average, 101 clock gates
+   [INFO FLW-0965] clock balance: free registers at 410.4 ps after the moves, 15 gates or groups moved again
+   [INFO FLW-0966] clock balance: 20 memory buffers moved again
+   scan_stitch: core flops in 2647 order groups
+   [INFO RSZ-0046] Found 3644 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5919 hold buffers.
+   worst slack max -36.13
+   worst slack min 4.88
+   tns max -1115.25
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree step
+     - Run 19
+     - Run 20
+     - Run 22
+   * - Setup WNS at SS (ps)
+     - -142.4
+     - -14.7
+     - -36.1
+   * - Setup endpoints failing after repair
+     - 23,810
+     - 46
+     - 94
+   * - Hold endpoints failing before repair
+     - not read
+     - 15,531
+     - 3,644
+   * - Hold buffers
+     - 15,318
+     - 16,677
+     - 5,919
+   * - Hold WNS at FF after repair (ps)
+     - -79.4
+     - -41.8
+     - +4.9
+
+Setup is 21 ps worse than in run 20, since the gates' 25 ps lead takes that much from paths into the gated registers. The setup skew that the tree step reports (377.7 ps) is between a gated register and its own gate, whose enable path is timed to the gate's early edge, as the specification's *Clocking* section describes.
+
+Global routing of run 22 ended after ten rounds with overflow left:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1141571        597262           52.32%             3 /  0 / 1379
+   M4             1259552        496925           39.45%             4 /  1 / 3383
+   M6              650096        150362           23.13%             4 /  1 / 1416
+   Total          6582596       2505437           38.06%            15 / 10 / 6319
+
+The overflow lies in one area, x = 60 to 90 um and y = 180 to 270 um, at the east side of the line-buffer macros, and is horizontal. The nets in it are mostly the above-left store's own (``neighbor_store/above_left_store``), its gated clock branches and the line buffer's read data. Over a macro only M6 runs horizontally, and the grid takes about 40% of M6 in the left leg, so the store's logic, packed up to the macros' east edge and into the pin channels, has few horizontal tracks there.
