@@ -9,6 +9,7 @@ set ram64_width 16.72
 set ram32_width 8.36
 set ram_height 42.0
 set regfile_width 8.36
+set regfile_height 33.6
 set ram_channel 10.0
 set regfile_channel 14.0
 set back_gap 1.0
@@ -52,11 +53,22 @@ proc jird_place {inst x y orient} {
   $inst setPlacementStatus LOCKED
 }
 
+# Keep the placer out of a pin channel
+# Logic placed in a channel takes the horizontal tracks that the pins need, and the routes over the neighbouring macro have only M6 (run 22). Buffers may still be legalized there.
+proc jird_keep_channel_free {x y width height} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {round(($x + $width) * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
+  $blockage setSoft
+}
+
 # Place a RAM bank: the wide macro faces east and the narrow one west, across one pin channel
 proc jird_place_bank {bank x y} {
-  upvar 1 ram64_width ram64_width ram_channel ram_channel
+  upvar 1 ram64_width ram64_width ram_channel ram_channel ram_height ram_height
   jird_place [dict get $bank fakeram_256x64] $x $y MY
   jird_place [dict get $bank fakeram7_256x32] [expr {$x + $ram64_width + $ram_channel}] $y R0
+  jird_keep_channel_free [expr {$x + $ram64_width}] $y $ram_channel $ram_height
 }
 set bank_width [expr {$ram64_width + $ram_channel + $ram32_width}]
 
@@ -88,6 +100,7 @@ foreach bank_name [lsort -dictionary [dict keys $store_halves]] {
   lassign [lsort -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} [dict get $store_halves $bank_name]] west east
   jird_place $west $x $margin MY
   jird_place $east [expr {$x + $regfile_width + $regfile_channel}] $margin R0
+  jird_keep_channel_free [expr {$x + $regfile_width}] $margin $regfile_channel $regfile_height
   utl::info FLW 925 "macros: candidate store $bank_name at ($x, $margin)"
   set x [expr {$x + $pair_width + $back_gap}]
 }

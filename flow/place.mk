@@ -1,7 +1,7 @@
 # Jird-MVRE placement settings
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
