@@ -314,7 +314,7 @@ The outline is an L: a square of side S with its northeast quarter cut out, wher
    * - SE quadrant
      - The rest of the lanes, the rate and candidate output FIFOs at the east edge, and the candidate store at the southeast corner along the south edge
 
-Macros are placed by the floorplan script, found by their wrapper names, and locked. Each 256 x 96 bank is a ``fakeram_256x64`` (mirrored, pins east) and a ``fakeram7_256x32`` (pins west) facing each other across a 10 um pin channel, 35.08 um wide in all.
+Macros are placed by the floorplan script, found by their wrapper names, and locked. Each 256 x 96 bank is a ``fakeram_256x64`` (mirrored, pins east) and a ``fakeram7_256x32`` (pins west) facing each other across a 10 um pin channel, 35.08 um wide in all. Every pin channel carries a soft placement blockage, so that the placer leaves it to the pins' wires and only buffers are legalized into it. Over a macro only M6 runs horizontally, and the grid takes about 40% of it in the left leg, so logic packed into the channels and against the macros' east side overflowed global routing there (run 22). For the same reason the placement density target is 0.56, a little above the utilization at RTL freeze, so that the neighbor stores spread away from the macros.
 
 .. list-table::
    :header-rows: 1

@@ -7,6 +7,11 @@ set ::clock_tree_built 1
 source $::env(JIRD_READ_SDC)
 source $::env(JIRD_SCAN_TIMING)
 
+# Give the horizontal layers more of their tracks
+# Run 23 left 838 overflow after ten rounds, almost all of it on M4 and M6 beside the line-buffer macros, where only M6 runs horizontally over a macro. The stock 0.25 stays on the other layers.
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
+
 # Let incremental routing pass with overflow
 # The stock stage reroutes after power recovery without -allow_congestion, so any overflow left after the first routing would stop it there. The detailed router takes what remains.
 if {[info commands ::jird_stock_global_route] eq ""} {
