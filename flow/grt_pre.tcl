@@ -8,21 +8,10 @@ source $::env(JIRD_READ_SDC)
 source $::env(JIRD_SCAN_TIMING)
 
 # Give the horizontal layers more of their tracks
-# Run 23 left 838 overflow after ten rounds, almost all of it on M4 and M6 beside the line-buffer macros, where only M6 runs horizontally over a macro. The stock 0.25 stays on the other layers.
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M6 0.15
-
-# Let incremental routing pass with overflow
-# The stock stage reroutes after power recovery without -allow_congestion, so any overflow left after the first routing would stop it there. The detailed router takes what remains.
-if {[info commands ::jird_stock_global_route] eq ""} {
-  rename ::global_route ::jird_stock_global_route
-  proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    uplevel 1 [list ::jird_stock_global_route {*}$args]
-  }
-}
+# Run 23 left 838 overflow after ten rounds, almost all of it on M4 and M6 beside the line-buffer macros, where only M6 runs horizontally over a macro, and 444 with 0.15 on both (269 on M4, 73 on M5). The stock stage cannot go on with any overflow left, because its incremental reroute then drops the routes (EST-0005). The stock 0.25 stays on the other layers.
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.10
 
 # Double spacing on the clock trunk
 # A trunk net drives only the tree's own buffers, from the clock port down to the leaf buffers' inputs. The rule keeps the default width, because double-width trunk wires met their vias in notched shapes on M2 to M5, which the router could not clear (Rect Only).

@@ -6,8 +6,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Overflow left after ten rounds is passed on to the detailed router, which clears small amounts, and the congestion report shows where it is. Thirty rounds took over an hour at this size in run 19 without ending.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The stock stage cannot go on with overflow left, because its incremental reroute after power recovery then drops the routes (EST-0005), so global routing must end clean. Thirty rounds are allowed.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 30
