@@ -349,3 +349,36 @@ Global routing of run 22 ended after ten rounds with overflow left:
    Total          6582596       2505437           38.06%            15 / 10 / 6319
 
 The overflow lies in one area, x = 60 to 90 um and y = 180 to 270 um, at the east side of the line-buffer macros, and is horizontal. The nets in it are mostly the above-left store's own (``neighbor_store/above_left_store``), its gated clock branches and the line buffer's read data. Over a macro only M6 runs horizontally, and the grid takes about 40% of M6 in the left leg, so the store's logic, packed up to the macros' east edge and into the pin channels, has few horizontal tracks there.
+
+Run 23: free pin channels
+-------------------------
+
+Run 23 keeps synthesis and the floorplan's outline and places the design again with two changes (commit 66ce226). Each macro pin channel gets a soft placement blockage, and the placement density target falls from 0.62 to 0.56, so that the neighbor stores spread away from the line-buffer macros. The clock tree step, with the flow of runs 20 to 22, gave:
+
+.. code-block:: text
+
+   [INFO FLW-0960] clock balance: 12653 free registers at 408.3 ps on average, 101 clock gates
+   [INFO FLW-0965] clock balance: free registers at 434.1 ps after the moves, 16 gates or groups moved again
+   scan_stitch: core flops in 2676 order groups
+   [INFO RSZ-0094] Found 2464 endpoints with setup violations.
+   [INFO RSZ-0046] Found 4223 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 9387 hold buffers.
+   worst slack max -94.76
+   worst slack min 7.47
+   tns max -83373.90
+
+The spread placement costs setup. Before repair 2,464 endpoints fail, against 457 in run 20, and the bounded repair ends at -94.8 ps with 1,974 endpoints failing, against run 22's -36.1 ps. The free registers also sit 34 ps later, since the tree spans more wire.
+
+Global routing overflowed less, but still ended with overflow after ten rounds: 838 at the stock layer adjustment, and 444 with 0.15 on M4 and M6. Both times the stock stage then stopped in its incremental reroute after power recovery (EST-0005), which drops the routes when overflow is left, so routing must end clean. With 0.10 on M4 and M6, 0.20 on M5 and up to 30 rounds, it did:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1141011        592295           51.91%             0 /  0 /  0
+   M4             1417011        522723           36.89%             0 /  0 /  0
+   M6              763204        153147           20.07%             0 /  0 /  0
+   Total          6863238       2490952           36.29%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1780063 um
+   [INFO GRT-0303] Global routing runtime = 00:07:59
+
+The lower adjustments leave the detailed router less slack on M4 and M6. Whether it converges there is the test of this run.
