@@ -206,8 +206,50 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - not routed
      - not read
      - *First pass to GDS*
+   * - 20
+     - RTL of run 16, one clock tree with the gates moved up their branches, port buffer
+     - global route, stopped while removing overflow
+     - -14.7 (after the tree)
+     - not read
+     - -41.8 (after the tree)
+     - not read
+     - not routed
+     - not read
+     - *First pass to GDS*
+   * - 21
+     - run 20 with the gates 25 ps ahead
+     - hold repair after the tree, stopped
+     - -30.4 (after the tree)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - *First pass to GDS*
+   * - 22
+     - run 21 with the chains stitched again by leaf clock net
+     - global route, stopped by the stock stage (GRT-0116)
+     - -36.1 (after the tree)
+     - -1,115 (after the tree)
+     - +4.9 (after the tree)
+     - 6,319
+     - not routed
+     - not read
+     - *First pass to GDS*
+   * - 23
+     - run 22's flow, pin channels kept free, placement density 0.56
+     - global route without overflow, then detailed route
+     - -94.8 (after the tree)
+     - -83,374 (after the tree)
+     - +7.5 (after the tree)
+     - 0
+     - see the record
+     - not read
+     - *First pass to GDS*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
+
+Runs 20 to 23 take the RTL of run 16 (commit eff3127) through the rebuilt clock tree; runs 20 to 22 reuse run 16's placement, and run 23 places it again.
 
 Runs 17 and 18 take the RTL of run 7 (before the timing changes) through the clock tree and routing, to develop the later stages while the RTL was reworked. They reuse run 7's synthesis and floorplan, whose inputs were unchanged, and run 18 starts from run 17's clock tree.
 
