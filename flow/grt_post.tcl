@@ -16,7 +16,9 @@ set_dont_touch $trunk_nets
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
-repair_timing_helper -hold
+# Bound hold repair
+# In run 23 it took 1,670 rounds to bring TNS from -13,110 to -3,614 ps with one endpoint stuck at -71.3 ps, so the rest is left to the repair after detailed routing.
+repair_timing_helper -hold -max_iterations 300
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
