@@ -393,4 +393,4 @@ Gate-level simulation of the synthesized netlist
    FAIL  gatesim      0 of 11 items passed, 259 s
            fail synth/test=workload: fails from seed3: BENCH FAIL: 1 mismatches, first: unexpected candidate 3b06bbdf5a1fe6b1a7000ebe19ca9a44, after: MISMATCH cycle 2: unexpected candidate 3b06bbdf5a1fe6b1a7000ebe19ca9a44
 
-The candidate leaves in cycle 2, while ``core_rst_n`` is still asserted and before the first test case starts. Only the two synchronizer flops of ``core_reset_sync`` are cleared at once when the reset is asserted. The two plain flops behind them, whose output resets the logic and masks every valid and ready, hold their power-up values for two more clock edges. If those values read as released, a candidate register that powered up full is shown at ``cand_valid``. The RTL bench starts every flop at zero or one, so it never sees this. The fix is in the RTL: mask the port valids and readies also with the synchronizer's own output, which is cleared asynchronously, so that no port offers or takes a transfer from the moment the reset is asserted. That changes the RTL, so it waits for the next synthesis, and gatesim stays a listed miss until then.
+The candidate leaves in cycle 2, while ``core_rst_n`` is still asserted and before the first test case starts. The cause below is read from the reset path and was not traced in the simulation. Only the two synchronizer flops of ``core_reset_sync`` are cleared at once when the reset is asserted. The two plain flops behind them, whose output resets the logic and masks every valid and ready, hold their power-up values for two more clock edges. If those values read as released, a candidate register that powered up full is shown at ``cand_valid``. The RTL bench starts every flop at zero or one, so it never sees this. The fix is in the RTL: mask the port valids and readies also with the synchronizer's own output, which is cleared asynchronously, so that no port offers or takes a transfer from the moment the reset is asserted. That changes the RTL, so it waits for the next synthesis, and gatesim stays a listed miss until then.
