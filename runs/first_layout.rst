@@ -367,7 +367,7 @@ Run 23 keeps synthesis and the floorplan's outline and places the design again w
    worst slack min 7.47
    tns max -83373.90
 
-The spread placement costs setup. Before repair 2,464 endpoints fail, against 457 in run 20, and the bounded repair ends at -94.8 ps with 1,974 endpoints failing, against run 22's -36.1 ps. The free registers also sit 34 ps later, since the tree spans more wire.
+The spread placement costs setup. ``make timing`` on run 23's placed database gives WNS -92.2 ps and TNS -34,481 ps at SS (run 16: -36.8 ps and -2,443 ps), with hold at -4.2 ps at FF before repair, and ``make check-floorplan`` passes with 52.8% utilization. The worst paths run from ``neighbor_store/lookup_valid`` in the north-west to ``collocated_store/next_landed`` on the south edge, 14 cells deep, and the whole group of ``next_landed`` bits fails by 89 to 92 ps. The density target trades this setup for routability, and a target between 0.56 and 0.62, with the channels kept free, has not been tried. Before repair 2,464 endpoints fail, against 457 in run 20, and the bounded repair ends at -94.8 ps with 1,974 endpoints failing, against run 22's -36.1 ps. The free registers also sit 34 ps later, since the tree spans more wire.
 
 Global routing overflowed less, but still ended with overflow after ten rounds: 838 at the stock layer adjustment, and 444 with 0.15 on M4 and M6. Both times the stock stage then stopped in its incremental reroute after power recovery (EST-0005), which drops the routes when overflow is left, so routing must end clean. With 0.10 on M4 and M6, 0.20 on M5 and up to 30 rounds, it did:
 
