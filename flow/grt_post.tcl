@@ -12,13 +12,11 @@ foreach net [$block getNets] {
 }
 set_dont_touch $trunk_nets
 
-# Repair slew, capacitance and hold on global-route parasitics
+# Repair slew and capacitance on global-route parasitics
+# Hold is repaired after the tree only. On run 23's global-route parasitics hold repair took 1,670 rounds to bring TNS from -13,110 to -3,614 ps with one scan input stuck at -71.3 ps, and -max_iterations did not stop it, so the rest is left to a repair on the routed database.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
-# Bound hold repair
-# In run 23 it took 1,670 rounds to bring TNS from -13,110 to -3,614 ps with one endpoint stuck at -71.3 ps, so the rest is left to the repair after detailed routing.
-repair_timing_helper -hold -max_iterations 300
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
