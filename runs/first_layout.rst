@@ -394,3 +394,16 @@ Gate-level simulation of the synthesized netlist
            fail synth/test=workload: fails from seed3: BENCH FAIL: 1 mismatches, first: unexpected candidate 3b06bbdf5a1fe6b1a7000ebe19ca9a44, after: MISMATCH cycle 2: unexpected candidate 3b06bbdf5a1fe6b1a7000ebe19ca9a44
 
 The candidate leaves in cycle 2, while ``core_rst_n`` is still asserted and before the first test case starts. The cause below is read from the reset path and was not traced in the simulation. Only the two synchronizer flops of ``core_reset_sync`` are cleared at once when the reset is asserted. The two plain flops behind them, whose output resets the logic and masks every valid and ready, hold their power-up values for two more clock edges. If those values read as released, a candidate register that powered up full is shown at ``cand_valid``. The RTL bench starts every flop at zero or one, so it never sees this. The fix is in the RTL: mask the port valids and readies also with the synchronizer's own output, which is cleared asynchronously, so that no port offers or takes a transfer from the moment the reset is asserted. That changes the RTL, so it waits for the next synthesis, and gatesim stays a listed miss until then.
+
+Run 23 at global route
+----------------------
+
+The stage's hold repair on global-route parasitics found 2,603 failing endpoints. It took 1,670 rounds to bring hold TNS from -13,110 to -3,614 ps, with one scan input (``neighbor_store/above_left_store/payload_inverted[2396]``) stuck at -71.3 ps, and a second try with ``-max_iterations 300`` ran past round 420, so both were stopped and hold repair was taken out of the stage (commit of ``flow/grt_post.tcl``). Slew and capacitance repair then inserted 328 buffers on 179 nets, and the estimate at the end of the stage was:
+
+.. code-block:: text
+
+   worst slack max -160.73
+   worst slack min -94.11
+   tns max -95699.13
+
+Setup is 66 ps worse than after the tree, on the same placement, and hold is unrepaired. No repair runs after detailed routing yet, so these misses reach the final layout. A repair on the routed database, with the extracted parasitics, is the next step of the flow.
