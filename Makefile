@@ -28,7 +28,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	PLATFORM_DIR=$(PLATFORM_COPY) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)' \
-	JIRD_TEST_FREE=1
+	JIRD_TEST_FREE=1 \
+	PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl
 
 .PHONY: all platform inputs synth floorplan place cts grt route final gds signoff views cells check-floorplan early ci-flow ci timing routed-timing image layout-image clean-flow
 

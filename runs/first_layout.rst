@@ -407,3 +407,24 @@ The stage's hold repair on global-route parasitics found 2,603 failing endpoints
    tns max -95699.13
 
 Setup is 66 ps worse than after the tree, on the same placement, and hold is unrepaired. No repair runs after detailed routing yet, so these misses reach the final layout. A repair on the routed database, with the extracted parasitics, is the next step of the flow.
+
+Run 23 detailed route
+---------------------
+
+Detailed routing of run 23 at 14 threads took about 14 minutes an iteration at first and converged slowly, with violations spread over M2 to M5 rather than in one place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+   * - 0
+     - 119,379
+   * - 1
+     - 52,234
+   * - 2
+     - 51,914
+   * - 3
+     - 23,353
+
+After iteration 3 the largest classes were end-of-line keep-out (3,174 on M2, 2,266 on M3, 2,883 on M4) and shorts (1,922 on M2, 1,204 on M3, 1,307 on M4). Run 17, at the stock layer adjustment and with 0 overflow as well, had 17,759 after iteration 2 and 3,921 after iteration 3, so the lower adjustment on M4 and M6 left the router too little room. The first try ran with the flow's end of 30 iterations and was stopped after iteration 2, because it could not end in the session. The run was started again from the same global route with ``DETAILED_ROUTE_END_ITERATION=4`` on make's command line, to reach a GDS: it stops after iteration 4, with the violations that remain, and ``make final`` then fills and streams that layout as it is.
