@@ -426,5 +426,58 @@ Detailed routing of run 23 at 14 threads took about 14 minutes an iteration at f
      - 51,914
    * - 3
      - 23,353
+   * - 4
+     - 15,862
 
 After iteration 3 the largest classes were end-of-line keep-out (3,174 on M2, 2,266 on M3, 2,883 on M4) and shorts (1,922 on M2, 1,204 on M3, 1,307 on M4). Run 17, at the stock layer adjustment and with 0 overflow as well, had 17,759 after iteration 2 and 3,921 after iteration 3, so the lower adjustment on M4 and M6 left the router too little room. The first try ran with the flow's end of 30 iterations and was stopped after iteration 2, because it could not end in the session. The run was started again from the same global route with ``DETAILED_ROUTE_END_ITERATION=4`` on make's command line, to reach a GDS: it stops after iteration 4, with the violations that remain, and ``make final`` then fills and streams that layout as it is.
+
+Run 23 final layout and sign-off
+--------------------------------
+
+``make final`` filled and streamed run 23's routed layout with the violations left after iteration 4. The stock final report stopped on a system-reserved obstruction (ODB-1111) that it tried to delete, and ``flow/final_pre.tcl`` now keeps those. The final report counts 383,633 instances (taps and fill included) and 51,363 um2, and its own drop analysis gave:
+
+.. code-block:: text
+
+   Net              : VDD
+   Worstcase IR drop: 5.62e-02 V
+   Percentage drop  : 8.92 %
+   Net              : VSS
+   Worstcase IR drop: 5.71e-02 V
+   Percentage drop  : 9.06 %
+
+That analysis is the flow's and not signoff's, and its source points were not compared with the boundary pins that the specification gives. Either way it is far over 3%.
+
+The project's scripts ran on the final results (``make -k -j 6 check-scan-shift check-four-state check-gds-layers check-vt-share check-clock-tree check-utilization NUM_CORES=2``):
+
+.. code-block:: text
+
+   check_vt_share: SLVT 0 of 175147 standard cells = 0.00% (limit 25%)
+   check_vt_share: PASS
+   check_gds_layers: FAIL: layer 26/0 is not in the platform's layer map
+   check_gds_layers: 0 shapes above M7 in the whole hierarchy
+   check_gds_layers: FAIL
+   four_state: PASS
+   check_floorplan: cells 24822 um2, free rows 43690 um2, utilization 56.8%
+   check_floorplan: PASS
+   clock_tree: func  SS core_clk 28392 sinks  insertion  625.6 ps (neighbor_store/above_left_store/payload_inverted[2375]$_DFF_P_/CLK)  earliest  361.5 ps (neighbor_store/left_column_store/payload[1875]$_DFF_P_/CLK)  skew 264.2 ps
+   clock_tree: func  SS ring_clk   145 sinks  insertion  101.9 ps  skew   3.3 ps
+
+The eight shapes on layer 26/0 sit in the top cell. Neither the platform's layer properties nor its stream map name that layer, so the layer check cannot place it and fails, as it is written to. Where the shapes come from was not traced. The routed clock tree is far from the tree step's estimate: the latest sinks are payload flops of the above-left store, whose gated branches run through the congested, unfinished routing around the line-buffer macros. The clock tree check's other corners and the scan shift check were still running when this was written.
+
+The whole ``signoff run signoff/jird_mvre.toml -j 10 --out build/signoff/full --record`` was started on the final layout at the same time. These checks had ended when this was written:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  bench        14 of 14 items passed, 90 s
+   FAIL  structure    5 of 6 items passed, 102 s
+           fail unread_input: 39 unread inputs not listed under [[allow]] what = "unread_input": col_data[104], col_data[105], col_data[106], col_data[107], col_data[108] and 34 more
+   PASS  design       14 of 14 items passed, 117 s
+   PASS  coverage     3 of 3 items passed, 191 s
+   PASS  grid         7 of 7 items passed, 209 s
+
+The rest of the run (timing in both modes at SS and FF, drop, DRC, LVS, gate-level simulation of the final netlist, equivalence, crossings) had not ended, so its verdict is not recorded here. Detailed routing stopped with 15,862 violations, so the DRC check cannot pass, and the timing at global route (-160.7 ps, hold -94.1 ps) says the slack checks cannot either.

@@ -2,39 +2,40 @@
 
 Jird-MVRE builds the VVC merge and AMVP candidate lists for the inter mode decision of a 4K encoder core and gives it the rate, in 1/32 bit, of every motion hypothesis and merge index. It is one flat partition, `jird_mvre`, on ASAP7 with the metal stack cut to M7, to be closed at 943 ps (1.06 GHz) at SS, with 16 SRAM macros behind wrappers and two cost lanes.
 
-![Placed jird_mvre, run 16](runs/placement.png)
+![Routed jird_mvre, run 23 (detailed routing stopped after iteration 4)](runs/layout.png)
 
 The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list rules, ordering, resets), *Jird-MVRE specification* (units, pipeline, floorplan, clocking, grid and the derivation of the main sizes), *Jird-MVRE integration notes* and *Jird-MVRE design review*.
 
 ## State
 
-The design is not signed off, and the RTL is not frozen. The RTL of commit eff3127 meets the placed setup target at the derived die side (run 16), passes the bench with coverage and mutants, and passes the sign-off size check, but two throughput goals are missed (review row R30), and a fix for them changes the RTL. The layout has been taken through the clock tree and global routing only on the older RTL of run 7 (runs 17 and 18), and run 19 takes the RTL of run 16 through the same stages (runs/first_layout.rst). No GDS and no whole sign-off run exist yet, so the layout checks, drop, DRC and LVS have not been judged. Figures that rest on the typical-only SRAM views are estimates.
+The design is not signed off, and the RTL is not frozen. The RTL of commit eff3127 passes the bench with coverage and mutants and the sign-off size check, and meets the placed setup target at the derived die side with the old placement (run 16). Two throughput goals are missed (review row R30). A fix for them exists on the branch `rate` (99.2% and 3.02 cycles, placed WNS -78.8 ps) and is not merged, because it changes the RTL that this layout carries. Run 23 takes commit eff3127's RTL through a rebuilt clock tree, global routing without overflow, detailed routing stopped after iteration 4 with 15,862 violations, fill and GDS (runs/first_layout.rst). Its pin channels are kept free and its placement density is lower, which cost 55 ps of placed setup, and no repair runs after global routing yet, so setup (-160.7 ps) and hold (-94.1 ps) at global route reach the final layout unrepaired. Gate-level simulation of the synthesized netlist fails with one random start of the flops, because a candidate can leave during the first clock edges of reset. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Standard cells | about 50,000; sign-off size check at most 150,000 without buffers and ties | 160,962 after synthesis; 149,790 with buffers and ties aside (size check passed, 210 to spare) | `make synth`, `signoff --only size` on commit eff3127 |
 | Cost lanes | 2 to 4, nearest 50,000 cells | 2 | first synthesis at 4 lanes gave 216,126 cells |
 | Die side S | from 52% over the free area | 270.54 um, L-shaped polygon | *Jird-MVRE specification*, *Die side*; run 15 |
-| Utilization over the free rows | 52% at RTL freeze | 52.7% | `make check-floorplan`, run 16 |
-| Placed setup WNS, SS, `func` | -47 ps or better | -36.8 ps, TNS -2,443 ps (estimate) | `make timing`, run 16, runs/placed_timing.rst |
-| Placed hold WNS, FF, before repair | | +9.7 ps (estimate) | `make timing`, run 16 |
-| Hypothesis rate | at least 100% | 95.8% (miss) | bench `test=workload` under `signoff --only bench`, `make ci` on commit f4c89cc |
-| Merge interval | at most 3.0 cycles | 3.13 (miss) | bench `test=workload`, commit f4c89cc |
-| Merge latency | at most 14 cycles | 6 | bench `test=workload`, commit f4c89cc |
-| Hypothesis rate, CUs of 8 hypotheses | reported | 36.3% | bench `test=short_cu`, commit f4c89cc |
+| Utilization over the free rows | 52% at RTL freeze | 52.8% | `make check-floorplan`, run 23 |
+| Placed setup WNS, SS, `func` | -47 ps or better | -92.2 ps, TNS -34,481 ps (miss, estimate); run 16 at density 0.62: -36.8 ps | `make timing`, run 23, runs/first_layout.rst |
+| Placed hold WNS, FF, before repair | | -4.2 ps (estimate) | `make timing`, run 23 |
+| Hypothesis rate | at least 100% | 95.8% (miss) | bench `test=workload` under `signoff --only bench`, `make ci` on commit 2106acf |
+| Merge interval | at most 3.0 cycles | 3.13 (miss) | bench `test=workload`, commit 2106acf |
+| Merge latency | at most 14 cycles | 6 | bench `test=workload`, commit 2106acf |
+| Hypothesis rate, CUs of 8 hypotheses | reported | 36.3% | bench `test=short_cu`, commit 2106acf |
 | Line and branch coverage | 90% | 99.5% and 98.9% | `signoff --only coverage` on commit 227be58 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor; the draws with `--seed 2` and `--seed 3` leave one survivor each, which changes nothing at the ports (runs/mutants.rst) | `signoff --only mutants` on commit 227be58 |
-| Early sign-off on the placed database | PARTIAL is its best verdict | PARTIAL | `make early`, run 16 |
+| Gate-level simulation, synthesized netlist | every bench run | fails with the third random start: a candidate in cycle 2, during reset (miss) | `signoff --only gatesim`, run 23's netlist |
+| Early sign-off on the placed database | PARTIAL is its best verdict | PARTIAL | `make ci` on commit 2106acf |
 | No control output unknown after reset | Icarus four-state run | PASS | `python3 scripts/check_four_state` on the RTL of commit eff3127 |
-| Insertion delay at SS | 300 ps | 527.7 ps at the tree step, placement parasitics (miss, estimate) | `make cts`, run 17 (RTL of run 7), runs/first_layout.rst |
-| Skew, clock slew | 40 ps, 60 ps | not run by the clock tree check, no routed database | |
-| Global routing overflow | none | 0 | `make route`, runs 17 and 18 (RTL of run 7) |
-| Setup WNS at global route, SS, `func` | | -278.9 ps, TNS -1,285,271 ps (estimate, RTL of run 7) | `make routed-timing`, run 17 |
-| Hold WNS at global route, FF | | -3.9 ps after hold repair (estimate, RTL of run 7) | `make routed-timing`, run 17 |
-| Detailed routing violations | none | 1,361 when stopped after iteration 7 (RTL of run 7) | `make final`, run 17 |
-| Static IR drop | at most 3% per rail | not run, no final layout | |
-| Shapes above M7 in the GDS | none | not run, no GDS | |
-| SLVT share | at most 25% | not run, no final netlist | |
+| Clock tree at the tree step, SS | skew 40 ps, insertion 300 ps | free registers 393 to 444 ps, gated group means 378 to 428 ps, memories 458 to 531 ps (miss, placement parasitics) | trial on run 16's database, runs/first_layout.rst |
+| Setup and hold after the tree | | -94.8 ps and +7.5 ps after bounded repair (estimate) | `make cts`, run 23 |
+| Global routing overflow | none | 0 | `make grt`, run 23 |
+| Detailed routing violations | none | 15,862 after iteration 4, where the run was stopped (miss) | `make route DETAILED_ROUTE_END_ITERATION=4`, run 23 |
+| Clock tree on the routed database, SS | skew 40 ps, insertion 300 ps | skew 264.2 ps, insertion 625.6 ps (miss) | `make check-clock-tree`, run 23 |
+| Utilization of the final database | | 56.8% with the tree, repair and hold buffers | `make check-utilization`, run 23 |
+| Static IR drop | at most 3% per rail | 8.92% on VDD and 9.06% on VSS (miss, the flow's own analysis in the final report, not signoff's) | `make final`, run 23 |
+| Shapes above M7 in the GDS | none | 0 shapes above M7, but the check fails on 8 shapes on layer 26/0 in the top cell, which the platform's layer tables do not name | `make check-gds-layers`, run 23 |
+| SLVT share | at most 25% | 0.00% of 175,147 cells | `make check-vt-share`, run 23 |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -42,9 +43,9 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
     make ci
 
-`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 43 minutes on 8 cores from a clean clone of commit f4c89cc, with an empty HOME, most of it in placement.
+`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took about 40 minutes on 8 cores from a clean clone of commit 2106acf, with an empty HOME, while routing ran beside it.
 
-Other targets: `make place` (the flow through detailed placement), `make cts`, `make route`, `make final` (fill, final report and GDS; `make` alone builds this far), `make views` (the hand-off views: abstract, a Liberty view of each corner written in a session of its own, netlist, SPEF and constraints, in build/handoff), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`. The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. It has not yet been run to its end. `make views` was tried only on a database after the clock tree, with placement parasitics in place of the SPEF.
+Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make final` (fill, final report and GDS; `make` alone builds this far), `make views` (the hand-off views: abstract, a Liberty view of each corner written in a session of its own, netlist, SPEF and constraints, in build/handoff), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`. The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. On run 23 the whole `signoff run` was started on the final layout (with `-j 10` and `--record`, into build/signoff/full) beside the project's scripts, and its result is in runs/first_layout.rst as far as it had come when this was written. `make views` was tried only on a database after the clock tree, with placement parasitics in place of the SPEF.
 
 ## Tools
 
@@ -52,8 +53,10 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- Throughput: requests issue at most every second cycle, because C0 and C1 are read in turn from one single-ported collocated buffer, so each CU's AMVP request costs the merge after it one cycle (*Jird-MVRE design review*, R30). Back-to-back issue from the CU intake's second entry, with reuse of the collocated data already read for the same CU, is the proposed fix.
-- Clock tree: the insertion delay is 528 ps against 300 (run 17), and the clock gates sit on a short tree of their own beside the register tree. With the 96 gates of the neighbor stores, run 19 has 386.5 ps of setup skew and 845 ps of latency at a memory clock pin, so setup and hold after the tree (-142.4 ps and -79.4 ps) say little about the RTL (runs/first_layout.rst).
-- Routing: run 17's detailed routing did not converge with a double-width trunk rule; run 18 gives the trunk double spacing only. The RTL of run 16 has not been taken past placement.
+- Reset: mask the port valids and readies also with the reset synchronizer's own output, which is cleared at once, so that gate-level simulation passes from every power-up state (runs/first_layout.rst, *Gate-level simulation of the synthesized netlist*).
+- Throughput: merge the fix on branch `rate` (review row R30), which leaves 99.2% and 3.02 cycles because of the context snapshot at each CTU start, and close the timing loop through its offer register.
+- Placement: run 23's density of 0.56 routed globally without overflow but lost 55 ps of placed setup against run 16's 0.62, and a target between the two, with the pin channels kept free, has not been tried.
+- Timing after routing: hold is repaired after the tree only, and setup only within a bound there, so the routed database needs a scripted repair with extracted parasitics (an ECO stage), which the flow does not have yet.
+- Clock tree: skew and insertion miss the specification's 40 ps and 300 ps. The level steps of the register tree, about 35 ps, limit how closely a gate or memory can be balanced.
 - Size: the sign-off size check passes with 210 cells to spare, so any RTL change that adds logic must be weighed against it.
-- GDS, power and drop, the whole sign-off run, the hand-off views on a final database, and the RTL freeze.
+- The hand-off views on the final database (`make views`) and the RTL freeze.
