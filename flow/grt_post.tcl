@@ -13,7 +13,7 @@ foreach net [$block getNets] {
 set_dont_touch $trunk_nets
 
 # Repair slew and capacitance on global-route parasitics
-# Hold is repaired after the tree only. On run 23's global-route parasitics hold repair took 1,670 rounds to bring TNS from -13,110 to -3,614 ps with one scan input stuck at -71.3 ps, and -max_iterations did not stop it, so the rest is left to a repair on the routed database.
+# Hold is repaired after the tree only. On run 23's global-route parasitics hold repair took 1,670 rounds to bring TNS from -13,110 to -3,614 ps with one scan input stuck at -71.3 ps, and -max_iterations did not stop it. The rest needs a repair on the routed database, which the flow does not have yet.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
