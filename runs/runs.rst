@@ -238,13 +238,13 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - *First pass to GDS*
    * - 23
      - run 22's flow, pin channels kept free, placement density 0.56
-     - global route without overflow, then detailed route
-     - -94.8 (after the tree)
-     - -83,374 (after the tree)
-     - +7.5 (after the tree)
+     - GDS, detailed routing stopped after iteration 4
+     - -160.7 (global route)
+     - -95,699 (global route)
+     - -94.1 (global route, unrepaired)
      - 0
-     - see the record
-     - not read
+     - 15,862 router violations
+     - 51,363 (final report, with fill and taps)
      - *First pass to GDS*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
