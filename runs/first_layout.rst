@@ -480,4 +480,15 @@ The whole ``signoff run signoff/jird_mvre.toml -j 10 --out build/signoff/full --
    PASS  coverage     3 of 3 items passed, 191 s
    PASS  grid         7 of 7 items passed, 209 s
 
-The rest of the run (timing in both modes at SS and FF, drop, DRC, LVS, gate-level simulation of the final netlist, equivalence, crossings) had not ended, so its verdict is not recorded here. Detailed routing stopped with 15,862 violations, so the DRC check cannot pass, and the timing at global route (-160.7 ps, hold -94.1 ps) says the slack checks cannot either.
+Equivalence then failed:
+
+.. code-block:: text
+
+   FAIL  equiv        4 of 6 items passed, 415 s
+           fail registers: 28 of 28521 registers' next states differ from the synthesised netlist: merge_builder.build_even_word[65], merge_builder.source_temporal[54], ...
+           fail macros: 56 of 1292 macro inputs differ from the synthesised netlist: neighbor_store.g_bank[3].memory.low_macro/addr_in[3], ...
+           note: compared only with scan_en = 0
+
+The 28 registers are 18 bits of ``merge_builder.source_temporal``, one of ``build_even_word``, and the line-buffer queue's ``line_head``, ``line_progress``, ``line_valid`` and the ``f1_b0``/``f1_b1`` forwarding registers of ``neighbor_store``. The 56 macro inputs are address bits 3 to 7, ``ce_in`` and ``we_in`` of all eight line-buffer macros. The final netlist therefore does not do what synthesis made of the RTL on those points, and the layout cannot be signed off until the cause is found. It was not found in the session. The netlist is edited by the project's scripts after synthesis in four places, which are the first suspects in this order: the chains stitched a second time after the tree (``flow/scan_stitch.tcl``, which also removes tie cells and nets left without loads), the clock gates and memory clock pins moved by ``flow/cts_balance.tcl`` together with its removal of idle clock buffers, the scan replacement at the floorplan, and the first stitch after global placement. Whether run 16's placed netlist, before any of the new steps, is equivalent was not checked either.
+
+The rest of the run (timing in both modes at SS and FF, drop, DRC, LVS, gate-level simulation of the final netlist, crossings) had not ended when this was written, so its verdict is not recorded here. Detailed routing stopped with 15,862 violations, so the DRC check cannot pass, and the timing at global route (-160.7 ps, hold -94.1 ps) says the slack checks cannot either.

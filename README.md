@@ -8,7 +8,7 @@ The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list 
 
 ## State
 
-The design is not signed off, and the RTL is not frozen. The RTL of commit eff3127 passes the bench with coverage and mutants and the sign-off size check, and meets the placed setup target at the derived die side with the old placement (run 16). Two throughput goals are missed (review row R30). A fix for them exists on the branch `rate` (99.2% and 3.02 cycles, placed WNS -78.8 ps) and is not merged, because it changes the RTL that this layout carries. Run 23 takes commit eff3127's RTL through a rebuilt clock tree, global routing without overflow, detailed routing stopped after iteration 4 with 15,862 violations, fill and GDS (runs/first_layout.rst). Its pin channels are kept free and its placement density is lower, which cost 55 ps of placed setup, and no repair runs after global routing yet, so setup (-160.7 ps) and hold (-94.1 ps) at global route reach the final layout unrepaired. Gate-level simulation of the synthesized netlist fails with one random start of the flops, because a candidate can leave during the first clock edges of reset. Figures that rest on the typical-only SRAM views are estimates.
+The design is not signed off, and the RTL is not frozen. The RTL of commit eff3127 passes the bench with coverage and mutants and the sign-off size check, and meets the placed setup target at the derived die side with the old placement (run 16). Two throughput goals are missed (review row R30). A fix for them exists on the branch `rate` (99.2% and 3.02 cycles, placed WNS -78.8 ps) and is not merged, because it changes the RTL that this layout carries. Run 23 takes commit eff3127's RTL through a rebuilt clock tree, global routing without overflow, detailed routing stopped after iteration 4 with 15,862 violations, fill and GDS (runs/first_layout.rst). Its pin channels are kept free and its placement density is lower, which cost 55 ps of placed setup, and no repair runs after global routing yet, so setup (-160.7 ps) and hold (-94.1 ps) at global route reach the final layout unrepaired. Gate-level simulation of the synthesized netlist fails with one random start of the flops, because a candidate can leave during the first clock edges of reset. Equivalence of run 23's final netlist with the synthesized one fails on 28 registers and 56 line-buffer macro inputs, for a cause not yet found, which blocks sign-off of this layout. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,6 +53,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
+- Equivalence: find why run 23's final netlist differs from the synthesized one on the line-buffer queue, its macros' address and enables, and `merge_builder.source_temporal` (runs/first_layout.rst, *Run 23 final layout and sign-off*). Check the placed netlist before the new clock and scan steps first.
 - Reset: mask the port valids and readies also with the reset synchronizer's own output, which is cleared at once, so that gate-level simulation passes from every power-up state (runs/first_layout.rst, *Gate-level simulation of the synthesized netlist*).
 - Throughput: merge the fix on branch `rate` (review row R30), which leaves 99.2% and 3.02 cycles because of the context snapshot at each CTU start, and close the timing loop through its offer register.
 - Placement: run 23's density of 0.56 routed globally without overflow but lost 55 ps of placed setup against run 16's 0.62, and a target between the two, with the pin channels kept free, has not been tried.
