@@ -462,7 +462,14 @@ The project's scripts ran on the final results (``make -k -j 6 check-scan-shift 
    clock_tree: func  SS core_clk 28392 sinks  insertion  625.6 ps (neighbor_store/above_left_store/payload_inverted[2375]$_DFF_P_/CLK)  earliest  361.5 ps (neighbor_store/left_column_store/payload[1875]$_DFF_P_/CLK)  skew 264.2 ps
    clock_tree: func  SS ring_clk   145 sinks  insertion  101.9 ps  skew   3.3 ps
 
-The eight shapes on layer 26/0 sit in the top cell. Neither the platform's layer properties nor its stream map name that layer, so the layer check cannot place it and fails, as it is written to. Where the shapes come from was not traced. The routed clock tree is far from the tree step's estimate: the latest sinks are payload flops of the above-left store, whose gated branches run through the congested, unfinished routing around the line-buffer macros. The clock tree check's other corners and the scan shift check were still running when this was written.
+The eight shapes on layer 26/0 sit in the top cell. Neither the platform's layer properties nor its stream map name that layer, so the layer check cannot place it and fails, as it is written to. Where the shapes come from was not traced. The routed clock tree is far from the tree step's estimate: the latest sinks are payload flops of the above-left store, whose gated branches run through the congested, unfinished routing around the line-buffer macros. The clock tree check gave 514.9 ps of insertion and 241.0 ps of skew at TT and 451.9 ps and 231.7 ps at FF in ``func``, and failed at SS and FF, where its limits apply. It did not judge clock slew, because the SDC sets no clock-path maximum transition, so the specification's 60 ps at TT is not checked by anything yet. In ``shift`` the gated registers get no rising edge from OpenSTA and are left out, as the check reports. The scan shift check flushed all 16 chains of the final netlist and passed:
+
+.. code-block:: text
+
+   check_scan_shift: ... top jird_mvre, 28511 scan flops
+   scan_shift: chain 14 core_clk  1891 flops, scan_out inverted
+   scan_shift: chain 15 ring_clk   139 flops, scan_out inverted
+   check_scan_shift: PASS
 
 The whole ``signoff run signoff/jird_mvre.toml -j 10 --out build/signoff/full --record`` was started on the final layout at the same time. These checks had ended when this was written:
 

@@ -31,7 +31,8 @@ The design is not signed off, and the RTL is not frozen. The RTL of commit eff31
 | Setup and hold after the tree | | -94.8 ps and +7.5 ps after bounded repair (estimate) | `make cts`, run 23 |
 | Global routing overflow | none | 0 | `make grt`, run 23 |
 | Detailed routing violations | none | 15,862 after iteration 4, where the run was stopped (miss) | `make route DETAILED_ROUTE_END_ITERATION=4`, run 23 |
-| Clock tree on the routed database, SS | skew 40 ps, insertion 300 ps | skew 264.2 ps, insertion 625.6 ps (miss) | `make check-clock-tree`, run 23 |
+| Clock tree on the routed database | skew 40 ps and insertion 300 ps at SS, slew 60 ps at TT | SS: skew 264.2 ps, insertion 625.6 ps; FF: 231.7 ps, 451.9 ps (miss); slew not judged, because the SDC sets no clock-path limit | `make check-clock-tree`, run 23 |
+| Scan shift through every chain | all 16 chains | PASS, 28,511 scan flops | `make check-scan-shift`, run 23's final netlist |
 | Utilization of the final database | | 56.8% with the tree, repair and hold buffers | `make check-utilization`, run 23 |
 | Static IR drop | at most 3% per rail | 8.92% on VDD and 9.06% on VSS (miss, the flow's own analysis in the final report, not signoff's) | `make final`, run 23 |
 | Shapes above M7 in the GDS | none | 0 shapes above M7, but the check fails on 8 shapes on layer 26/0 in the top cell, which the platform's layer tables do not name | `make check-gds-layers`, run 23 |
