@@ -498,4 +498,32 @@ Equivalence then failed:
 
 The 28 registers are 18 bits of ``merge_builder.source_temporal``, one of ``build_even_word``, and the line-buffer queue's ``line_head``, ``line_progress``, ``line_valid`` and the ``f1_b0``/``f1_b1`` forwarding registers of ``neighbor_store``. The 56 macro inputs are address bits 3 to 7, ``ce_in`` and ``we_in`` of all eight line-buffer macros. The final netlist therefore does not do what synthesis made of the RTL on those points, and the layout cannot be signed off until the cause is found. It was not found in the session. The netlist is edited by the project's scripts after synthesis in four places, which are the first suspects in this order: the chains stitched a second time after the tree (``flow/scan_stitch.tcl``, which also removes tie cells and nets left without loads), the clock gates and memory clock pins moved by ``flow/cts_balance.tcl`` together with its removal of idle clock buffers, the scan replacement at the floorplan, and the first stitch after global placement. Whether run 16's placed netlist, before any of the new steps, is equivalent was not checked either.
 
-The rest of the run (timing in both modes at SS and FF, drop, DRC, LVS, gate-level simulation of the final netlist, crossings) had not ended when this was written, so its verdict is not recorded here. Detailed routing stopped with 15,862 violations, so the DRC check cannot pass, and the timing at global route (-160.7 ps, hold -94.1 ps) says the slack checks cannot either.
+By 15:40 these checks had ended as well (build/signoff/full/report.json was not yet written, since DRC and the record were still running):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 1158 s
+   FAIL  crossings    3 of 8 items passed, 1265 s
+           fail unlisted/func: 3581 crossings with no [[crossing]] entry: config_regs.acknowledge (core_clk) to ring_node.acknowledge_synchronizer.first_stage (ring_clk), ...
+           fail synchroniser/request: request: matches no crossing that an earlier entry has not taken
+   PASS  mutants      2 of 2 items passed, 1334 s
+   FAIL  gatesim      0 of 20 items passed, 1388 s
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL: 15 mismatches, first: rate record with neither a merge nor a hypothesis section
+   FAIL  lvs          6 of 7 items passed, 1669 s
+           fail shorts: 677 shorts: VDD to VSS to amvp_builder/_01972_ to clknet_0_neighbor_store/above_left_store/g_entry[37].g_used.entry_clk, ...
+   FAIL  electrical   6 of 13 items passed, 1695 s
+           fail slew/func/SS: 249 pins over; worst neighbor_store/above_left_store/place21880/A 0.4649 ns (at most 0.32)
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[10], scan_in[7], scan_out[15]
+   PASS  parasitics   3 of 3 items passed, 1701 s
+   ERROR power        0 of 1 items passed, 1707 s
+           error run: the workload test=workload fails on the final netlist
+   ERROR ir           0 of 1 items passed, 1707 s
+           error run: the workload test=workload fails on the final netlist
+   FAIL  slack        35 of 42 items passed, 1713 s
+           fail setup/func/SS: -0.23516 ns (at least 0), neighbor_store/left_column_store/odd_select[6]$_DFF_P_/QN to neighbor_store/f2_a1_motion[26]$_DFF_P_/D; 1928 of 58056 endpoints miss
+           fail hold/func/FF: -0.098498 ns (at least 0), neighbor_store/left_column_store/payload[2484]$_DFF_P_/QN to neighbor_store/above_left_store/payload_inverted[2409]$_DFF_P_/D; 1163 of 58054 endpoints miss
+   PASS  corners      11 of 11 items passed, 1713 s
+   FAIL  rtl          4 of 6 items passed, 1728 s
+           fail registers: 110 of 29278 registers' next states differ from the RTL: merge_builder.build_even_word[65], merge_builder.source_temporal[54], ...
+
+The final netlist fails the bench from every start, and drop and power could not be judged, because both need the workload to pass on it. That agrees with the equivalence failure above: the laid-out netlist does not do what the RTL does, so its cause comes first. The 677 shorts of the LVS check, among them VDD to VSS, come from the routing left unfinished after iteration 4. The crossing entries name the ring crossing's signals by their short names, which match nothing in the flat layout, and the check proposes the hierarchical names instead (``config_regs.acknowledge``, ``ring_node.request`` and others). Setup misses by 235 ps and hold by 98 ps at FF, with no repair after global routing. Detailed routing stopped with 15,862 violations, so the DRC check cannot pass, and the timing at global route (-160.7 ps, hold -94.1 ps) says the slack checks cannot either.
