@@ -8,7 +8,7 @@ The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list 
 
 ## State
 
-The design is not signed off, and the RTL is not frozen. The RTL of commit eff3127 passes the bench with coverage and mutants and the sign-off size check, and meets the placed setup target at the derived die side with the old placement (run 16). Two throughput goals are missed (review row R30). A fix for them exists on the branch `rate` (99.2% and 3.02 cycles, placed WNS -78.8 ps) and is not merged, because it changes the RTL that this layout carries. Run 23 takes commit eff3127's RTL through a rebuilt clock tree, global routing without overflow, detailed routing stopped after iteration 4 with 15,862 violations, fill and GDS (runs/first_layout.rst). Its pin channels are kept free and its placement density is lower, which cost 55 ps of placed setup, and no repair runs after global routing yet, so setup (-160.7 ps) and hold (-94.1 ps) at global route reach the final layout unrepaired. Gate-level simulation of the synthesized netlist fails with one random start of the flops, because a candidate can leave during the first clock edges of reset. Equivalence of run 23's final netlist with the synthesized one fails on 28 registers and 56 line-buffer macro inputs, for a cause not yet found, which blocks sign-off of this layout. Figures that rest on the typical-only SRAM views are estimates.
+The design is not signed off, and the RTL is not frozen. The RTL of commit eff3127 passes the bench with coverage and mutants and the sign-off size check, and meets the placed setup target at the derived die side with the old placement (run 16). Two throughput goals are missed (review row R30). A fix for them exists on the branch `rate` (99.2% and 3.02 cycles, placed WNS -78.8 ps) and is not merged, because it changes the RTL that this layout carries. Run 23 takes commit eff3127's RTL through a rebuilt clock tree, global routing without overflow, detailed routing stopped after iteration 4 with 15,862 violations, fill and GDS (runs/first_layout.rst). Its pin channels are kept free and its placement density is lower, which cost 55 ps of placed setup, and no repair runs after global routing yet, so setup (-160.7 ps) and hold (-94.1 ps) at global route reach the final layout unrepaired. Gate-level simulation of the synthesized netlist fails with one random start of the flops, because a candidate can leave during the first clock edges of reset. Equivalence of run 23's final netlist with the synthesized one fails on 28 registers and 56 line-buffer macro inputs, for a cause not yet found, which blocks sign-off of this layout. The whole sign-off run on run 23's layout had not written its verdict when this was written. Of its checks, size, bench, design, coverage, mutants, grid, placement, parasitics and corners pass. Equivalence, rtl, gate-level simulation, crossings, LVS (677 shorts), electrical, slack and structure fail, and power and drop cannot run, because the final netlist fails the workload (runs/first_layout.rst). Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
