@@ -475,7 +475,6 @@ The whole ``signoff run signoff/jird_mvre.toml -j 10 --out build/signoff/full --
 
 .. code-block:: text
 
-   N/A   lock         (no locked copy beside this checkout, so nothing was compared)
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
