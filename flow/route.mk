@@ -10,5 +10,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # Detailed route
-export DETAILED_ROUTE_END_ITERATION = 30
+# Run 27 routed the line-buffer corner at 10 to 13 minutes an iteration from the fourth on (15 threads) and still had 5,811 violations after the twelfth. Twelve iterations are what a whole sign-off run within one working session allows.
+export DETAILED_ROUTE_END_ITERATION = 12
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
