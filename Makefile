@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	JIRD_TEST_FREE=1 \
 	PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl
 
-.PHONY: all platform inputs synth floorplan place cts grt route eco do-eco final gds signoff views cells check-floorplan early ci-flow ci timing routed-timing image layout-image clean-flow
+.PHONY: all platform inputs synth floorplan place cts grt route eco do-eco final gds signoff views cells check-floorplan early ci-flow ci timing routed-timing image layout-image drc-map density-map clean-flow
 
 all: final
 
@@ -172,6 +172,15 @@ image:
 	JIRD_ODB=$(PLACED) JIRD_SHAPES=$(REPORTS)/placement_shapes.txt \
 		openroad -no_init -no_splash -exit scripts/placement_image.tcl
 	klayout -b -r scripts/placement_image.py -rd shapes=$(REPORTS)/placement_shapes.txt -rd png=runs/placement.png
+
+# Where the detailed router's violations lie
+drc-map:
+	scripts/drc_map $(REPORTS)/5_route_drc.rpt
+
+# Cell density by area, on the database given as DENSITY_ODB
+DENSITY_ODB ?= $(RESULTS)/5_1_grt.odb
+density-map:
+	JIRD_ODB=$(DENSITY_ODB) openroad -no_init -no_splash -exit scripts/density_map.tcl
 
 # Routed layout picture
 layout-image:
