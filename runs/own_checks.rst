@@ -107,6 +107,21 @@ One OpenROAD session is run for each mode and corner (SS, TT, FF). Skew is the s
    clock_tree: func  SS   527 clock-tree pins against {core_clk 1 ring_clk 1}, worst slew 50.1 ps (clkbuf_leaf_9_gclk/A), 526 over
    check_clock_tree: self-test PASS, the lowered limits were caught
 
+Layout maps
+-----------
+
+``scripts/drc_map`` (``make drc-map``) and ``scripts/density_map.tcl`` (``make density-map``) are reports rather than checks, but they read files that may be cut short, so they fail instead of printing a short map. ``drc_map`` fails on a missing report, on a line that is neither a violation type, its sources nor its box, and when the boxes it mapped differ from the violations it read. A copy of run 27's report with one box line cut to ``bbox = (1.0, 2.0) - garbage`` gives:
+
+.. code-block:: text
+
+   drc_map: FAIL: line 21: unreadable box: bbox = (1.0, 2.0) - garbage
+
+``density_map.tcl`` fails on a database without placed standard cells. Run 27's synthesized database gives:
+
+.. code-block:: text
+
+   density_map: FAIL: no placed standard cell in .../1_synth.odb
+
 Results
 -------
 
@@ -135,7 +150,7 @@ Results
 Not checked
 -----------
 
-The checks have not yet run on the block's routed database, GDS or final netlist, because none existed. The stitch script was also run on an early placed database of the flow, built before the RTL was complete, and the shift check then passed with 15 chains of 58 or 59 flops and a ring chain of 17.
+The demonstrations above were made on the test block and ``gcd``. The checks first ran on the block's own final layout in run 27, with the results in runs/first_layout.rst. The stitch script was also run on an early placed database of the flow, built before the RTL was complete, and the shift check then passed with 15 chains of 58 or 59 flops and a ring chain of 17.
 
 In ``shift`` mode the clock gates' test enable is held at 1 by case analysis, and OpenSTA then passes no rising edge through them. The registers behind the gates are left out of that mode's skew figures, and the count is printed. Their slew is still read.
 
