@@ -327,7 +327,7 @@ The outline is an L: a square of side S with its northeast quarter cut out, wher
    * - SE quadrant
      - The rest of the lanes, the rate and candidate output FIFOs at the east edge, and the candidate store at the southeast corner along the south edge
 
-Macros are placed by the floorplan script, found by their wrapper names, and locked. Each 256 x 96 bank is a ``fakeram_256x64`` (mirrored, pins east) and a ``fakeram7_256x32`` (pins west) facing each other across a 10 um pin channel, 35.08 um wide in all. Every pin channel carries a soft placement blockage, so that the placer leaves it to the pins' wires and only buffers are legalized into it. Over a macro only M6 runs horizontally, and the grid takes about 40% of it in the left leg, so logic packed into the channels and against the macros' east side overflowed global routing there (run 22). For the same reason the placement density target is 0.56, a little above the utilization at RTL freeze, so that the neighbor stores spread away from the macros.
+Macros are placed by the floorplan script, found by their wrapper names, and locked. Each 256 x 96 bank is a ``fakeram_256x64`` (mirrored, pins east) and a ``fakeram7_256x32`` (pins west) facing each other across a 10 um pin channel, 35.08 um wide in all. Every pin channel carries a soft placement blockage, so that the placer leaves it to the pins' wires and only buffers are legalized into it. Over a macro only M6 runs horizontally, and the grid takes about 40% of it in the left leg, so logic packed into the channels and against the macros' east side overflowed global routing there (run 22). For the same reason the placement density target is 0.56, a little above the utilization at RTL freeze, so that the neighbor stores spread away from the macros. The tree's hold buffers and clock buffers then raised the cells south and east of the macros to 65 to 75% of the area, and detailed routing did not converge there (run 27). The global placer therefore also sees two partial blockages of 65% beside the line buffer, one south of it where the pin channels open and one along its east side, which are removed once global placement ends.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +428,7 @@ The RTL changes for timing and the rebuilt neighbor stores brought the placed ce
 Cell budget and hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The macros need 50 ps of hold at every corner, and a register's clock to output at FF is far shorter. The 16 macros have 1,272 data, address and control inputs, and each needs about three buffers, about 3,800 in all. The candidate-store wrapper ties the 256 write-mask inputs high, so those need none, which brings the figure to about 3,050. Scan hold repair adds buffers on short flop-to-flop shift paths, which the first placed design counts. Both counts belong in the cell budget on top of the synthesized count. The sign-off ceiling is 100,000 cells, twice the requirement's 50,000. The unit estimates plus the hold buffers would stay under it at every ``LANES``, but the first synthesis is already over it before any hold buffer is added.
+The macros need 50 ps of hold at every corner, and a register's clock to output at FF is far shorter. The 16 macros have 1,272 data, address and control inputs, and each needs about three buffers, about 3,800 in all. The candidate-store wrapper ties the 256 write-mask inputs high, so those need none, which brings the figure to about 3,050. Scan hold repair adds cells on short flop-to-flop shift paths, which the first placed design counts. Hold is repaired with the kit's delay cells first, since one delay cell replaces about three buffers on such a path, and then with buffers where setup leaves no room for a delay cell. Both counts belong in the cell budget on top of the synthesized count. The sign-off ceiling is 100,000 cells, twice the requirement's 50,000. The unit estimates plus the hold buffers would stay under it at every ``LANES``, but the first synthesis is already over it before any hold buffer is added.
 
 Clocking
 --------

@@ -286,6 +286,16 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - 13,749 router violations
      - 24,964 (final report, without fill, taps and macros)
      - *First pass to GDS*
+   * - 30
+     - frozen RTL, partial blockages of 65% beside the line buffer for the global placer, hold repaired with delay cells first (commit 9cef69c)
+     - one ``make signoff`` from a fresh clone, detailed routing ended after iteration 12
+     - -118.5 (sign-off, SS)
+     - -6,533 (sign-off, SS)
+     - -74.1 (sign-off, FF); -89.9 at SS
+     - 0
+     - 143 router violations
+     - 24,420 (sign-off, without fill, taps and macros)
+     - *Run 30: room beside the line buffer, and delay cells for hold*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 

@@ -2,7 +2,7 @@
 
 Jird-MVRE builds the VVC merge and AMVP candidate lists for the inter mode decision of a 4K encoder core and gives it the rate, in 1/32 bit, of every motion hypothesis and merge index. It is one flat partition, `jird_mvre`, on ASAP7 with the metal stack cut to M7, to be closed at 943 ps (1.06 GHz) at SS, with 16 SRAM macros behind wrappers and two cost lanes.
 
-![Routed jird_mvre, run 23 (detailed routing stopped after iteration 4)](runs/layout.png)
+![Routed jird_mvre, run 30 (detailed routing ended after iteration 12 with 143 violations)](runs/layout.png)
 
 The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list rules, ordering, resets), *Jird-MVRE specification* (units, pipeline, floorplan, clocking, grid and the derivation of the main sizes), *Jird-MVRE integration notes* and *Jird-MVRE design review*.
 
@@ -10,7 +10,7 @@ The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list 
 
 RTL freeze: the RTL is frozen at commit 7ca9828, the RTL that run 27 carries. It synthesizes to 160,958 cells (149,715 at the sign-off size check, buffers and ties aside) with 28,693 registers, and run 27 places it in 23,084 um2 of standard cells. At 52% over the free rows that area needs a die side of S = 272.3 um. The flow keeps S = 270.54 um, where the placement stands at 52.8%. Any later RTL change needs a reason from a report, a review or a failing test.
 
-The design is not signed off. Run 27 takes the frozen RTL from synthesis through scan, the clock tree, global routing without overflow, detailed routing stopped after iteration 6 with 13,749 violations, fill and GDS, and the whole sign-off run ran on its final layout (runs/first_layout.rst, *Run 27 final layout and sign-off*). Equivalence of the final netlist with the synthesized one, gate-level simulation of both netlists from every start, the crossings, the structure, power and the port buffers now pass, after three fixes found on run 23: the second scan stitch no longer moves logic's loads, the reset holds the port handshakes from its first edge, and the scan ports are buffered. Detailed routing does not converge in the neighbor stores beside the line-buffer macros, where nearly all the router's violations and DRC markers lie, so DRC and LVS fail there. Setup misses by 215 ps and hold by 140 ps at sign-off, the clock tree misses its skew, insertion and slew targets, and the routed ECO stage that would repair timing after routing has not yet finished on a full run. The throughput goals are still missed (99.2% and 3.02 cycles). Run 27 was built stage by stage with the committed flow, except that detailed routing was given `DETAILED_ROUTE_END_ITERATION=6` on the command line; one `make signoff` from a clean checkout, which routes up to 30 iterations, has not been run in one piece. Figures that rest on the typical-only SRAM views are estimates.
+The design is not signed off. Run 30 is one `make signoff NUM_CORES=14` on a fresh clone of commit 9cef69c, run in one piece from synthesis through scan, the clock tree, global and detailed routing, fill and GDS to the whole `signoff run` and the project's own scripts (runs/first_layout.rst, *Run 30: room beside the line buffer, and delay cells for hold*). Its verdict is SIGNOFF FAIL, and the only check that failed outside the pending rows was the record check, because runs/signoff.csv still held run 27's figures when it ran. Two causes found on run 27 are fixed in it. The global placer thins the logic beside the line-buffer macros, and hold after the tree is repaired with the kit's delay cells first (3,436 cells where run 27 needed 11,169 buffers). Detailed routing now ends after 12 iterations with 143 violations (run 27: 13,749), nearly all at the east edge of the thinned area, and sign-off still finds 128 routing violations, 6 DRC markers and 18 LVS shorts there. Setup misses by 118.5 ps and hold by 74.1 ps at FF (89.9 ps at SS), the clock tree misses its skew, insertion and slew targets, and the routed ECO stage that would repair timing after routing has not yet finished on a full run. The throughput goals are still missed (99.2% and 3.02 cycles). Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -18,27 +18,28 @@ The design is not signed off. Run 27 takes the frozen RTL from synthesis through
 | Cost lanes | 2 to 4, nearest 50,000 cells | 2 | first synthesis at 4 lanes gave 216,126 cells |
 | Die side S | from 52% over the free area | 270.54 um, L-shaped polygon; 272.3 um would give exactly 52% for the frozen RTL | *Jird-MVRE specification*, *Die side*; runs 15 and 27 |
 | Utilization over the free rows | 52% at RTL freeze | 52.8% | `make check-floorplan`, run 27 |
-| Placed setup WNS, SS, `func` | -47 ps or better | -319.3 ps, TNS -27,964 ps (miss, estimate): the CU intake's offer loop | `make timing`, run 27 |
-| Placed hold WNS, FF, before repair | | -4.0 ps (estimate) | `make timing`, run 27 |
+| Placed setup WNS, SS, `func` | -47 ps or better | -70.4 ps, TNS -3,191 ps (miss, estimate): the outputs `hyp_ready` and `rate_valid` behind the reset hold; the worst register path, the CU intake's offer loop, is at -42.7 ps | `make timing`, run 30 |
+| Placed hold WNS, FF, before repair | | +5.8 ps (estimate) | `make timing`, run 30 |
 | Hypothesis rate | at least 100% | 99.2% (miss) | bench `test=workload`, `signoff --only lock,design,bench,coverage,mutants` on commit 2e62696 (frozen RTL) |
 | Merge interval | at most 3.0 cycles | 3.02 (miss) | the same run |
 | Merge latency | at most 14 cycles | 6 | the same run |
 | Hypothesis rate, CUs of 8 hypotheses | reported | 36.3% | the same run, `test=short_cu` |
 | Line and branch coverage | 90% | 99.5% and 98.9% | the same run, and `make ci` on commit 2e62696 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor, on the frozen RTL; the draws with `--seed 2` and `--seed 3` were last run on commit 227be58 (runs/mutants.rst) | the same run |
-| Gate-level simulation | every bench run, both netlists | PASS from all four starts on the synthesized and on the final netlist | whole sign-off run, run 27 |
-| Equivalence, final netlist against the synthesized one | proved | PASS | whole sign-off run, run 27 |
+| Gate-level simulation | every bench run, both netlists | PASS from all four starts on the synthesized and on the final netlist | whole sign-off run, run 30 |
+| Equivalence, final netlist against the synthesized one | proved | PASS | whole sign-off run, run 30 |
 | Early sign-off on the placed database | PARTIAL is its best verdict | PARTIAL | `make early`, run 27; `make ci` on commit 2e62696 |
-| No control output unknown after reset | Icarus four-state run | PASS | `make check-four-state`, run 27 |
-| Setup and hold after the tree | | -99.4 ps and +8.0 ps after bounded repair (estimate) | `make cts`, run 27 |
-| Global routing overflow | none | 0 | `make grt`, run 27 |
-| Detailed routing violations | none | 13,749 after iteration 6, where the run was set to stop (miss) | `make route DETAILED_ROUTE_END_ITERATION=6`, run 27 |
-| Setup and hold at sign-off | 0 or better | setup -215.3 ps at SS (1,970 endpoints), hold -140.2 ps at FF (1,887 endpoints) (miss) | whole sign-off run, run 27 |
-| Clock tree on the routed database | skew 40 ps and insertion 300 ps at SS, slew 60 ps at TT | SS: skew 306.6 ps, insertion 671.6 ps; TT: worst slew 342.3 ps, 3,222 of 40,010 pins over (miss) | `make check-clock-tree`, run 27 |
-| Scan shift through every chain | all 16 chains | PASS, 28,608 scan flops | `make check-scan-shift`, run 27 |
-| Static IR drop | at most 3% per rail | 2.64% on VDD and 2.62% on VSS with the workload's activity (166 mW) and the supply pins on M7 (estimate, the SRAM power is assumed); the flow's own analysis with its default activity at SS gives 10.65% and 10.82% | whole sign-off run, run 27 |
-| Shapes above M7 in the GDS | none | PASS, 0 shapes above M7 | `make check-gds-layers`, run 27 |
-| SLVT share | at most 25% | 0.00% of 176,780 cells | `make check-vt-share`, run 27 |
+| No control output unknown after reset | Icarus four-state run | PASS | `make check-four-state`, run 30 |
+| Setup and hold after the tree | | -47.9 ps and +7.1 ps after bounded repair (estimate) | `make cts`, run 30 |
+| Global routing overflow | none | 0 | `make grt`, run 30 |
+| Detailed routing violations | none | 143 after iteration 12, where the flow stops (miss); sign-off's routing check finds 128 | `make signoff`, run 30 |
+| Setup and hold at sign-off | 0 or better | setup -118.5 ps at SS (376 endpoints), hold -74.1 ps at FF (584 endpoints) and -89.9 ps at SS (34) (miss) | whole sign-off run, run 30 |
+| DRC and LVS | clean | 6 DRC markers in 3 rules in the sampled windows, 18 LVS shorts (miss) | whole sign-off run, run 30 |
+| Clock tree on the routed database | skew 40 ps and insertion 300 ps at SS, slew 60 ps at TT | SS: skew 298.4 ps, insertion 631.3 ps, worst slew 284.1 ps with 6,093 of 39,908 pins over; sign-off's clocks check: 246.0 ps at TT (miss) | `make check-clock-tree` and the whole sign-off run, run 30 |
+| Scan shift through every chain | all 16 chains | PASS, 28,608 scan flops | `make check-scan-shift`, run 30 |
+| Static IR drop | at most 3% per rail | 2.63% with the workload's activity (165.0 mW) and the supply pins on M7 (estimate, the SRAM power is assumed); the flow's own analysis with its default activity at SS gives 8.62% and 8.66% | whole sign-off run, run 30 |
+| Shapes above M7 in the GDS | none | PASS, 0 shapes above M7 | `make check-gds-layers`, run 30 |
+| SLVT share | at most 25% | 0.00% of 168,368 cells | `make check-vt-share`, run 30 |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -46,9 +47,9 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
     make ci
 
-`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took about 40 minutes on 8 cores from a clean clone of commit 2106acf, with an empty HOME, while routing ran beside it.
+`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 35 minutes on 8 cores from a clean clone of commit c58f873, with an empty HOME, while run 30's tree and global-routing stages ran beside it.
 
-Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make eco` (repair on the routed database with extracted parasitics, then routing of the changed nets; `make do-eco` runs it alone on the routed database in build/, and `make final ECO=1` puts it before the finish stage), `make final` (fill, final report and GDS; `make` alone builds this far), `make views` (the hand-off views: abstract, a Liberty view of each corner written in a session of its own, netlist, SPEF and constraints, in build/handoff), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`. The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. On run 27 the whole `signoff run` ran on the final layout (with `-j 8` and `--record`, into build/signoff/full) and ended in SIGNOFF FAIL, and its result, item by item, is in runs/first_layout.rst. `make views` was tried only on a database after the clock tree, with placement parasitics in place of the SPEF.
+Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make eco` (repair on the routed database with extracted parasitics, then routing of the changed nets; `make do-eco` runs it alone on the routed database in build/, and `make final ECO=1` puts it before the finish stage), `make final` (fill, final report and GDS; `make` alone builds this far), `make views` (the hand-off views: abstract, a Liberty view of each corner written in a session of its own, netlist, SPEF and constraints, in build/handoff), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`, `make drc-map` (where the detailed router's violations lie, in 20 um bins) and `make density-map` (cell area by 20 um bin, on the database given as `DENSITY_ODB`). The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. Run 30 is one such `make signoff` from a fresh clone, and its result, item by item, is in runs/first_layout.rst. `make signoff` does not pass `--record`, so runs/signoff.csv is renewed by a separate `signoff run --record` after a change that moves the figures. `make views` was tried only on a database after the clock tree, with placement parasitics in place of the SPEF.
 
 ## Tools
 
@@ -56,10 +57,10 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- Placed setup: the loop from the CU intake's offer registers through the neighbor store's issue decision and back is run 27's worst placed path (-319.3 ps). The branch `loop` removes the offer register, so that the neighbor store selects between the intake's first two entries itself. Its placement-only trials gave -58.5 ps and -90.4 ps with the worst paths inside the neighbor store's issue logic, and unchanged throughput, but its synthesis fails the size check by 238 cells (150,238 of 150,000), so it is not merged (runs/placed_timing.rst on that branch).
+- Routing: 143 detailed-route violations remain after iteration 12 in run 30, 132 of them at the east edge of the partial placement blockages beside the line buffer (x 100 to 120 um), where the cells pushed out of the blockages piled up to 69 to 72% of the area after the tree. A second band of 82% that carries the fall-off to the outline's notch is under trial (run 31 in runs/first_layout.rst).
+- Placed setup: the worst placed paths of run 30 are the outputs `hyp_ready` and `rate_valid` (-70.4 ps), whose reset hold is taken from `core_reset_sync/stage[1]` nine cells down the core's synchronous-reset buffer tree. A separate register for the hold would take it off that tree, which is an RTL change after the freeze and was not made. The CU intake's offer loop, -319.3 ps in run 27, is -42.7 ps in run 30. The branch `loop`, which removes the offer register, fails the size check by 238 cells and is not merged.
 - Throughput: the fix of review row R30 leaves 99.2% and 3.02 cycles because of the wait behind the context snapshot at each CTU start, about 11 cycles while `context_cost` converts eight contexts one a cycle.
-- Routing: detailed routing of run 27 converges slowly in the neighbor stores below and beside the line-buffer macros, where the violations of iteration 5 sit almost all (runs/first_layout.rst). The layer adjustments that let global routing end clean there (0.10 on M4 and M6) leave the detailed router too little room.
-- Timing after routing: the routed ECO stage (`make eco`) repairs hold from -147.2 to -104.1 ps and setup from -258.3 to -101.3 ps on run 27's routed database with the changed nets estimated, but its detailed routing of those nets blew up to 4.9 million violations and 35.7 GB in its first iteration and was stopped (runs/first_layout.rst, *Routed ECO on run 27*), so `make final` leaves it out unless ECO=1 is given.
-- Clock tree: skew and insertion miss the specification's 40 ps and 300 ps, and clock-pin slew its 60 ps. The level steps of the register tree, about 35 ps, limit how closely a gate or memory can be balanced.
+- Timing after routing: the routed ECO stage (`make eco`) repairs hold from -147.2 to -104.1 ps and setup from -258.3 to -101.3 ps on run 27's routed database with the changed nets estimated, but its detailed routing of those nets blew up to 4.9 million violations and 35.7 GB in its first iteration and was stopped (runs/first_layout.rst, *Routed ECO on run 27*), so `make final` leaves it out unless ECO=1 is given. The stage routes the changed nets with a plain `global_route`, which gives every net new guides, so the likely cause is that the detailed router then worked on every net and not only on the changed ones. An incremental global route (`-start_incremental` before the edits, `-end_incremental` after) has not been tried on a full run.
+- Clock tree: skew and insertion miss the specification's 40 ps and 300 ps, and clock-pin slew its 60 ps. The level steps of the register tree, about 35 ps, limit how closely a gate or memory can be balanced, and the neighbor stores' gated branches arrive latest.
 - Size: the sign-off size check passes with 285 cells to spare on the frozen RTL, but the count moves by more than that between syntheses of RTL that differs only outside a unit (runs/cell_count.rst), so the check is run again after every RTL change.
 - The hand-off views on the final database (`make views`).
