@@ -91,7 +91,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - A reset pin that falls just before a clock edge reaches synchronous-reset flops of one port in different cycles, so part of a port is cleared and part is not.
      - High
      - Each synchronizer output passes two more plain flops, and only the last one resets logic. The port handshakes are masked by the last flop and also by the synchronizer output, which the reset pin clears at once, because the plain flops hold their power-up values for two edges. These cycles are part of the minimum reset length.
-     - ``+test=reset``, cases ``core reset at minimum length, N ps before an edge, in traffic`` (N = 20, 200, 380, 560 and 740) and ``ring reset at minimum length in traffic``; gate-level simulation of the synthesized and final netlists from four start states (whole sign-off run, run 27), which failed on run 23's netlist before the mask
+     - ``+test=reset``, cases ``core reset at minimum length, N ps before an edge, in traffic`` (N = 20, 200, 380, 560 and 740) and ``ring reset at minimum length in traffic``; gate-level simulation of the synthesized and final netlists from four start states (whole sign-off runs 27 and 30), which failed on run 23's netlist before the mask
    * - R17
      - The CTU-start beat waits for 256 written collocated entries. In the last CTU row of a 2160-line picture and in the first intra picture there is no collocated motion for many entries, and the stream hangs.
      - High
