@@ -296,6 +296,16 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - 143 router violations
      - 24,420 (sign-off, without fill, taps and macros)
      - *Run 30: room beside the line buffer, and delay cells for hold*
+   * - 31
+     - run 30 with a second band of partial blockages at 82% (trial, not merged)
+     - detailed routing iteration 2, stopped by the out-of-memory killer
+     - -112.6 (global route, SS)
+     - -18,693 (global route, SS)
+     - -46.3 (global route, FF)
+     - 0
+     - 20,443 after iteration 1
+     - not measured
+     - *Run 31: a graded edge (trial, stopped)*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 

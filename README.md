@@ -57,7 +57,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- Routing: 143 detailed-route violations remain after iteration 12 in run 30, 132 of them at the east edge of the partial placement blockages beside the line buffer (x 100 to 120 um), where the cells pushed out of the blockages piled up to 69 to 72% of the area after the tree. A second band of 82% that carries the fall-off to the outline's notch is under trial (run 31 in runs/first_layout.rst).
+- Routing: 143 detailed-route violations remain after iteration 12 in run 30, 132 of them at the east edge of the partial placement blockages beside the line buffer (x 100 to 120 um), where the cells pushed out of the blockages piled up to 69 to 72% of the area after the tree. A second band of 82% that carries the fall-off to the outline's notch was tried in run 31 (branch `flow`), whose detailed routing was stopped by the out-of-memory killer after iteration 1 with 20,443 violations against run 30's 24,926 (runs/first_layout.rst).
 - Placed setup: the worst placed paths of run 30 are the outputs `hyp_ready` and `rate_valid` (-70.4 ps), whose reset hold is taken from `core_reset_sync/stage[1]` nine cells down the core's synchronous-reset buffer tree. A separate register for the hold would take it off that tree, which is an RTL change after the freeze and was not made. The CU intake's offer loop, -319.3 ps in run 27, is -42.7 ps in run 30. The branch `loop`, which removes the offer register, fails the size check by 238 cells and is not merged.
 - Throughput: the fix of review row R30 leaves 99.2% and 3.02 cycles because of the wait behind the context snapshot at each CTU start, about 11 cycles while `context_cost` converts eight contexts one a cycle.
 - Timing after routing: the routed ECO stage (`make eco`) repairs hold from -147.2 to -104.1 ps and setup from -258.3 to -101.3 ps on run 27's routed database with the changed nets estimated, but its detailed routing of those nets blew up to 4.9 million violations and 35.7 GB in its first iteration and was stopped (runs/first_layout.rst, *Routed ECO on run 27*), so `make final` leaves it out unless ECO=1 is given. The stage routes the changed nets with a plain `global_route`, which gives every net new guides, so the likely cause is that the detailed router then worked on every net and not only on the changed ones. An incremental global route (`-start_incremental` before the edits, `-end_incremental` after) has not been tried on a full run.
