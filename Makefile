@@ -44,8 +44,9 @@ inputs:
 	flow/sync_inputs.sh $(CURDIR) $(RTL_DIR) $(INPUTS) $(RESULTS)
 
 # Flow stages
+# Synthesis loads all three Vt flavours, so that the database carries the SLVT cells' LEF for the repair steps, and bars SLVT from the mapping. Up to run 38 synthesis was given LVT and RVT only, and the database then held no SLVT masters, so no repair step could use them.
 synth: platform inputs
-	$(ORFS) ASAP7_USE_VT='LVT RVT' synth
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE) *_ASAP7_75t_SL' synth
 	$(MAKE) --no-print-directory cells
 
 floorplan: synth

@@ -25,7 +25,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-# Synthesis maps to LVT and RVT only (see the Makefile). SLVT is open to the repair steps from the floorplan on, and check-vt-share holds it to the specification's 25% of cells.
+# Synthesis loads all three flavours and maps to LVT and RVT only (see the Makefile). SLVT is open to the repair steps from the floorplan on, and check-vt-share holds it to the specification's 25% of cells.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDER_MAP_FILE =

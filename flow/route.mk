@@ -1,10 +1,11 @@
 # Jird-MVRE routing settings
 
 # Global route
-# The hook after global routing repairs slew, capacitance and setup on the global route's parasitics, in place of the stock repair, whose hold pass stalled (see the hook).
+# The hook after global routing repairs slew, capacitance, setup and hold on the global route's parasitics, in place of the stock repair, whose unbounded hold pass stalled (see the hook). Each hold pass there is bounded in passes.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export JIRD_GRT_HOLD_PASSES = 100
 
 # The stock stage cannot go on with overflow left, because its incremental reroute after power recovery then drops the routes (EST-0005), so global routing must end clean. Thirty rounds are allowed.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
