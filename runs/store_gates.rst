@@ -106,7 +106,7 @@ A short odb script in the build folder (not kept) measured each store gate's flo
 
 The corner register's single gate had 101 flops in a box of 116 x 132 um, with the gate 109 um from their centroid. Its four slices have 26, 27, 26 and 22 flops (the five constant column bits are removed) in boxes of 35 x 38 um to 29 x 99 um. The last slice, the column and row, is the most spread, at 39 um from its centroid. Over all 384 gates the largest box is 82 um wide or 99 um high. The same script gives 117 x 149 um and 68 um for the 96 gates of run 36, against 119 x 150 um and 72 um that *Clock tree built by the builder* gives for run 30.
 
-The tree stage took 19 minutes, 17 of them in its repair. The builder made 392 trees (run 36: 104) with 8,144 clock buffers (run 36: 8,643). Before repair, setup was -179.4 ps (TNS -25,144 ps) and hold -68.5 ps, against -177.0 ps and -57.5 ps in run 36. Setup repair took 7 minutes and left -30.4 ps on ``neighbor_store/wb_count[2]`` (TNS -247 ps, five endpoints), where run 36 was left at -4.4 ps. Hold repair found 5,113 endpoints and inserted 2,455 buffers to reach +9.8 ps. The endpoints in its progress lines are mostly scan inputs in the stores, the AMVP builder and the cost lanes. Run 36 found 6,751 and needed 48. Why the new tree leaves so many more short scan links was not traced.
+The tree stage took 19 minutes, 17 of them in its repair. The builder made 392 trees (run 36: 104) with 8,144 clock buffers (run 36: 8,643). Before repair, setup was -179.4 ps (TNS -25,144 ps) and hold -68.5 ps, against -177.0 ps and -57.5 ps in run 36. Setup repair took 7 minutes and left -30.4 ps on ``neighbor_store/wb_count[2]`` (TNS -247 ps, five endpoints), where run 36 was left at -4.4 ps. Hold repair found 5,113 endpoints (run 36: 6,751) and reached +9.8 ps. Its last line reads ``Inserted 2455 hold buffers`` (run 36: 34 and 14), but these lines count only part of the pass: the buffer column of its progress table starts again from zero partway through, as it does in run 36's log (222, then 3). Counted in the databases, the tree step added 5,033 hold cells in run 38 and 6,415 in run 36 (instances named ``hold*`` in ``4_1_cts.odb`` less those in ``3_place.odb``, 2 in each). Run 38 therefore needs fewer hold cells, not more. Of run 38's 5,035 hold cells, 2,588 drive a scan input (``SI``), 83 another hold cell, 293 a flop's ``D`` pin, 10 a memory input and the rest logic gates; in run 36, 3,592 of 6,417 drive a scan input. The cause is the tree's skew: shift links have no logic between two flops, and the tree step's own report gives 293.6 to 613.8 ps of latency (320.2 ps of skew) in run 38. These figures were read on 2026-12-26 with an OpenROAD script over both databases; an earlier version of this record took the log line for the whole count.
 
 .. code-block:: text
 
@@ -150,9 +150,9 @@ Each entry's enable now drives four gates that lie apart, and the stage's repair
    * - Setup and hold after the tree's repair
      - -4.4 ps and +9.2 ps
      - -31.1 ps and +9.8 ps
-   * - Hold buffers added after the tree
-     - 48
-     - 2,455
+   * - Hold cells added by the tree step (counted in the databases)
+     - 6,415
+     - 5,033
    * - Global routing overflow
      - 0 after 23 extra rounds
      - 0 after 11 extra rounds
@@ -172,7 +172,7 @@ Each entry's enable now drives four gates that lie apart, and the stage's repair
      - 98
      - 35
 
-Hold on global-route parasitics still misses by 29.5 ps, and the flow does not repair hold after global routing, so this miss and the new setup misses would go to the routed ECO. The slices are kept. The four gates of an entry share its enable net, whose slew needs a buffer per entry or the gates placed nearer each other, and the extra hold buffers after the tree have to be explained before a whole run.
+Hold on global-route parasitics still misses by 29.5 ps, and the flow does not repair hold after global routing, so this miss and the new setup misses would go to the routed ECO. The slices are kept. The four gates of an entry share its enable net, whose slew needs a buffer per entry or the gates placed nearer each other, and the tree step's hold cells, fewer than run 36's, serve mostly the scan links across the tree's skew.
 
 Not run
 -------

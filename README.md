@@ -71,6 +71,6 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 - Gate-level simulation: every bench run fails on run 32's netlists after its tree step (the older tree with `cts_balance.tcl`) and passes on its placed netlist and on run 36's netlists, after the tree and final, built with the tree builder. The connectivity is the same before and after run 32's tree step, so a simulation race in that tree is the likely cause, not yet shown (runs/first_layout.rst, *Runs 32 and 33*).
 - Placed setup: the CU intake's offer loop runs through the neighbor store's issue decision and back across the die in one cycle (-74.1 ps in run 36). Two offer registers selected after the registers did not help (run 37). Copies of the select for groups of muxes and a placement region beside the neighbor store are the next steps.
 - Throughput: 99.4% and 3.01 cycles after three attempts. Every lost cycle lies at the CTU starts, in the neighbor store's CTU-start hold and the AMVP above-row wait (review row R37).
-- Clock tree: skew and insertion miss 40 ps and 300 ps. Each store entry's flops spread over the whole store, because the placer keeps each bit of all 64 entries together (runs/clock_tree.rst). Gating by bit slice cut a gate's spread from 117 x 149 um to 43 x 45 um (run 38), but the entries' enables now drive four gates apart, and the tree step added 2,455 hold buffers, for a cause not yet found. Run 38 has not been routed in detail or checked by `check_clock_tree`.
+- Clock tree: skew and insertion miss 40 ps and 300 ps. Each store entry's flops spread over the whole store, because the placer keeps each bit of all 64 entries together (runs/clock_tree.rst). Gating by bit slice cut a gate's spread from 117 x 149 um to 43 x 45 um (run 38), but the entries' enables now drive four gates apart. The tree step's 5,033 hold cells (run 36: 6,415) serve mostly scan links across the tree's 320 ps of skew (runs/store_gates.rst). Run 38 has not been routed in detail or checked by `check_clock_tree`.
 - Routed ECO: the repair works, but the detailed route of the changed nets grew to 24 to 30 GB beside other jobs and was stopped (run 35). It has to be run alone, or with the unchanged nets frozen, before it can be the default stage.
 - Hand-off: the views are built from run 30's database. The Liberty models read hold at the valid and ready outputs up to 297 ps better than the routed block, and the supply straps on three edges stand inside the die edge (signoff/pending). Release 1.0 waits for the closing run.
