@@ -1,0 +1,129 @@
+Run 41: SLVT in the database and a second repair round after global routing
+===========================================================================
+
+This record covers runs 39 to 41, made on 2026-12-26. Run 39 was the whole ``make signoff`` of commit f2f85c3 and was stopped. Run 40 tried the new global-route hook on run 38's database. Run 41 is the whole ``make signoff`` of the flow with both changes.
+
+Run 39: stopped at the tree step
+--------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` was started on a clean clone of f2f85c3. It was stopped by hand during the tree step, 33 minutes in, once the SLVT finding below had made its result out of date. Nothing from it is used.
+
+SLVT cells were never in the database
+-------------------------------------
+
+The specification allows SLVT cells in timing repair up to 25% of cells, and the flow has set ``ASAP7_USE_VT = LVT RVT SLVT`` since run 30. Every run still reported 0.00% SLVT. The reason is that synthesis was run with ``ASAP7_USE_VT='LVT RVT'``, so that it would not map to SLVT. The synthesized database is built in that step, and the platform adds a flavour's LEF only when the flavour is listed. Every later stage reads that database and keeps its libraries. The repair steps had the SLVT Liberty files loaded, but no SLVT master to swap to.
+
+Read with an OpenROAD script from run 38's ``5_1_grt.odb``:
+
+.. code-block:: text
+
+   asap7sc7p5t_28_L_1x_220121a 212
+   fakeram_256x64 1
+   fakeram7_256x32 1
+   fakeregfile_128x64 1
+   asap7sc7p5t_28_R_1x_220121a 212
+   NULL                                      (findMaster BUFx6f_ASAP7_75t_SL)
+   L 72729 R 109566 128x64 4 256x32 6 256x64 6   (instances by flavour)
+
+The fix (commit 5f516f5): synthesis now runs with all three flavours and bars SLVT from the mapping with ``DONT_USE_CELLS``, so that ABC is given ``-dont_use *_ASAP7_75t_SL``. On a synthesis run of that commit, the database holds the SLVT library, and no cell is SLVT:
+
+.. code-block:: text
+
+   asap7sc7p5t_28_SL_1x_220121a 212
+   L 63633 R 97700 128x64 4 256x32 6 256x64 6
+   total                                          161349   103583    28505    29245      16    21035.6
+
+The netlist is not identical to run 38's (161,349 cells against 161,313), since ABC reads a different set of libraries.
+
+Run 40: a second repair round after global routing
+--------------------------------------------------
+
+Run 38's global-route stage left 35 pins over the 320 ps slew limit on the rerouted estimate, worst the enables of the above-left store's entry 28, whose four slice gates lie up to 114 um apart (607 ps), and hold at -29.5 ps at FF (TNS -497 ps). The flow did not repair hold after global routing, because the stock hold pass there had made no progress for half an hour on one scan input (run 32).
+
+``flow/grt_post.tcl`` now runs a second round after the first round's incremental route: it estimates the parasitics of the new routes, repairs slew and capacitance again, and repairs hold with the kit's delay cells first and plain buffers after, each pass bounded at 100 (``JIRD_GRT_HOLD_PASSES``). Run 40 ran ``make grt NUM_CORES=6`` with this hook on a copy of run 38's build (same RTL and flow up to the tree, commit 5f516f5's hook). The stage took 42.6 minutes and peaked at 6.5 GB. ``make routed-timing`` was run on its result.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 6 slew violations.
+   [INFO RSZ-0038] Inserted 10 buffers in 6 nets.
+   [INFO RSZ-0046] Found 814 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 817 hold buffers.
+   [INFO RSZ-0046] Found 40 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 40 hold buffers.
+   routed_timing: setup WNS -107.7 ps, TNS -992.0 ps (slow corner)
+   routed_timing: hold WNS -33.0 ps, TNS -122.0 ps (fast corner)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure at global route
+     - Run 38, one round
+     - Run 40, two rounds
+   * - Pins over the slew limit in the stage's report
+     - 35 (worst 607.1 ps, a store gate enable)
+     - 6 (worst 415.0 ps, a buffer input in the left-column store)
+   * - Hold at FF
+     - -29.5 ps, TNS -497 ps
+     - -33.0 ps, TNS -122 ps
+   * - Setup at SS
+     - -107.7 ps, TNS -700 ps
+     - -107.7 ps, TNS -992 ps
+   * - Overflow
+     - 0
+     - 0, also after both incremental routes
+
+The hold repair reached +10 ps on its own estimate. Once the changed nets were routed again, the left-column store's gated branch to ``payload[1303]`` arrived about 100 ps after the flop that feeds its scan input, and five endpoints there miss by 8 to 33 ps. Hold TNS fell to a quarter. Setup TNS rose by 292 ps, mostly on the line buffer's write data, where hold cells were added at the memory inputs (``wd_in[17]`` of bank 2 at -83.1 ps). The hook is kept for its slew and hold gains. The misses left need a repair on the detailed routes.
+
+Run 41: the whole flow
+----------------------
+
+``make cts NUM_CORES=6`` was started on a clean clone of commit 5f516f5 at 14:30, and ``make grt NUM_CORES=6`` then ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in the same clone once run 40 had been read. The clone was brought to main's head before global routing; the commits between changed only records.
+
+The stages up to global routing ran at 6 threads and the rest at 8. Synthesis gives 161,349 cells. The figures before detailed routing:
+
+.. code-block:: text
+
+   placed_timing: setup WNS -14.9 ps, TNS -187.8 ps (slow corner)
+   placed_timing: hold WNS -0.7 ps (fast corner, before hold repair)
+   worst slack max -147.68      (tree step, before its repair)
+   worst slack min -75.93
+   worst slack max 0.01         (tree step, after its repair)
+   worst slack min 9.11
+   routed_timing: setup WNS -3.3 ps, TNS -26.5 ps (slow corner)
+   routed_timing: hold WNS 3.2 ps, TNS 0.0 ps (fast corner)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Run 38
+     - Run 41
+   * - Placed setup at SS (``make timing``)
+     - -39.6 ps, TNS -425 ps
+     - -14.9 ps, TNS -188 ps
+   * - Tree step, setup before and after its repair
+     - -179.4 ps and -31.1 ps
+     - -147.7 ps and +0.01 ps
+   * - Hold cells added by the tree step (counted in the database)
+     - 5,033
+     - 4,469
+   * - Global routing
+     - 0 overflow after 11 extra rounds
+     - 0 overflow after 10 extra rounds, 1,697,885 um
+   * - Setup at SS on global-route parasitics
+     - -107.7 ps, TNS -700 ps
+     - -3.3 ps, TNS -26.5 ps
+   * - Hold at FF on global-route parasitics
+     - -29.5 ps, TNS -497 ps
+     - +3.2 ps
+   * - Pins over the slew limit in the stage's report
+     - 35
+     - 17, all in the above-left store (worst 372.2 ps)
+   * - SLVT cells (counted in the database)
+     - 0
+     - 0 placed, 100 after the tree, 187 after global routing
+
+The gain is not the SLVT cells' alone, since only 187 are used by global routing and the placed database has none. Run 41's netlist and placement differ from run 38's: synthesis read another set of libraries, and the placed database holds 71,891 LVT cells against 62,983. The placed worst paths are now the line buffer's write data (-14.9 ps) and the merge builder's factor products (-11.9 ps). The CU intake's offer loop, worst in run 36 at -74.1 ps, is no longer among them. The stage logs give 11.5 minutes for global placement, 8.0 for the tree step and 37.0 for global routing with both repair rounds (peak 6.5 GB).
