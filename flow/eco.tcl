@@ -225,6 +225,19 @@ if {$step eq "repair"} {
   log_cmd global_route -end_incremental {*}$incremental_args \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+  # Remove every signal wire when the whole design is routed again
+  # Detailed routing of the changed nets alone, with every other wire kept, grew past 27 GB a fifth of the way across the die (run 35). Routed again from the guides, the design needs what the route stage needs. Every net keeps its guides, and the changed nets have new ones.
+  if {$::env(JIRD_ECO_REROUTE) eq "all"} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[is_signal_net $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    utl::info FLW 979 "eco: wires of all $cleared routed signal nets removed, the design is routed again from its guides"
+  }
+
   # Hand the figures and the database to the routing session
   set figures [open $::env(OBJECTS_DIR)/5_4_eco_figures.tcl w]
   puts $figures [list set before $before]
@@ -240,11 +253,12 @@ if {$step eq "repair"} {
 source $::env(OBJECTS_DIR)/5_4_eco_figures.tcl
 
 # Route the changed nets in detail
-# Iterations 0 to 2 keep every net that still has wires and route only the others. Later iterations repair violations wherever they lie, the route stage's own included.
-# The first iteration still visits every kept net. On run 30's copy it grew past 27 GB a fifth of the way across the die, against 23 GB for the route stage's whole first iteration, so this route needs far more memory than the route stage and does not finish on a 47 GB machine.
+# With JIRD_ECO_REROUTE = changed, iterations 0 to 2 keep every net that still has wires and route only the others, and later iterations repair violations wherever they lie. The first iteration still visits every kept net. On run 30's copy it grew past 27 GB a fifth of the way across the die, against 23 GB for the route stage's whole first iteration, so that mode does not finish on a 47 GB machine.
 # A kept net next to a new cell can lose its pin access (DRT-1231), which stops the router. Its wires are then removed as well and the route is started again. Three starts are allowed, because each one repeats the pin access of the whole design.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(JIRD_ECO_ROUTE_END_ITERATION) -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {$::env(JIRD_ECO_REROUTE) ne "all"} {
+  lappend route_args -droute_end_iter $::env(JIRD_ECO_ROUTE_END_ITERATION)
+}
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
