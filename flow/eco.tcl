@@ -142,6 +142,10 @@ if {$step eq "repair"} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $buffered_net
     } else {
+      # Give the port's name to the new net, since Verilog would take a net of that name for the port
+      set port_name [$net getName]
+      $net rename "eco_port_unbuffered_$port_count"
+      $buffered_net rename $port_name
       $bterm connect $buffered_net
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $buffered_net

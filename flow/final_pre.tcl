@@ -21,3 +21,26 @@ foreach blockage [$block getBlockages] {
   }
 }
 utl::info FLW 962 "final: $soft_blockages soft placement blockages removed"
+
+# Give every port's net the port's name
+# A net that carries a port's name without the port is written to Verilog as the port itself, so the port gets two drivers. Scan port buffering up to run 41 left the chain's last net with the port's name (scan_out[5] and scan_out[8] in run 41). Only names change here.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set port_name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $port_name || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 1} {
+    continue
+  }
+  set namesake [$block findNet $port_name]
+  if {$namesake ne "NULL"} {
+    set index 0
+    while {[$block findNet "${port_name}_internal_$index"] ne "NULL"} {
+      incr index
+    }
+    $namesake rename "${port_name}_internal_$index"
+    utl::info FLW 963 "final: net $port_name renamed ${port_name}_internal_$index, since it does not carry its port"
+  }
+  $net rename $port_name
+  incr renamed
+}
+utl::info FLW 964 "final: $renamed port nets given their port's name"
