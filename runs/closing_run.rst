@@ -127,3 +127,99 @@ The stages up to global routing ran at 6 threads and the rest at 8. Synthesis gi
      - 0 placed, 100 after the tree, 187 after global routing
 
 The gain is not the SLVT cells' alone, since only 187 are used by global routing and the placed database has none. Run 41's netlist and placement differ from run 38's: synthesis read another set of libraries, and the placed database holds 71,891 LVT cells against 62,983. The placed worst paths are now the line buffer's write data (-14.9 ps) and the merge builder's factor products (-11.9 ps). The CU intake's offer loop, worst in run 36 at -74.1 ps, is no longer among them. The stage logs give 11.5 minutes for global placement, 8.0 for the tree step and 37.0 for global routing with both repair rounds (peak 6.5 GB).
+
+Detailed routing ran at the stock iteration count and ended with no violation after iteration 14, in 1 h 31 min at 8 threads with a peak of 24.7 GB:
+
+.. code-block:: text
+
+   85091 20991 18391 1625 470 203 121 76 17 7 7 4 2 2 0     (violations after iterations 0 to 14)
+
+The finish stage followed, and then the whole sign-off run, which ended in SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 84 s
+           fail drivers: 2 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[5], scan_out[8]
+   FAIL  equiv        5 of 6 items passed, 538 s
+           fail registers: 2 of 28430 registers' next states differ from the synthesised netlist: merge_builder.history_motion[328], neighbor_store.f2_b2_motion[18]
+   PASS  lvs          7 of 7 items passed, 883 s
+   FAIL  gatesim      11 of 20 items passed, 930 s
+   OPEN  electrical   7 of 13 items passed, 1597 s
+           fail slew/func/SS: 155 pins over; worst collocated_store/_4572_/B 0.4166 ns (at most 0.32), neighbor_store/above_left_store/_22130_/B1 0.4012 ns (at most 0.32)
+   OPEN  slack        39 of 42 items passed, 1607 s
+           fail setup/func/SS: -0.052188 ns (at least 0), neighbor_store/load_returning$_SDFF_PP0_/QN to neighbor_store/above_left_store/g_entry[20].g_used.g_slice[1].gate/icg/ENA; 53 of 58162 endpoints miss, by 0.4258 ns in all
+           fail hold/func/FF: -0.003989 ns (at least 0), amvp_builder/buffer[996]$_DFFE_PP_/QN to amvp_builder/amvp_tag[1]$_DFF_P_/D; 3 of 58160 endpoints miss, by 0.005382 ns in all
+   FAIL  drc          3 of 4 items passed, 2006 s
+           fail pending/*: nothing fails under the pending row jird_mvre:drc: remove the row
+   FAIL  clocks       16 of 17 items passed, 2834 s
+           fail pending/*: nothing fails under the pending row jird_mvre:clocks: remove the row
+   FAIL  routing      7 of 8 items passed, 3367 s
+           fail pending/*: nothing fails under the pending row jird_mvre:routing: remove the row
+   SIGNOFF FAIL jird_mvre (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure, routing, power, ir, drc, clocks; open: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check was not applicable in this clone, which has no locked limits beside it. DRC, the sign-off clocks check and the routing check pass on run 41 for the first time; each fails only because its pending row, written for run 30, had nothing left under it. Those rows are removed.
+
+The structure, equivalence, RTL and gate-level checks, and with them power and IR drop, which run the workload on the final netlist, fail for one cause. ``flow/scan_ports.tcl`` buffers a scan output by moving the port to a new net, and the chain's last net keeps the port's name. The database is right, but the Verilog writer takes a net of a port's name for the port, so the final Verilog drives ``scan_out[5]`` and ``scan_out[8]`` from both the port buffer and the chain's last stage, and the chain's functional loads read the port. ``make check-scan-shift`` finds the same two chains broken:
+
+.. code-block:: text
+
+   scan_shift: chain  5 BROKEN, scan_out[5] never repeats scan_in[5]
+   scan_shift: chain  8 BROKEN, scan_out[8] never repeats scan_in[8]
+   scan_shift: FAIL
+
+The finish stage now gives every port's net its port's name and renames a net that carries a port's name without the port (commit 4031a27, ``flow/final_pre.tcl``). The cause in ``flow/scan_ports.tcl`` is left in place, so that the stages before routing stay those of run 41. Run 41's routed database was finished again with that stage (run 41b, stopped before its GDS), which renamed three nets and left no ``assign`` in the Verilog, and ``signoff run --only structure,equiv`` on it passed:
+
+.. code-block:: text
+
+   [INFO FLW-0963] final: net scan_out[5] renamed scan_out[5]_internal_0, since it does not carry its port
+   [INFO FLW-0963] final: net scan_out[8] renamed scan_out[8]_internal_0, since it does not carry its port
+   [INFO FLW-0964] final: 3 port nets given their port's name
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  equiv        6 of 6 items passed, 67 s
+
+Setup misses by 52.2 ps at SS on 53 endpoints, led by the enables of the above-left store's slice gates, and hold by 4.0 ps at FF on 3 endpoints. Global routing had read -3.3 ps and +3.2 ps on the same design, so the miss comes with the detailed routes. 155 pins are over the slew limit at SS. The routed ECO repairs both on the routed extraction; it is run on run 41's routed database as run 42.
+
+The project's own checks on run 41:
+
+.. code-block:: text
+
+   four_state: PASS
+   check_gds_layers: 0 shapes above M7 in the whole hierarchy
+   check_vt_share: SLVT 187 of 174189 standard cells = 0.11% (limit 25%)
+   clock_tree: func  SS core_clk 28300 sinks  insertion  655.6 ps (neighbor_store/above_left_store/payload_inverted[4439]$_DFF_P_/CLK)  earliest  517.6 ps (g_lane[1].cost_lane/g_precision[3].component_x[0][1]$_DFF_P_/CLK)  skew 138.0 ps
+   clock_tree: func  SS 46926 clock-tree pins against {core_clk 60 ring_clk 60}, worst slew 162.4 ps (clkbuf_3_7__f_neighbor_store/above_left_store/g_entry[16].g_used.g_slice[2].slice_clk/A), 296 over
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Run 30
+     - Run 41
+   * - Detailed routing
+     - 143 violations, stopped after iteration 12
+     - 0 after iteration 14
+   * - Setup at SS (sign-off)
+     - -118.5 ps, 376 endpoints
+     - -52.2 ps, 53 endpoints
+   * - Hold at FF (sign-off)
+     - -74.1 ps, 584 endpoints
+     - -4.0 ps, 3 endpoints
+   * - Pins over the slew limit at SS
+     - 174
+     - 155
+   * - DRC (sampled windows), routing check, LVS
+     - 6 markers, 128 violations, 18 shorts
+     - clean, clean, clean
+   * - Sign-off clocks check
+     - 4,167 clock pins over 60 ps at TT, 37 port registers over 47.2 ps
+     - passes
+   * - Skew and insertion at SS (``check_clock_tree``)
+     - 298.4 ps and 631.3 ps
+     - 138.0 ps and 655.6 ps
+   * - Clock-tree pins over 60 ps at SS
+     - 6,093 of 39,908
+     - 296 of 46,926
+   * - SLVT share
+     - 0.00%
+     - 0.11%

@@ -376,6 +376,36 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - not routed
      - not measured
      - *Neighbor store gates by bit slice*
+   * - 39
+     - commit f2f85c3 from a clean clone, whole ``make signoff``
+     - stopped by hand during the tree step
+     - not measured
+     - not measured
+     - not measured
+     - not reached
+     - not routed
+     - not measured
+     - *Run 41: SLVT in the database and a second repair round after global routing*
+   * - 40
+     - run 38's database up to the tree, with the second repair round after global routing (commit 5f516f5's hook)
+     - global route
+     - -107.7 (global route, SS)
+     - -992 (global route)
+     - -33.0 (global route, FF, TNS -122)
+     - 0
+     - not routed
+     - not measured
+     - *Run 41: SLVT in the database and a second repair round after global routing*
+   * - 41
+     - commit 0cde89c from a clean clone, whole ``make signoff``: SLVT in the database, second repair round after global routing
+     - sign-off (SIGNOFF FAIL)
+     - -14.9 (placed); +0.01 (tree); -3.3 (global route); -52.2 (sign-off, SS)
+     - -188 (placed); 0 (tree); -26.5 (global route); -425.8 (sign-off)
+     - -0.7 (placed, FF); +9.1 (tree); +3.2 (global route, FF); -4.0 (sign-off, FF)
+     - 0 after 10 extra rounds
+     - 0 after iteration 14
+     - 26,495 (sign-off)
+     - *Run 41: SLVT in the database and a second repair round after global routing*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 
