@@ -10,46 +10,48 @@ The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list 
 
 RTL freeze: the RTL is frozen at commit 7ca9828, the RTL that run 27 carries. It synthesizes to 160,958 cells (149,715 at the sign-off size check, buffers and ties aside) with 28,693 registers, and run 27 places it in 23,084 um2 of standard cells. At 52% over the free rows that area needs a die side of S = 272.3 um, and the flow now uses 272.16 um, the largest side of whole rows within the die area goal. Runs up to 31 used 270.54 um, where the placement stood at 52.8%. Any later RTL change needs a reason from a report, a review or a failing test.
 
-The design is not signed off. The last whole sign-off run is still run 30, one `make signoff NUM_CORES=14` on a fresh clone of commit 9cef69c with the frozen RTL and the flow of that commit (runs/first_layout.rst, *Run 30: room beside the line buffer, and delay cells for hold*). Its verdict was SIGNOFF FAIL, and a separate `signoff run --record` on its results ended in SIGNOFF OPEN with every failure on the pending list. Its detailed routing stopped after 12 iterations with 143 violations, and setup missed by 118.5 ps at SS and hold by 74.1 ps at FF.
+The design is not signed off. The last whole sign-off run is run 41, one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean clone of commit 0cde89c, whose stages up to global routing ran at 6 threads (runs/closing_run.rst). Its verdict is SIGNOFF FAIL. Detailed routing ends with no violation, and DRC, LVS, the routing check and sign-off's clocks check pass. Setup misses by 52.2 ps at SS on 53 endpoints and hold by 4.0 ps at FF on 3, and 155 pins are over the slew limit at SS. The structure, equivalence, RTL and gate-level checks fail, and power and IR drop cannot run, for one cause in the final Verilog: the chain's last net of scan outputs 5 and 8 kept the port's name when the port was buffered, so the Verilog joins it to the port. The finish stage names every port's net since commit 4031a27, and run 41's routed database finished again that way passes structure and equivalence. Every failure stands in `signoff/pending` with its figure and cause.
 
-Since run 30 the RTL and the flow have changed, and no run has yet taken the new state through routing and sign-off:
+Since run 30 the RTL and the flow have changed:
 
 - The locked limits now set the size to 300,000 cells and a die area goal of 74,200 um2, and the die side is 272.16 um, the 52% side for the frozen RTL in whole rows (*Jird-MVRE specification*, *Die side*).
-- Three RTL changes after the freeze are merged, each with its reason, bench, coverage, three mutant draws and size check. The port handshakes take their reset mask from a register of their own (review row R35, for run 30's placed timing). `context_cost` converts each snapshot beat as it leaves the intake (rows R36 to R40, for the failing throughput goals, reviewed independently), which gives 99.4% and 3.01 cycles, so the goals are still missed after three attempts. The neighbor stores gate each payload by bit slice, four gates an entry, so that each gate clocks flops that lie together (row R42, for run 36's hold at global route): in run 38 hold at global route is -29.5 ps against -174.1 ps. A fourth change, two offer registers in the CU intake, was proved equal at its ports but placed worse and is not merged (row R41).
+- Three RTL changes after the freeze are merged, each with its reason, bench, coverage, three mutant draws and size check. The port handshakes take their reset mask from a register of their own (review row R35, for run 30's placed timing). `context_cost` converts each snapshot beat as it leaves the intake (rows R36 to R40, for the failing throughput goals, reviewed independently), which gives 99.4% and 3.01 cycles, so the goals are still missed after three attempts. The neighbor stores gate each payload by bit slice, four gates an entry, so that each gate clocks flops that lie together (row R42, for run 36's hold at global route). A fourth change, two offer registers in the CU intake, was proved equal at its ports but placed worse and is not merged (row R41).
 - Global routing keeps the stock track share on every layer, where runs up to 31 gave M4 to M6 more tracks than the detailed router could use. The whole neighbor-store area gets one 75% density blockage for the global placer (runs 32 and 33), and the line buffer's pin channels are 16 um wide.
-- The tree builder now balances the clock gates itself (tree G of run 34). On global-route parasitics it halves run 30's skew (111.0 against 256.5 ps) and removes nearly all slew misses, but skew and insertion still miss their limits.
-- Setup is repaired in full after the tree and after global routing, hold after the tree with the kit's delay cells first, and SLVT cells are open to repair. Detailed routing runs to its stock iteration count.
+- The tree builder balances the clock gates itself (tree G of run 34), with a four-size buffer list, sink clustering and the 60 ps slew limit.
+- Synthesis loads all three Vt flavours and maps to LVT and RVT only, so that the repair steps can use SLVT cells. Up to run 38 the database held no SLVT master, and no step could.
+- Setup is repaired in full after the tree and after global routing. After global routing a second round repairs slew again and hold, with the kit's delay cells first. Detailed routing runs to its stock iteration count.
+- The routed ECO now routes the whole design again from its guides (`ECO_REROUTE = all`), since routing only the changed nets beside the kept wires needed more memory than the machine has (run 35). It is still not a default stage of `make final`.
 
-Run 32, with the stock track share and the thinned store area but the older tree, routed in detail to 0 violations after iteration 8 of the stock count, where run 30 had stopped at 143 after its cap of 12. Part of a sign-off run on it found no LVS short (run 30: 18), but the workload simulation of its final netlist failed with 830 mismatches in merge candidates, whose cause is not yet traced. Run 36 takes commit 007386a, with all of these, from synthesis (161,061 cells) through detailed routing, which ended with no violation after iteration 12 of the stock count. Its final netlist is proved equal to the synthesized one and passes every gate-level bench run, and LVS finds no short. On its own extraction, setup misses by 62.4 ps at SS on 30 endpoints (run 30: 118.5 ps on 376), and hold by 148.7 ps at FF on 1,952 endpoints in the above-left store (run 30: 74.1 ps on 584), whose gated branches arrive late; the bit-slice gates of run 38 address that. Its DRC, clock-tree and power checks have not been run. Placed setup is -74.1 ps, the CU intake's offer loop alone, and after the tree's repair setup is -4.4 ps and hold +9.2 ps on placement parasitics. Global routing ended without overflow after 23 extra rounds. On its parasitics, after the stage's repair, setup is -115.5 ps (TNS -568 ps) and hold -174.1 ps at FF (TNS -95,064 ps), in the above-left store, whose entries' gated branches spread over the whole store and reach 400 to 530 ps of slew at their roots. The routed ECO stage works in two sessions with an incremental global route, but its detailed route of the changed nets has not finished on this machine's memory, so `make final` still leaves it out (run 35). The hand-off views are built by `make views`, so far on run 30's database, where the Liberty models miss the port check at the valid and ready outputs (runs/handoff_views.rst). Figures that rest on the typical-only SRAM views are estimates.
+Figures that rest on the typical-only SRAM views are estimates. The hand-off views are built by `make views`, last on run 30's database, where the Liberty models miss the port check at the valid and ready outputs (runs/handoff_views.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Standard cells | planned about 50,000; the frozen RTL counts about 150,000 without buffers and ties, and the size setting is 300,000 | 161,313 after synthesis of the current RTL (run 38); the size check passed on each RTL change, last at 150,350 with buffers and ties aside | `make synth`, run 38; `signoff --only size` in runs/store_gates.rst |
+| Standard cells | planned about 50,000; the frozen RTL counts about 150,000 without buffers and ties, and the size setting is 300,000 | 161,349 after synthesis (run 41), 174,189 after routing without fill, taps and macros; the size check passes | `make synth` and whole sign-off run, run 41 |
 | Cost lanes | 2 to 4, nearest 50,000 cells | 2 | first synthesis at 4 lanes gave 216,126 cells |
 | Die side S | from 52% over the free area; die area (bounding box) at most 74,200 um2 | flow set to 272.16 um (74,071 um2), L-shaped polygon; runs up to 31 used 270.54 um | *Jird-MVRE specification*, *Die side*; run 27 |
 | Utilization over the free rows | 52% at RTL freeze | 51.9% | `make check-floorplan` in `make ci` on commit 007386a |
-| Placed setup WNS, SS, `func` | -47 ps or better | -74.1 ps, TNS -3,418 ps (miss, estimate), all on the CU intake's offer loop (63 endpoints); the next group is at -18.7 ps | `make timing`, run 36 |
-| Placed hold WNS, FF, before repair | | +5.3 ps (estimate) | `make timing`, run 36 |
+| Placed setup WNS, SS, `func` | -47 ps or better | -14.9 ps, TNS -188 ps (estimate), the line buffer's write data and the merge builder's factor products | `make timing`, run 41 |
+| Placed hold WNS, FF, before repair | | -0.7 ps (estimate) | `make timing`, run 41 |
 | Hypothesis rate | at least 100% | 99.4% (miss, after three attempts) | bench `test=workload`, `signoff --only lock,design,bench,coverage,mutants` on commit 84237c2, whose RTL run 36 carries |
 | Merge interval | at most 3.0 cycles | 3.01 (miss, after three attempts) | the same run |
 | Merge latency | at most 14 cycles | 6 | the same run |
 | Hypothesis rate, CUs of 8 hypotheses | reported | 36.4% | the same run, `test=short_cu` |
 | Line and branch coverage | 90% | 99.5% and 98.9% | the same run, and `make ci` on commit 007386a |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor; the draws with `--seed 2` and `--seed 3` pass too, with their survivors argued or proved in runs/mutants.rst | the same run, and `--seed 2` and `--seed 3` on the same RTL |
-| Gate-level simulation | every bench run, both netlists | PASS from all four starts on the synthesized and on the final netlist | `signoff --only gatesim`, run 36; run 32's netlists after its older tree fail (runs/first_layout.rst) |
-| Equivalence, final netlist against the synthesized one | proved | PASS | `signoff --only equiv`, run 36 |
+| Gate-level simulation | every bench run, both netlists | FAIL: every test passes on the synthesized netlist, 9 of 10 fail on the final one, which joins two scan chains' last nets to their ports (fixed in the finish stage, commit 4031a27, not yet simulated) | whole sign-off run, run 41 |
+| Equivalence, final netlist against the synthesized one | proved | FAIL on run 41 (2 registers, the same cause); PASS on run 41's routed database finished with the stage of commit 4031a27 | whole sign-off run, run 41; `signoff --only structure,equiv`, run 41b |
 | Early sign-off on the placed database | PARTIAL is its best verdict | PARTIAL | `make early`, run 27; `make ci` on commit 2e62696 |
-| No control output unknown after reset | Icarus four-state run | PASS | `make check-four-state`, run 30 |
-| Setup and hold after the tree | | -4.4 ps (TNS -7.6 ps) and +9.2 ps after repair, placement parasitics (estimate) | `make cts`, run 36 |
-| Global routing overflow | none | 0 at the stock track share, after 21 extra rounds | `make grt`, run 32 |
-| Detailed routing violations | none | 0 after iteration 12 of the stock count on run 36, and after iteration 8 on run 32's layout with the older tree; run 30 stopped at 143 after its cap of 12 | `make route`, runs 36 and 32; `make signoff`, run 30 |
-| Setup and hold at sign-off | 0 or better | run 36: setup -62.4 ps at SS (30 endpoints), hold -148.7 ps at FF (1,952 endpoints) (miss); run 30: -118.5 ps (376) and -74.1 ps (584) | `signoff --only slack`, run 36; whole sign-off run, run 30 |
-| DRC and LVS | clean | LVS: no short on runs 36 and 32 (run 30: 18); DRC not yet run on them (run 30: 6 markers in 3 rules in the sampled windows) | `signoff --only lvs`, runs 36 and 32; whole sign-off run, run 30 |
-| Clock tree on the routed database | skew 40 ps and insertion 300 ps at SS, slew 60 ps at TT | run 36, sign-off's clocks check: 5 of 28,430 clock pins over 60 ps at TT (worst 202.5 ps), 3 of 2,319 port registers over 47.2 ps from the mean (worst 113.0 ps at SS) (miss); run 30: 4,167 pins over (246.0 ps) and 37 registers; `check_clock_tree` last on run 30: skew 298.4 ps, insertion 631.3 ps at SS (miss) | `signoff --only clocks`, run 36; `make check-clock-tree`, run 30 |
-| Scan shift through every chain | all 16 chains | PASS, 28,608 scan flops | `make check-scan-shift`, run 30 |
-| Static IR drop | at most 3% per rail | 2.63% with the workload's activity (165.0 mW) and the supply pins on M7 (estimate, the SRAM power is assumed); the flow's own analysis with its default activity at SS gives 8.62% and 8.66% | whole sign-off run, run 30 |
-| Shapes above M7 in the GDS | none | PASS, 0 shapes above M7 | `make check-gds-layers`, run 30 |
-| SLVT share | at most 25% | 0.00% of 168,368 cells | `make check-vt-share`, run 30 |
+| No control output unknown after reset | Icarus four-state run | PASS | `make check-four-state`, run 41 |
+| Setup and hold after the tree | | +0.01 ps and +9.1 ps after repair, placement parasitics (estimate) | `make cts`, run 41 |
+| Global routing overflow | none | 0 at the stock track share, after 10 extra rounds; setup -3.3 ps and hold +3.2 ps on its parasitics | `make grt` and `make routed-timing`, run 41 |
+| Detailed routing violations | none | 0 after iteration 14 of the stock count | `make route`, run 41 |
+| Setup and hold at sign-off | 0 or better | setup -52.2 ps at SS (53 endpoints), hold -4.0 ps at FF (3 endpoints) (miss); run 30: -118.5 ps (376) and -74.1 ps (584) | whole sign-off run, run 41 |
+| DRC and LVS | clean | clean: DRC in 157 of the die's 784 windows, LVS by tracing the GDS to the cells' pins, and the routing check | whole sign-off run, run 41 |
+| Clock tree on the routed database | skew 40 ps and insertion 300 ps at SS, slew 60 ps | skew 138.0 ps and insertion 655.6 ps at SS, 296 of 46,926 tree pins over 60 ps at SS (miss); sign-off's clocks check (register clock pins at TT, port-register skew) passes | `make check-clock-tree` and whole sign-off run, run 41 |
+| Scan shift through every chain | all 16 chains | FAIL: 14 chains shift, chains 5 and 8 are broken in the final Verilog by the same port-name cause; 28,420 scan flops | `make check-scan-shift`, run 41 |
+| Static IR drop | at most 3% per rail | not measured on run 41, because the workload fails on its final netlist; run 30: 2.63% with the workload's activity (165.0 mW, estimate) | whole sign-off run, runs 41 and 30 |
+| Shapes above M7 in the GDS | none | PASS, 0 shapes above M7 | `make check-gds-layers`, run 41 |
+| SLVT share | at most 25% | 0.11% (187 of 174,189 cells) | `make check-vt-share`, run 41 |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -67,10 +69,11 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- A whole `make signoff` on the current RTL and flow. Run 36 is routed in detail with no violation. Run 32's layout, with the stock track share and the thinned store area but the older tree, routed in detail to 0 violations after iteration 8 (runs/first_layout.rst, *Runs 32 and 33*), where run 30 stopped at 143 after its cap of 12.
-- Gate-level simulation: every bench run fails on run 32's netlists after its tree step (the older tree with `cts_balance.tcl`) and passes on its placed netlist and on run 36's netlists, after the tree and final, built with the tree builder. The connectivity is the same before and after run 32's tree step, so a simulation race in that tree is the likely cause, not yet shown (runs/first_layout.rst, *Runs 32 and 33*).
-- Placed setup: the CU intake's offer loop runs through the neighbor store's issue decision and back across the die in one cycle (-74.1 ps in run 36). Two offer registers selected after the registers did not help (run 37). Copies of the select for groups of muxes and a placement region beside the neighbor store are the next steps.
+- A whole `make signoff` with the finish stage's port names (commit 4031a27) and the routed ECO. Run 42 applies the ECO to run 41's routed database; its result is not yet in.
+- Setup at sign-off: -52.2 ps at SS on 53 endpoints in run 41, led by the enables of the above-left store's slice gates. Global routing had read -3.3 ps, so the miss comes with the detailed routes, and the routed ECO repairs on the extracted ones.
+- Slew: 155 pins over 320 ps at SS in run 41. The second repair round after global routing judges slew before its own incremental reroute.
+- Scan output buffering in `flow/scan_ports.tcl` still leaves the chain's last net with the port's name. The finish stage renames it, and the cause is to be fixed at the next full run, since changing it now would change every stage after placement.
 - Throughput: 99.4% and 3.01 cycles after three attempts. Every lost cycle lies at the CTU starts, in the neighbor store's CTU-start hold and the AMVP above-row wait (review row R37).
-- Clock tree: skew and insertion miss 40 ps and 300 ps. Each store entry's flops spread over the whole store, because the placer keeps each bit of all 64 entries together (runs/clock_tree.rst). Gating by bit slice cut a gate's spread from 117 x 149 um to 43 x 45 um (run 38), but the entries' enables now drive four gates apart. The tree step's 5,033 hold cells (run 36: 6,415) serve mostly scan links across the tree's 320 ps of skew (runs/store_gates.rst). Run 38 has not been routed in detail or checked by `check_clock_tree`.
-- Routed ECO: the repair works, but the detailed route of the changed nets grew to 24 to 30 GB beside other jobs and was stopped (run 35). It has to be run alone, or with the unchanged nets frozen, before it can be the default stage.
-- Hand-off: the views are built from run 30's database. The Liberty models read hold at the valid and ready outputs up to 297 ps better than the routed block, and the supply straps on three edges stand inside the die edge (signoff/pending). Release 1.0 waits for the closing run.
+- Clock tree: skew 138.0 ps and insertion 655.6 ps at SS against 40 ps and 300 ps (run 41). Every clock gate adds its own subtree below the point where the builder balances it, and the cost lanes' flops are clocked 138 ps before the above-left store's payload. The tree step's hold cells (4,469 in run 41) serve mostly scan links across that skew (runs/store_gates.rst).
+- Gate-level simulation of run 32's netlists after its tree step (the older tree with `cts_balance.tcl`) fails, for a cause that is likely a simulation race and not shown (runs/first_layout.rst, *Runs 32 and 33*). The flow no longer builds that tree.
+- Hand-off: the views are built from run 30's database. The Liberty models read hold at the valid and ready outputs up to 297 ps better than the routed block, and the supply straps on three edges stand inside the die edge (signoff/pending). Release 1.0 waits for a signed-off run.
