@@ -1,5 +1,159 @@
-Hand-off views on run 30
-========================
+Hand-off views
+==============
+
+The views have been built on two runs. Run 41 is the closing run at S = 272.16 um, and its figures are the current ones. Run 30, at S = 270.54 um, is kept below as the record of how ``make views`` came to be and of what it found then.
+
+Run 41
+------
+
+``make platform inputs`` and ``make views NUM_CORES=2 VIEWS_RESULTS=build/flow/results/asap7/jird_mvre/base`` built the views on commit 9592872, whose view scripts and Makefile are those of commit 0cde89c. Run 41 is one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean clone of commit 0cde89c. Its six ``6_final.*`` files were copied into the worktree's build folder once the finish stage had written the GDS, and their SHA-256 digests match the originals. The target took 34 minutes of wall time at two threads, while run 41's sign-off ran beside it at eight. Every check ran, and the target stopped with an error because the timing-model comparison failed at all three corners:
+
+.. code-block:: text
+
+   check_gds_layers: 0 shapes above M7 in the whole hierarchy
+   check_gds_layers: PASS
+   check_abstract: /work/wt/h41/build/handoff/jird_mvre.lef: macro jird_mvre, 1288 pins; DEF 1288 pins, notch 18517.8 um2
+   check_abstract: M7: obstructions and 338 pin shapes cover the outline
+   check_abstract: PASS
+   views: func core_clk slow: 28284 registers, mean arrival 529.2 ps, reference predictor_table/sources[634]$_DFFE_PP_/CLK
+   views: shift core_clk slow: 12745 registers, mean arrival 523.9 ps, reference merge_builder/update_motion[46]$_DFF_P_/CLK
+   check_timing_model: slow: 1812 port checks compared, worst difference +246.74 ps at cu_ready hold, report .../timing_model_slow.tsv
+   check_timing_model: slow: inputs setup  482 ports, model minus routed    -8.50 to   +23.66 ps, 139 over 5 ps
+   check_timing_model: slow: outputs hold   424 ports, model minus routed   +12.26 to  +246.74 ps, 424 over 5 ps
+   check_timing_model: slow: FAIL
+   check_timing_model: typical: FAIL
+   check_timing_model: fast: FAIL
+   views: failed checks: timing_model_slow timing_model_typical timing_model_fast
+
+Checks on run 41
+~~~~~~~~~~~~~~~~
+
+Each self-test was run again on run 41's views after ``make views``, with the same faults as on run 30, and each caught its fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Check
+     - Result on run 41
+     - Self-test on run 41's views
+   * - ``check_gds_layers``
+     - PASS, 0 shapes above M7 in the GDS with fill (38 layers in the top cell)
+     - PASS, an added M8 box was caught
+   * - ``check_abstract``, both abstracts
+     - PASS. All 1,288 DEF pins (950 signal, 338 supply) are present, with 721 pin shapes on M4, 229 on M5 and 338 on M7. Obstructions and pins cover the L on every metal from M1 to M7, and nothing lies in the notch of 18,517.8 um2
+     - PASS on both, a removed pin (``cand_data[0]``), an M8 shape and an obstruction in the notch were each caught
+   * - ``check_timing_model``, SS, TT and FF
+     - FAIL at every corner, 776 of 1,812 port checks over 5 ps at SS, 589 at TT and 508 at FF
+     - PASS, a 20 ps move of the setup arc of ``col_data[0]`` (SS) and of ``cand_ready`` (TT, FF) was caught
+
+The timing-model miss is the one listed in signoff/pending as ``timing_model``. Its cause is unchanged from run 30. A Liberty output keeps only the latest clock-to-output of an edge, so hold at the outputs reads better in the model than in the routed block, most at the valid and ready outputs. Setup at the long input buses reads better too, because a scalar setup arc is taken with a sharp edge at the port.
+
+.. list-table:: Model minus routed slack of every port, run 41 (run 30 in parentheses)
+   :header-rows: 1
+   :widths: 16 18 10 18 10 18 10
+
+   * - Ports compared (482 inputs, 424 outputs)
+     - SS, model minus routed (ps)
+     - SS, over 5 ps
+     - TT (ps)
+     - TT, over 5 ps
+     - FF (ps)
+     - FF, over 5 ps
+   * - Inputs, setup
+     - -8.5 to +23.7 (+2.7 to +26.5)
+     - 139 (182)
+     - -15.0 to +11.3 (-6.7 to +11.5)
+     - 60 (67)
+     - -10.4 to +6.1 (-9.3 to +5.2)
+     - 34 (23)
+   * - Inputs, hold
+     - -19.0 to +6.6 (-19.9 to +1.6)
+     - 166 (203)
+     - -11.4 to +10.6 (-10.7 to +5.5)
+     - 76 (61)
+     - -6.2 to +10.6 (-5.6 to +7.5)
+     - 30 (8)
+   * - Outputs, setup
+     - -15.1 to -0.2 (-12.6 to -0.3)
+     - 47 (82)
+     - -10.5 to -0.2 (-8.4 to -0.2)
+     - 29 (29)
+     - -7.4 to -0.1 (-6.0 to -0.1)
+     - 20 (2)
+   * - Outputs, hold
+     - +12.3 to +246.7 (+7.6 to +296.6)
+     - 424 (424)
+     - +9.2 to +198.5 (+5.5 to +232.9)
+     - 424 (424)
+     - +7.4 to +167.8 (+4.0 to +195.0)
+     - 424 (422)
+
+On run 41 the largest hold differences are at ``cu_ready`` (246.7 ps at SS, 198.5 ps at TT, 167.8 ps at FF), ``cand_valid`` (234.3 ps at SS), ``rate_valid`` (207.0 ps) and ``hyp_ready`` (195.1 ps). The data outputs read 25.0 to 37.8 ps better (``rate_data``) and 27.2 to 33.1 ps better (``cand_data``) at SS. For setup at SS the worst inputs are ``wb_data`` (up to 23.7 ps), ``hyp_data`` (19.4 ps) and ``cu_data`` (11.5 ps). The reports are ``build/handoff/checks/timing_model_CORNER.tsv``.
+
+Clocks on run 41
+~~~~~~~~~~~~~~~~
+
+``scripts/write_mode_sdc.tcl`` measured the clock arrival at every register clock pin, with the three corners loaded together, and chose these reference pins:
+
+.. list-table:: Clock arrival at the registers and reference pins, run 41
+   :header-rows: 1
+   :widths: 9 11 10 24 46
+
+   * - Mode
+     - Clock
+     - Registers
+     - Mean arrival at SS, TT, FF (ps)
+     - Reference pin
+   * - func
+     - ``core_clk``
+     - 28,284
+     - 529.2, 407.0, 339.4
+     - ``predictor_table/sources[634]$_DFFE_PP_/CLK``
+   * - func, shift
+     - ``ring_clk``
+     - 146
+     - 113.2, 82.7, 66.5
+     - ``ring_node/ring_out_data[1]$_DFFE_PP_/CLK``
+   * - shift
+     - ``core_clk``
+     - 12,745
+     - 523.9, 401.4, 333.7
+     - ``merge_builder/update_motion[46]$_DFF_P_/CLK``
+
+The mean insertion of ``core_clk`` at SS grew from 394.5 ps on run 30 to 529.2 ps, and the arrivals span 480.2 to 609.1 ps against 309.9 to 588.4 ps on run 30.
+
+Other findings on run 41
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 41's sign-off (``make signoff`` in its own clone, log lines below) finds that its final netlist does not implement the RTL. Equivalence against the synthesized netlist fails at two registers, and every gate-level bench run of the final netlist fails. The views inherit that netlist, since ``jird_mvre.v`` is byte for byte equal to ``6_final.v``. They are therefore not fit for hand-off until the cause is found and a run passes these checks. The power and IR-drop checks could not run for the same reason.
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 538 s
+           fail registers: 2 of 28430 registers' next states differ from the synthesised netlist: merge_builder.history_motion[328], neighbor_store.f2_b2_motion[18]
+   FAIL  gatesim      11 of 20 items passed, 930 s
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL: 94 mismatches, ...
+   ERROR power        0 of 1 items passed, 1238 s
+   ERROR ir           0 of 1 items passed, 1238 s
+
+``read_spef`` leaves 751 drivers without parasitics in every corner's session (run 30: 2,411). Which drivers they are, and why there are fewer, was not traced.
+
+The supply pins are ``VDD_1`` to ``VDD_169`` and ``VSS_170`` to ``VSS_338`` (run 30: 335 pins), and the LVS netlist joins all 338 to their nets. The straps along the west, east and notch west edges stand 0.27 to 3.8 um inside the edge.
+
+OpenSTA again warns 28 times in each mode session that seven RVT cells of the FF library lack arcs of the SS library (STA-1111).
+
+The self-tests of ``check_gds_layers``, ``check_abstract`` and ``check_timing_model`` leave their faulty copies in ``/tmp`` (283 MB for the GDS copy). They were removed by hand, and the scripts were not changed.
+
+Not run on run 41
+~~~~~~~~~~~~~~~~~
+
+- No chip-level tool read the abstracts, and OpenROAD's LEF reader was not tried on them either.
+- The LVS netlist was not run through LVS, and the resolved constraints were not read in a flat chip-level run.
+- The comparison of the flow's extraction with sign-off's own was not repeated, so the 40 ps below is run 30's.
+
+Run 30
+------
 
 ``make views NUM_CORES=2`` built the hand-off views from run 30's final results (S = 270.54 um), copied into the worktree's build folder, on commit 09ff12c. It took 24 minutes of wall time on a machine shared with other runs. The views and the reports of their checks are in ``build/handoff/`` and ``build/handoff/checks/``, which are not committed. Every check ran, and the target ended with exit status 2 because the timing-model comparison failed at all three corners:
 
@@ -20,7 +174,7 @@ Hand-off views on run 30
    views: failed checks: timing_model_slow timing_model_typical timing_model_fast
 
 Before and after
-----------------
+~~~~~~~~~~~~~~~~
 
 Before this change the ``views`` target ran the whole flow first, wrote one abstract with ``write_abstract_lef -bloat_occupied_layers`` and the timing views of two corners, and copied the rest. It had been tried only on a database after the clock tree. The stock abstract of run 30, written in a trial session, obstructed the whole 270.54 x 270.54 um bounding box on every layer from the threshold-voltage layers to M7, the notch included.
 
@@ -51,7 +205,7 @@ Before this change the ``views`` target ran the whole flow first, wrote one abst
      - Shapes above M7 in the GDS, abstract against the DEF, each model against the routed timing
 
 Checks
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +240,7 @@ The self-tests were run on these views after ``make views``. The abstract check'
    check_timing_model: self-test PASS, the moved arc of cand_ready was caught
 
 Timing models against the routed timing
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each model was timed in a wrapper with the same boundary constraints as the routed database (delays from the clock port, ``BUFx2_ASAP7_75t_R`` on every data input, 5 fF on every output, no derate) and the worst slack of every port was compared. The limit is 5 ps. The two resets are reported but not judged, because they are bounded by a maximum delay that ignores the clock latency, which the model turns into a setup arc. The 84 remaining checks of the 1,900 (the reserved inputs, the clocks, and ``scan_en`` and ``scan_mode``, which are held low) are unconstrained in both. The report of each corner is ``build/handoff/checks/timing_model_CORNER.tsv``.
 
@@ -140,7 +294,7 @@ Two earlier trials on the same database show where two larger differences came f
 The integration notes tell the chip to time those paths flat, with the netlist and the SPEF. The failure stays in as a listed miss.
 
 Other findings
---------------
+~~~~~~~~~~~~~~
 
 The flow's extraction reads about 40 ps slower than sign-off's own on the worst register path at SS (-158.1 ps against -118.5 ps on the path from ``neighbor_store/above_left_store/read_select[27]`` to ``neighbor_store/f2_b2_motion[48]``, from a trial session with the functional constraints). The views use the flow's extraction, so they are pessimistic against sign-off by about that much. Where the two extractions differ was not traced.
 
@@ -153,9 +307,9 @@ The kit's technology LEF has its OVERLAP layer commented out. With the abstract 
 With the three corners loaded together for the mode constraints, OpenSTA warns 28 times that seven RVT cells of the FF library (XOR2, XNOR2 and HAxp5, from the kit's 2025 release of those cells) lack arcs that the SS library's cells have (STA-1111). The reference register is chosen over the clock tree, which holds none of these cells. The single-corner sessions of the models load one library set and do not meet this.
 
 Not run
--------
+~~~~~~~
 
-- The views were not built on the database at S = 272.16 um, which does not exist yet. Every figure here is run 30's.
+- The views were not built on the database at S = 272.16 um, which did not exist then. Every figure in this section is run 30's.
 - No chip-level tool read the abstracts, except OpenROAD's LEF reader in a trial session (1,285 terms and 1,320 obstruction boxes from ``jird_mvre.lef`` with the reduced-stack technology LEF, and 1,322 from ``jird_mvre_overlap.lef`` with a copy of it that defines OVERLAP, not committed).
 - The LVS netlist was not run through LVS, and the simulation netlist was not simulated. It is byte for byte equal to ``6_final.v``, which sign-off simulated and proved equal.
 - The resolved constraints were not read in a flat chip-level run.
