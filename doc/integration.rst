@@ -3,12 +3,12 @@ Jird-MVRE integration notes
 
 You place ``jird_mvre`` as a hard block twice in the SoC, once in each encoder core. It is an L-shaped partition on ASAP7 with the metal stack cut to M7. Inside its outline it uses every layer from M1 to M7, so nothing of the chip can be routed over it, and it takes its supplies on M7 at its boundary from the chip's M7 ring. The northeast quarter of its bounding box is the notch, where the motion-estimation search-window array is placed. The function, units and floorplan are described in *Jird-MVRE specification*, and the ports, beats, registers and resets in *Jird-MVRE interface*.
 
-The figures in these notes come from run 30, the last run that went through routing and the whole sign-off run, at a die side of S = 270.54 um. The flow now uses S = 272.16 um, so every size, pin offset and timing figure below is to be renewed from the closing run. Run 30 is not signed off (its misses are listed in the README and in signoff/pending), and the figures that rest on the typical-only SRAM views are estimates.
+The figures in these notes come from run 41, the closing run, at a die side of S = 272.16 um, unless a figure names run 30. Run 41 is not signed off, and its misses are listed in the README and in signoff/pending. Note that its final netlist fails equivalence with the synthesized netlist at two registers and fails every gate-level bench run in its sign-off, so the views built from it are not yet fit for hand-off (run record *Hand-off views*, section *Run 41*). The figures that rest on the typical-only SRAM views are estimates.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database into ``build/handoff/``. It never starts the flow. It reads ``6_final.*`` in the flow's results folder, or in the folder given as ``VIEWS_RESULTS``, and stops if one of them is missing. Give it ``NUM_CORES`` to set the threads of each OpenROAD session. On run 30 it took 24 minutes at two threads.
+``make views`` builds every view from the final database into ``build/handoff/``. It never starts the flow. It reads ``6_final.*`` in the flow's results folder, or in the folder given as ``VIEWS_RESULTS``, and stops if one of them is missing. Give it ``NUM_CORES`` to set the threads of each OpenROAD session. On run 41 it took 34 minutes at two threads, beside other work.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ Hand-off views
      - ``pin_order.cfg``, ``reduced_stack.py``
      - Copies of ``flow/pin_order.cfg`` and ``flow/reduced_stack.py``
 
-The reports of the checks are written to ``build/handoff/checks/``. Every check runs even when an earlier one fails, and ``make views`` fails at the end if any of them did. Each check has a ``--self-test`` that shows it failing on a bad input (run record *Hand-off views on run 30* in runs/).
+The reports of the checks are written to ``build/handoff/checks/``. Every check runs even when an earlier one fails, and ``make views`` fails at the end if any of them did. Each check has a ``--self-test`` that shows it failing on a bad input (run record *Hand-off views* in runs/).
 
 Reduced-stack setup
 ~~~~~~~~~~~~~~~~~~~
@@ -59,12 +59,12 @@ The block is built on a copy of the installed ASAP7 platform from which M8, M9, 
 
 ``--kit`` defaults to ``$FLOW_HOME/platforms/asap7``. The script links every file of the kit into ``DIR`` and writes edited copies of six of them. It removes V7, M8, V8, M9, V9 and Pad with their vias and via rules from the technology LEF, the via resistances of V7 and V8 from ``setRC.tcl`` (the kit gives M8 and M9 no layer RC), every extraction table of metals 8 to 10 and every table with a neighbour above M7 from ``rcx_patterns.rules``, the tracks of M8, M9 and Pad from ``make_tracks.tcl``, and the layer map entries, connections and display entries of those layers from the KLayout files. The flow's own routing-layer range stops at M7 (``MAX_ROUTING_LAYER``). The DRC and LVS decks are linked unchanged. A second run compares a digest of the kit files and the script and returns at once when nothing has changed. Use the same copy for the chip, so that the block's and the chip's layer tables agree.
 
-The setup is checked three times. The script stops if an edited file still names a removed layer. ``scripts/check_gds_layers`` counts the shapes above M7 in the final GDS against the stock platform's layer table and fails on any (0 in run 30). ``scripts/check_abstract`` fails on any layer above M7 in the abstract.
+The setup is checked three times. The script stops if an edited file still names a removed layer. ``scripts/check_gds_layers`` counts the shapes above M7 in the final GDS against the stock platform's layer table and fails on any (0 in run 41). ``scripts/check_abstract`` fails on any layer above M7 in the abstract.
 
 Parasitics and corners
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off times the block at SS, TT and FF. ASAP7 has one set of extraction rules, so one extraction serves all three corners, and ``jird_mvre.spef`` is that extraction. Note that sign-off extracts the layout again with the stock rules and its own via resistances. On run 30 the flow's extraction reads about 40 ps slower on the worst register path at SS (-158.1 ps against sign-off's -118.5 ps, on the same path), so the views are pessimistic against sign-off by about that much. 2,411 drivers have no parasitics in the SPEF, because they drive nothing (unread inputs, unused memory outputs and the tree's dummy loads).
+Sign-off times the block at SS, TT and FF. ASAP7 has one set of extraction rules, so one extraction serves all three corners, and ``jird_mvre.spef`` is that extraction. Note that sign-off extracts the layout again with the stock rules and its own via resistances. On run 30 the flow's extraction reads about 40 ps slower on the worst register path at SS (-158.1 ps against sign-off's -118.5 ps, on the same path), so the views are pessimistic against sign-off by about that much. On run 41, 751 drivers have no parasitics in the SPEF. On run 30 there were 2,411, and they drove nothing (unread inputs, unused memory outputs and the tree's dummy loads). Run 41's were not listed.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -74,13 +74,13 @@ Each model is written with one corner loaded, because with several corners in on
 - No port has a driving cell, because ``write_timing_model`` counts a port's driver into every arc of the port, and your own driver would be counted a second time.
 - No derate is set, because a model arc holds one delay for early and late paths alike. Apply your own derates to each ``jird_mvre`` instance (``-cell_delay`` for its clock-to-output arcs and ``-cell_check`` for its setup and hold arcs).
 
-The input and output delays count from the clock port while the model is written, since the model cannot see the registers' mean arrival, and the arcs do not depend on their values. The 335 supply pins are left out of the models. The clock tree paths of each model (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``core_clk`` and ``ring_clk``) give the insertion delay without the port driver.
+The input and output delays count from the clock port while the model is written, since the model cannot see the registers' mean arrival, and the arcs do not depend on their values. The 338 supply pins are left out of the models. The clock tree paths of each model (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``core_clk`` and ``ring_clk``) give the insertion delay without the port driver.
 
 The TT model uses the platform's TT libraries. The macros have one Liberty view, at typical, which the SS, TT and FF models all use, so every arc through a macro is an estimate. The block's own sign-off derates the macros by 10% each way, and the models carry no such derate.
 
-``scripts/check_timing_model`` places each model in a wrapper with the block's ports, times it with the same boundary constraints and the block's ``BUFx2_ASAP7_75t_R`` input drivers, and compares the worst slack of every port with the routed database's at the same corner. A positive difference means that the model reads better than the routed block. On run 30 no corner comes within the check's 5 ps:
+``scripts/check_timing_model`` places each model in a wrapper with the block's ports, times it with the same boundary constraints and the block's ``BUFx2_ASAP7_75t_R`` input drivers, and compares the worst slack of every port with the routed database's at the same corner. A positive difference means that the model reads better than the routed block. On run 41 no corner comes within the check's 5 ps:
 
-.. list-table:: Timing models against the routed timing, run 30
+.. list-table:: Timing models against the routed timing, run 41
    :header-rows: 1
    :widths: 16 16 12 16 12 16 12
 
@@ -92,35 +92,35 @@ The TT model uses the platform's TT libraries. The macros have one Liberty view,
      - FF (ps)
      - FF, over 5 ps
    * - Inputs, setup
-     - +2.7 to +26.5
-     - 182
-     - -6.7 to +11.5
-     - 67
-     - -9.3 to +5.2
-     - 23
+     - -8.5 to +23.7
+     - 139
+     - -15.0 to +11.3
+     - 60
+     - -10.4 to +6.1
+     - 34
    * - Inputs, hold
-     - -19.9 to +1.6
-     - 203
-     - -10.7 to +5.5
-     - 61
-     - -5.6 to +7.5
-     - 8
+     - -19.0 to +6.6
+     - 166
+     - -11.4 to +10.6
+     - 76
+     - -6.2 to +10.6
+     - 30
    * - Outputs, setup
-     - -12.6 to -0.3
-     - 82
-     - -8.4 to -0.2
+     - -15.1 to -0.2
+     - 47
+     - -10.5 to -0.2
      - 29
-     - -6.0 to -0.1
-     - 2
+     - -7.4 to -0.1
+     - 20
    * - Outputs, hold
-     - +7.6 to +296.6
+     - +12.3 to +246.7
      - 424
-     - +5.5 to +232.9
+     - +9.2 to +198.5
      - 424
-     - +4.0 to +195.0
-     - 422
+     - +7.4 to +167.8
+     - 424
 
-The model is therefore not a sign-off view at the boundary. Its setup and hold arcs are single values taken with a sharp edge at the port, so they miss the slower edge that a driver gives on the long input nets (up to 27 ps of setup at SS on the write-back and CU request inputs). It keeps one clock-to-output an edge, the latest, so hold at the block's outputs reads up to 297 ps too good at SS (195 ps at FF) on the valid and ready outputs, whose earliest path is that much shorter than their latest. Time hold at the block's outputs, and setup at its inputs, with the netlist and the SPEF in a flat run, or leave that margin.
+The model is therefore not a sign-off view at the boundary. Its setup and hold arcs are single values taken with a sharp edge at the port, so they miss the slower edge that a driver gives on the long input nets (up to 24 ps of setup at SS on the write-back and hypothesis inputs). It keeps one clock-to-output an edge, the latest, so hold at the block's outputs reads up to 247 ps too good at SS (168 ps at FF) on the valid and ready outputs (worst ``cu_ready``), whose earliest path is that much shorter than their latest. Time hold at the block's outputs, and setup at its inputs, with the netlist and the SPEF in a flat run, or leave that margin.
 
 Outline and notch
 -----------------
@@ -138,7 +138,7 @@ The block needs no halo inside its outline. Outside it, leave room for three thi
 
 - the chip's M7 ring on every edge, whose width the chip chooses
 - a channel between the notch edges and the search-window array wide enough for that ring and for the 194 hypothesis wires, which leave the block within 55 um of the inner corner
-- the wires to the 552 east-edge pins, which leave on M4 at a mean pitch of about 0.22 um over 128 um of the edge
+- the wires to the 552 east-edge pins, which leave on M4 at a mean pitch of about 0.22 um over 129 um of the edge
 
 The width of the notch channel is not fixed yet, because it depends on the ring width and on how the hypothesis bus reaches its source.
 
@@ -148,15 +148,15 @@ Supplies
 ``VDD`` and ``VSS`` enter on M7 at the boundary only, and no interior strap is a pin. There are two kinds of supply pin:
 
 - On the south, north and notch south edges every M7 strap ends in a pin of 0.544 x 1.0 um that touches the edge. Run an M7 stub from the ring to each.
-- On the west, east and notch west edges, M7 straps run the whole length of the edge, and each is a pin over that length. They stand 0.27 to 3.9 um inside the edge, and the net that stands outermost differs from edge to edge (``VSS`` on the west edge, ``VDD`` on the east and notch west edges).
+- On the west, east and notch west edges, M7 straps run the whole length of the edge, and each is a pin over that length. They stand 0.27 to 3.8 um inside the edge, and the net that stands outermost differs from edge to edge (``VSS`` on the west edge, ``VDD`` on the east and notch west edges).
 
-Every strap is a pin of its own, named ``VDD_1`` to ``VDD_168`` and ``VSS_169`` to ``VSS_335`` in run 30, in the abstract, the LVS netlist and the GDS labels, so connect them to the chip's supplies by name pattern. In ``jird_mvre_lvs.v`` each of them is joined to ``VDD`` or ``VSS`` by an ``assign``.
+Every strap is a pin of its own, named ``VDD_1`` to ``VDD_169`` and ``VSS_170`` to ``VSS_338`` in run 41, in the abstract, the LVS netlist and the GDS labels, so connect them to the chip's supplies by name pattern. In ``jird_mvre_lvs.v`` each of them is joined to ``VDD`` or ``VSS`` by an ``assign``.
 
 Note that the second kind does not touch the edge, so a ring along that edge cannot abut it. The obstructions cover the gap between each strap and its edge, because some of the block's own M7 wires run there. A strap of the second kind is therefore reached only at an end that lies on the south or north edge: the west edge straps at both ends, the east edge straps at the south edge, and the notch west straps at the north edge. Feed every pin.
 
-The static drop limit is 3% of 0.70 V, 21 mV, per rail, and it is the block's share alone. Drops add across the levels of the hierarchy, so the chip's ring, grid and package need their own share on top of the block's. Sign-off measured 2.63% (18.4 mV) on run 30, with the workload's activity, 3 mW assumed for each SRAM macro, and the supply pins as the only sources. The figure is an estimate, because the SRAM power is assumed. It also takes each edge strap as a source over its whole length, while the chip can feed those straps only at their ends, and the drop with that feed was not measured.
+The static drop limit is 3% of 0.70 V, 21 mV, per rail, and it is the block's share alone. Drops add across the levels of the hierarchy, so the chip's ring, grid and package need their own share on top of the block's. Sign-off measured 2.63% (18.4 mV) on run 30, at S = 270.54 um, with the workload's activity, 3 mW assumed for each SRAM macro, and the supply pins as the only sources. Run 41 has no such figure, because its power and drop checks could not run while the workload bench fails on its final netlist, so this and the power below are still run 30's. The figure is an estimate, because the SRAM power is assumed. It also takes each edge strap as a source over its whole length, while the chip can feed those straps only at their ends, and the drop with that feed was not measured.
 
-The block draws 165.0 mW on the workload at TT (run 30, sign-off power check, with the typical SRAM views), which is an estimate too.
+The block draws 165.0 mW on the workload at TT (run 30, sign-off power check, with the typical SRAM views), which is an estimate too. It was measured at S = 270.54 um and has not been renewed.
 
 Clocks
 ------
@@ -177,9 +177,9 @@ Clocks
 
 Every path between the two clocks passes a synchronizer or is held until a synchronized request is seen, so the clocks may come from unrelated sources.
 
-The port budgets count from the clock's mean arrival at the block's registers, not from the clock pin. Balance the chip's clock to the mean insertion delay below, so that a neighbour's registers are clocked with the block's. The arrivals are measured at every register clock pin of the final database, with the functional constraints, the block's derates and the flow's extraction, one OpenROAD session with all three corners loaded (``scripts/write_mode_sdc.tcl``).
+The port budgets count from the clock's mean arrival at the block's registers, not from the clock pin. Balance the chip's clock to the mean insertion delay below, so that a neighbour's registers are clocked with the block's. The arrivals are measured at every register clock pin of the final database, with the functional constraints, the block's derates and the flow's extraction, one OpenROAD session with all three corners loaded. The figures below are the report of ``scripts/write_mode_sdc.tcl`` from ``make views`` on run 41.
 
-.. list-table:: Clock arrival at the registers, functional mode, run 30
+.. list-table:: Clock arrival at the registers, functional mode, run 41
    :header-rows: 1
    :widths: 16 12 14 19 19 20
 
@@ -191,44 +191,44 @@ The port budgets count from the clock's mean arrival at the block's registers, n
      - Latest (ps)
    * - ``core_clk``
      - SS
-     - 28,473
-     - 309.9
-     - 394.5
-     - 588.4
+     - 28,284
+     - 480.2
+     - 529.2
+     - 609.1
    * - ``core_clk``
      - TT
-     - 28,473
-     - 232.8
-     - 304.5
-     - 450.8
+     - 28,284
+     - 372.8
+     - 407.0
+     - 475.7
    * - ``core_clk``
      - FF
-     - 28,473
-     - 189.0
-     - 254.2
-     - 376.0
+     - 28,284
+     - 313.6
+     - 339.4
+     - 402.5
    * - ``ring_clk``
      - SS
-     - 145
-     - 111.8
-     - 113.3
-     - 115.2
+     - 146
+     - 110.5
+     - 113.2
+     - 115.8
    * - ``ring_clk``
      - TT
-     - 145
-     - 80.3
-     - 81.5
-     - 83.3
+     - 146
+     - 79.9
+     - 82.7
+     - 85.4
    * - ``ring_clk``
      - FF
-     - 145
-     - 62.6
-     - 63.9
-     - 65.7
+     - 146
+     - 63.3
+     - 66.5
+     - 69.4
 
 Each register's arrival is the middle of its early and late arrival. The figures include the ``BUFx2_ASAP7_75t_R`` driver that the constraints put at the clock pin, and the memories and clock gates are not counted as registers. ``make views`` writes them to ``build/handoff/checks/clocks_func.tsv`` and ``clocks_shift.tsv``.
 
-The insertion delay misses the specification's limit of 300 ps at SS in run 30, and so does the skew. The gated branches of the above-left store arrive latest. Plan the chip's tree for the closing run's figures, not for the limit.
+The insertion delay misses the specification's limit of 300 ps at SS in run 41 (mean 529.2 ps), and the arrivals at the registers spread over 128.9 ps at SS. Plan the chip's tree for these figures, not for the limit.
 
 Resets
 ------
@@ -310,9 +310,9 @@ In scan shift every data port of the core clock is held to 40% of the 10 ns peri
 Constraints for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The committed constraints take the reference of their port budgets from ``at_mean_arrival`` in a Tcl file of the sign-off installation, which finds the register nearest the mean arrival. ``jird_mvre_func.sdc`` and ``jird_mvre_shift.sdc`` are the same constraints with that reference spelled out as ``-reference_pin`` on one register's clock pin, chosen with the slow, typical and fast corners loaded together. Read them in a flat chip-level run without the sign-off installation. Run 30 gives these reference pins:
+The committed constraints take the reference of their port budgets from ``at_mean_arrival`` in a Tcl file of the sign-off installation, which finds the register nearest the mean arrival. ``jird_mvre_func.sdc`` and ``jird_mvre_shift.sdc`` are the same constraints with that reference spelled out as ``-reference_pin`` on one register's clock pin, chosen with the slow, typical and fast corners loaded together. Read them in a flat chip-level run without the sign-off installation. Run 41 gives these reference pins:
 
-.. list-table:: Reference pins of the resolved constraints, run 30
+.. list-table:: Reference pins of the resolved constraints, run 41
    :header-rows: 1
    :widths: 10 12 48 30
 
@@ -322,18 +322,18 @@ The committed constraints take the reference of their port budgets from ``at_mea
      - Its arrival at SS, TT and FF (ps)
    * - func
      - ``core_clk``
-     - ``neighbor_store/above_left_store/payload_inverted[4237]$_DFF_P_/CLK``
-     - 394.8, 304.7, 253.9
+     - ``predictor_table/sources[634]$_DFFE_PP_/CLK``
+     - 529.2, 406.9, 339.4
    * - func, shift
      - ``ring_clk``
-     - ``ring_node/request_data[26]$_DFFE_PP_/CLK``
-     - 113.3, 81.6, 63.9
+     - ``ring_node/ring_out_data[1]$_DFFE_PP_/CLK``
+     - 113.0, 82.4, 66.1
    * - shift
      - ``core_clk``
-     - ``amvp_builder/buffer[1230]$_DFFE_PP_/CLK``
-     - 398.0, 307.1, 255.4
+     - ``merge_builder/update_motion[46]$_DFF_P_/CLK``
+     - 523.9, 401.4, 333.7
 
-In shift OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so only the 12,750 ungated registers of ``core_clk`` count there, and their mean arrival is 394.8 ps at SS.
+In shift OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so only the 12,745 ungated registers of ``core_clk`` count there, and their mean arrival is 523.9 ps at SS.
 
 A reference pin tracks the clock arrival at every corner, so the same file serves every corner. If the chip instead times the block through its timing model, the model's own arcs take the place of these constraints.
 
@@ -388,7 +388,7 @@ The SRAM macros have a typical Liberty view only (218 ps clock to output, 50 ps 
 - setup and hold on every path into and out of the macros, which sign-off derates by 10% each way
 - every arc of the timing models that passes through a macro, and the clock tree paths that end at the macros' clock pins
 - the hold buffers on the macro inputs and the cell count that includes them
-- the block's power (165.0 mW) and the static drop (2.63%), which assume 3 mW for each macro
+- the block's power (165.0 mW) and the static drop (2.63%), both from run 30, which assume 3 mW for each macro
 
 Pin tables
 ----------
