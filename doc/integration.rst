@@ -64,7 +64,7 @@ The setup is checked three times. The script stops if an edited file still names
 Parasitics and corners
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off times the block at SS, TT and FF. ASAP7 has one set of extraction rules, so one extraction serves all three corners, and ``jird_mvre.spef`` is that extraction. Note that sign-off extracts the layout again with the stock rules and its own via resistances. On run 30 the flow's extraction reads about 40 ps slower on the worst register path at SS (-158.1 ps against sign-off's -118.5 ps, on the same path), so the views are pessimistic against sign-off by about that much. On run 41, 751 drivers have no parasitics in the SPEF. On run 30 there were 2,411, and they drove nothing (unread inputs, unused memory outputs and the tree's dummy loads). Run 41's were not listed.
+Sign-off times the block at SS, TT and FF. ASAP7 has one set of extraction rules, so one extraction serves all three corners, and ``jird_mvre.spef`` is that extraction. Note that sign-off extracts the layout again with the stock rules and its own via resistances. On run 41 the flow's extraction reads about 29 ps slower on sign-off's worst setup path at SS (-81.2 ps against sign-off's -52.2 ps, from ``neighbor_store/load_returning`` to the enable of a clock gate in the above-left store), so the views are pessimistic against sign-off by about that much. On run 30 the difference was about 40 ps. On run 41, 751 drivers have no parasitics in the SPEF. On run 30 there were 2,411, and they drove nothing (unread inputs, unused memory outputs and the tree's dummy loads). Run 41's were not listed.
 
 Timing models
 ~~~~~~~~~~~~~

@@ -141,6 +141,13 @@ Run 41's sign-off (``make signoff`` in its own clone, log lines below) finds tha
 
 The supply pins are ``VDD_1`` to ``VDD_169`` and ``VSS_170`` to ``VSS_338`` (run 30: 335 pins), and the LVS netlist joins all 338 to their nets. The straps along the west, east and notch west edges stand 0.27 to 3.8 um inside the edge.
 
+A trial session, with a script kept in the build folder and not committed, timed sign-off's worst setup path of run 41 at SS on the flow's extraction, with the functional constraints and their derates. It reads -81.2 ps where sign-off reads -52.2 ps on the same path (``neighbor_store/load_returning$_SDFF_PP0_`` to the enable of ``neighbor_store/above_left_store/g_entry[20].g_used.g_slice[1].gate/icg``). The data arrive 34.4 ps later on the flow's extraction and the capture clock 5.7 ps later, so the views stay pessimistic against sign-off, by about 29 ps here against 40 ps on run 30. Where the two extractions differ was not traced.
+
+.. code-block:: text
+
+   flow extraction:  1368.6904 ^ .../g_slice[1].gate/icg/CLK   1370.5117 data arrival time   -81.2063 slack (VIOLATED)
+   sign-off:            1.3630 ^ .../g_slice[1].gate/icg/CLK      1.3361 data arrival time    -0.0522 slack (VIOLATED)
+
 OpenSTA again warns 28 times in each mode session that seven RVT cells of the FF library lack arcs of the SS library (STA-1111).
 
 The self-tests of ``check_gds_layers``, ``check_abstract`` and ``check_timing_model`` leave their faulty copies in ``/tmp`` (283 MB for the GDS copy). They were removed by hand, and the scripts were not changed.
@@ -150,7 +157,6 @@ Not run on run 41
 
 - No chip-level tool read the abstracts, and OpenROAD's LEF reader was not tried on them either.
 - The LVS netlist was not run through LVS, and the resolved constraints were not read in a flat chip-level run.
-- The comparison of the flow's extraction with sign-off's own was not repeated, so the 40 ps below is run 30's.
 
 Run 30
 ------
