@@ -228,7 +228,7 @@ The port budgets count from the clock's mean arrival at the block's registers, n
 
 Each register's arrival is the middle of its early and late arrival. The figures include the ``BUFx2_ASAP7_75t_R`` driver that the constraints put at the clock pin, and the memories and clock gates are not counted as registers. ``make views`` writes them to ``build/handoff/checks/clocks_func.tsv`` and ``clocks_shift.tsv``.
 
-The insertion delay misses the specification's limit of 300 ps at SS in run 41 (mean 529.2 ps), and the arrivals at the registers spread over 128.9 ps at SS. Plan the chip's tree for these figures, not for the limit.
+The insertion delay misses the specification's limit of 300 ps at SS in run 41 (mean 529.2 ps), and the arrivals at the registers spread over 128.9 ps at SS. ``make check-clock-tree`` on run 41, which measures the tree by its own rules, gives an insertion of 655.6 ps and a skew of 138.0 ps at SS in functional mode, against the specification's 300 ps and 40 ps. Plan the chip's tree for these figures, not for the limit.
 
 Resets
 ------
@@ -365,20 +365,20 @@ In functional operation tie ``scan_en`` and ``scan_mode`` low. In shift both clo
      - Clock
      - Flops each
      - ``scan_out`` after L shifts
-   * - 0 to 13
+   * - 0 to 4
      - ``core_clk``
-     - 1,898
+     - 1,886
      - True
-   * - 14
+   * - 5 to 14
      - ``core_clk``
-     - 1,897
+     - 1,885
      - Inverted
    * - 15
      - ``ring_clk``
-     - 139
-     - Inverted
+     - 140
+     - True
 
-The chains hold 28,608 scan flops in run 30 (``make check-scan-shift``). The lengths change with every synthesis, so take them from the closing run. The synchronizer flops of the two resets are on no chain. Reset the block once through ``core_rst_n`` and ``ring_rst_n``, then hold both high for the whole test, so that those flops stay released while the rest is shifted.
+The chains hold 28,420 scan flops in run 41, and the lengths change with every synthesis. In run 41 ``make check-scan-shift`` flushed 14 of the 16 chains of the final netlist with the lengths above and failed on chains 5 and 8, whose ``scan_out`` never repeats ``scan_in``. Sign-off's structure check finds drivers that can fight on ``scan_out[5]`` and ``scan_out[8]`` in the same netlist. Do not rely on those two chains until a run passes the check. The synchronizer flops of the two resets are on no chain. Reset the block once through ``core_rst_n`` and ``ring_rst_n``, then hold both high for the whole test, so that those flops stay released while the rest is shifted.
 
 Estimates on the typical SRAM views
 -----------------------------------

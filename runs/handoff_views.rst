@@ -126,7 +126,7 @@ The mean insertion of ``core_clk`` at SS grew from 394.5 ps on run 30 to 529.2 p
 Other findings on run 41
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 41's sign-off (``make signoff`` in its own clone, log lines below) finds that its final netlist does not implement the RTL. Equivalence against the synthesized netlist fails at two registers, and every gate-level bench run of the final netlist fails. The views inherit that netlist, since ``jird_mvre.v`` is byte for byte equal to ``6_final.v``. They are therefore not fit for hand-off until the cause is found and a run passes these checks. The power and IR-drop checks could not run for the same reason.
+Run 41's sign-off (``make signoff`` in its own clone, log lines below) finds that its final netlist does not implement the RTL. Equivalence against the synthesized netlist fails at two registers, and every gate-level bench run of the final netlist fails. The views inherit that netlist, since ``jird_mvre.v`` is byte for byte equal to ``6_final.v``. They are therefore not fit for hand-off until the cause is found and a run passes these checks. The power and IR-drop checks could not run for the same reason. The project's scan shift check on the same netlist fails on chains 5 and 8 (``scan_out`` never repeats ``scan_in``), where sign-off's structure check finds drivers that can fight on ``scan_out[5]`` and ``scan_out[8]``.
 
 .. code-block:: text
 
@@ -136,6 +136,8 @@ Run 41's sign-off (``make signoff`` in its own clone, log lines below) finds tha
            fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL: 94 mismatches, ...
    ERROR power        0 of 1 items passed, 1238 s
    ERROR ir           0 of 1 items passed, 1238 s
+   scan_shift: chain  5 BROKEN, scan_out[5] never repeats scan_in[5]
+   scan_shift: chain  8 BROKEN, scan_out[8] never repeats scan_in[8]
 
 ``read_spef`` leaves 751 drivers without parasitics in every corner's session (run 30: 2,411). Which drivers they are, and why there are fewer, was not traced.
 
