@@ -3,7 +3,7 @@ Jird-MVRE integration notes
 
 You place ``jird_mvre`` as a hard block twice in the SoC, once in each encoder core. It is an L-shaped partition on ASAP7 with the metal stack cut to M7. Inside its outline it uses every layer from M1 to M7, so nothing of the chip can be routed over it, and it takes its supplies on M7 at its boundary from the chip's M7 ring. The northeast quarter of its bounding box is the notch, where the motion-estimation search-window array is placed. The function, units and floorplan are described in *Jird-MVRE specification*, and the ports, beats, registers and resets in *Jird-MVRE interface*.
 
-The figures in these notes come from run 41, the closing run, at a die side of S = 272.16 um, unless a figure names run 30. Run 41 is not signed off, and its misses are listed in the README and in signoff/pending. Note that its final netlist fails equivalence with the synthesized netlist at two registers and fails every gate-level bench run in its sign-off, so the views built from it are not yet fit for hand-off (run record *Hand-off views*, section *Run 41*). The figures that rest on the typical-only SRAM views are estimates.
+The figures in these notes come from run 41, the closing run, at a die side of S = 272.16 um, unless a figure names run 30. Run 41 is not signed off, and its misses are listed in the README and in signoff/pending. Note that its final netlist fails equivalence with the synthesized netlist at two registers and fails nine of the ten gate-level bench tests in its sign-off, because two scan chains' last nets carry their ports' names, so the views built from it are not yet fit for hand-off (run record *Hand-off views*, section *Run 41*). The finish stage names the port nets since commit 4031a27. The figures that rest on the typical-only SRAM views are estimates.
 
 Hand-off views
 --------------

@@ -126,7 +126,7 @@ The mean insertion of ``core_clk`` at SS grew from 394.5 ps on run 30 to 529.2 p
 Other findings on run 41
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 41's sign-off (``make signoff`` in its own clone, log lines below) finds that its final netlist does not implement the RTL. Equivalence against the synthesized netlist fails at two registers, and every gate-level bench run of the final netlist fails. The views inherit that netlist, since ``jird_mvre.v`` is byte for byte equal to ``6_final.v``. They are therefore not fit for hand-off until the cause is found and a run passes these checks. The power and IR-drop checks could not run for the same reason. The project's scan shift check on the same netlist fails on chains 5 and 8 (``scan_out`` never repeats ``scan_in``), where sign-off's structure check finds drivers that can fight on ``scan_out[5]`` and ``scan_out[8]``.
+Run 41's sign-off (``make signoff`` in its own clone, log lines below) finds that its final netlist does not implement the RTL. Equivalence against the synthesized netlist fails at two registers, and nine of the ten gate-level bench tests of the final netlist fail. The views inherit that netlist, since ``jird_mvre.v`` is byte for byte equal to ``6_final.v``. They are therefore not fit for hand-off until a run passes these checks. The cause was found after these views were built: scan port buffering left the chain's last net of chains 5 and 8 with the port's name, which the Verilog writer takes for the port (run record *Run 41: SLVT in the database and a second repair round after global routing*). The finish stage names the port nets since commit 4031a27, and the views are to be built again from a run that has it. The power and IR-drop checks could not run for the same reason. The project's scan shift check on the same netlist fails on chains 5 and 8 (``scan_out`` never repeats ``scan_in``), where sign-off's structure check finds drivers that can fight on ``scan_out[5]`` and ``scan_out[8]``.
 
 .. code-block:: text
 

@@ -2,7 +2,7 @@
 
 Jird-MVRE builds the VVC merge and AMVP candidate lists for the inter mode decision of a 4K encoder core and gives it the rate, in 1/32 bit, of every motion hypothesis and merge index. It is one flat partition, `jird_mvre`, on ASAP7 with the metal stack cut to M7, to be closed at 943 ps (1.06 GHz) at SS, with 16 SRAM macros behind wrappers and two cost lanes.
 
-![Routed jird_mvre, run 32: the outline, the 16 macros, the cells shaded by unit and the pins by interface (made by `make layout-image` from run 32's final database; detailed routing ended with no violation)](runs/layout.png)
+![Routed jird_mvre, run 41: the outline, the 16 macros, the cells shaded by unit and the pins by interface (made by `make layout-image` from run 41's final database; detailed routing ended with no violation)](runs/layout.png)
 
 The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list rules, ordering, resets), *Jird-MVRE specification* (units, pipeline, floorplan, clocking, grid and the derivation of the main sizes), *Jird-MVRE integration notes* and *Jird-MVRE design review*.
 
@@ -22,7 +22,7 @@ Since run 30 the RTL and the flow have changed:
 - Setup is repaired in full after the tree and after global routing. After global routing a second round repairs slew again and hold, with the kit's delay cells first. Detailed routing runs to its stock iteration count.
 - The routed ECO now routes the whole design again from its guides (`ECO_REROUTE = all`), since routing only the changed nets beside the kept wires needed more memory than the machine has (run 35). It is still not a default stage of `make final`.
 
-Figures that rest on the typical-only SRAM views are estimates. The hand-off views are built by `make views`, last on run 30's database, where the Liberty models miss the port check at the valid and ready outputs (runs/handoff_views.rst).
+Figures that rest on the typical-only SRAM views are estimates. The hand-off views are built by `make views`, last on run 41's database. They carry its final netlist with the two joined scan nets, and the Liberty models miss the port check at the valid and ready outputs (runs/handoff_views.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -76,4 +76,4 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 - Throughput: 99.4% and 3.01 cycles after three attempts. Every lost cycle lies at the CTU starts, in the neighbor store's CTU-start hold and the AMVP above-row wait (review row R37).
 - Clock tree: skew 138.0 ps and insertion 655.6 ps at SS against 40 ps and 300 ps (run 41). Every clock gate adds its own subtree below the point where the builder balances it, and the cost lanes' flops are clocked 138 ps before the above-left store's payload. The tree step's hold cells (4,469 in run 41) serve mostly scan links across that skew (runs/store_gates.rst).
 - Gate-level simulation of run 32's netlists after its tree step (the older tree with `cts_balance.tcl`) fails, for a cause that is likely a simulation race and not shown (runs/first_layout.rst, *Runs 32 and 33*). The flow no longer builds that tree.
-- Hand-off: the views are built from run 30's database. The Liberty models read hold at the valid and ready outputs up to 297 ps better than the routed block, and the supply straps on three edges stand inside the die edge (signoff/pending). Release 1.0 waits for a signed-off run.
+- Hand-off: the views are built from run 41's database and carry its final netlist. The Liberty models read hold at the valid and ready outputs up to 246.7 ps better than the routed block at SS, and the supply straps on three edges stand inside the die edge (signoff/pending). Release 1.0 waits for a signed-off run.
