@@ -188,6 +188,12 @@ The project's own checks on run 41:
    check_vt_share: SLVT 187 of 174189 standard cells = 0.11% (limit 25%)
    clock_tree: func  SS core_clk 28300 sinks  insertion  655.6 ps (neighbor_store/above_left_store/payload_inverted[4439]$_DFF_P_/CLK)  earliest  517.6 ps (g_lane[1].cost_lane/g_precision[3].component_x[0][1]$_DFF_P_/CLK)  skew 138.0 ps
    clock_tree: func  SS 46926 clock-tree pins against {core_clk 60 ring_clk 60}, worst slew 162.4 ps (clkbuf_3_7__f_neighbor_store/above_left_store/g_entry[16].g_used.g_slice[2].slice_clk/A), 296 over
+   clock_tree: func  TT core_clk 28300 sinks  insertion  512.2 ps (...)  earliest  401.3 ps (...)  skew 110.8 ps
+   clock_tree: func  FF core_clk 28300 sinks  insertion  433.2 ps (...)  earliest  336.9 ps (...)  skew  96.2 ps
+   check_floorplan: cells 26473 um2, free rows 44346 um2, utilization 59.7%
+   FAIL: utilization 59.7% is more than 5 points from the target of 52%
+
+The clock-tree check fails in both modes at every corner on skew, insertion and tree-pin slew. The utilization check fails because the tree's buffers, 5,884 hold cells and the repairs add 7.8 points to the placed 51.9%. Both are listed in signoff/pending.
 
 .. list-table::
    :header-rows: 1
