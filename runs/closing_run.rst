@@ -229,3 +229,32 @@ The clock-tree check fails in both modes at every corner on skew, insertion and 
    * - SLVT share
      - 0.00%
      - 0.11%
+
+Run 42: the routed ECO on run 41's database
+-------------------------------------------
+
+Run 42 takes run 41's build from the route stage (a copy of its build folder) and runs ``make do-eco NUM_CORES=7`` of commit 12344a1, which routes the whole design again from its guides (``ECO_REROUTE = all``). The repair session read run 41's ``5_2_route.odb``, extracted it and repaired it in 7 minutes at a peak of 7.6 GB. It gave the same figures both times that it ran:
+
+.. code-block:: text
+
+   eco: before repair: setup WNS -81.2 ps TNS -1330 ps at SS, hold WNS -3.9 ps TNS -7 ps at FF
+   eco: before repair: 119 setup and 4 hold endpoints fail
+   eco: before repair: 246 slew and 0 capacitance violations
+   [INFO RSZ-0038] Inserted 63 buffers in 57 nets.
+   [INFO RSZ-0051] Resized 34 instances: 4 up, 0 up match, 0 down, 30 VT
+   [INFO RSZ-0032] Inserted 95 hold buffers.
+   [INFO RSZ-0032] Inserted 75 hold buffers.
+   eco: after repair, changed nets estimated: setup WNS 0.3 ps TNS 0 ps at SS, hold WNS 10.0 ps TNS 0 ps at FF
+   eco: after repair, changed nets estimated: 34 slew and 0 capacitance violations
+   [INFO FLW-0972] eco: 1564 nets changed or new, 0 removed, 817 wires removed here
+   [INFO FLW-0979] eco: wires of all 173971 routed signal nets removed, the design is routed again from its guides
+
+The ECO's own extraction reads setup 29 ps worse than sign-off on the same database (-81.2 against -52.2 ps), as it read 40 ps worse on run 30. The figures after repair are estimates on the changed nets.
+
+The first route session was stopped by a memory watch after 24 minutes, when run 41's sign-off and the route together left 613 MB of the machine free. The second, started once less ran beside it, routed the whole design again. Its first iteration peaked at 25.4 GB, as the route stage's did (24.7 GB), where routing only the changed nets beside the kept wires had passed 27 GB a fifth of the way into its first iteration (run 35). So the whole reroute fits the machine, at the cost of a second detailed route. Its violations after each iteration:
+
+.. code-block:: text
+
+   86724 20962 17904 1551 301 107 74 30 25 25 23 23     (iterations 0 to 11)
+
+Run 41's route had come down to 17, then 7 and 0 over the same iterations. Here 23 violations were left after iteration 11, at 1.5 minutes an iteration, when this record was written. The run had not finished its route, its finish stage or a sign-off run by then, so there is no routed figure after the ECO yet. The ECO stays out of ``make final`` until a run shows that the whole reroute ends clean and that its repairs hold on the new routes.

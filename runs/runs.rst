@@ -406,6 +406,16 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - 0 after iteration 14
      - 26,495 (sign-off)
      - *Run 41: SLVT in the database and a second repair round after global routing*
+   * - 42
+     - run 41's routed database, routed ECO of commit 12344a1 (repair, then the whole design routed again from its guides)
+     - ECO detailed routing, 23 violations after iteration 11 when recorded
+     - -81.2 (ECO's extraction, before repair); +0.3 (after repair, estimate)
+     - -1,330 (before repair); 0 (after repair, estimate)
+     - -3.9 (before repair, FF); +10.0 (after repair, estimate)
+     - not run (incremental global route of the changed nets)
+     - 23 after iteration 11, not finished
+     - not measured
+     - *Run 41: SLVT in the database and a second repair round after global routing*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 
