@@ -61,7 +61,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
 `.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 39 minutes on 8 cores from a clean clone of commit dbcc828, with an empty HOME, while parts of sign-off ran on run 36 beside it.
 
-Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make eco` (repair on the routed database with extracted parasitics, then routing of the changed nets; `make do-eco` runs it alone on the routed database in build/, and `make final ECO=1` puts it before the finish stage), `make final` (fill, final report and GDS; `make` alone builds this far), `make views` (the hand-off views in build/handoff, with their checks: GDS, abstract LEF, a Liberty model of each corner written in a session of its own, both netlists, SPEF and the constraints of each mode, runs/handoff_views.rst), `make pin-tables` (the pin tables of *Jird-MVRE integration notes* from the final DEF), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`, `make drc-map` (where the detailed router's violations lie, in 20 um bins) and `make density-map` (cell area by 20 um bin, on the database given as `DENSITY_ODB`). The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. Run 30 is one such `make signoff` from a fresh clone, and its result, item by item, is in runs/first_layout.rst. `make signoff` does not pass `--record`, so runs/signoff.csv is renewed by a separate `signoff run --record` after a change that moves the figures.
+Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make eco` (repair on the routed database with extracted parasitics, then the whole design routed again from its guides, or only the changed nets with `ECO_REROUTE=changed`; `make do-eco` runs it alone on the routed database in build/, and `make final ECO=1` puts it before the finish stage), `make final` (fill, final report and GDS; `make` alone builds this far), `make views` (the hand-off views in build/handoff, with their checks: GDS, abstract LEF, a Liberty model of each corner written in a session of its own, both netlists, SPEF and the constraints of each mode, runs/handoff_views.rst), `make pin-tables` (the pin tables of *Jird-MVRE integration notes* from the final DEF), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`, `make drc-map` (where the detailed router's violations lie, in 20 um bins) and `make density-map` (cell area by 20 um bin, on the database given as `DENSITY_ODB`). The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. Run 30 is one such `make signoff` from a fresh clone, and its result, item by item, is in runs/first_layout.rst. `make signoff` does not pass `--record`, so runs/signoff.csv is renewed by a separate `signoff run --record` after a change that moves the figures.
 
 ## Tools
 
