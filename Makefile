@@ -89,7 +89,7 @@ do-eco: inputs
 	cp $(ECO_RESULT) $(RESULTS)/5_route.odb
 
 # Fill, final report and GDS
-# make final runs the routed ECO between route and finish only with ECO=1, until a run shows that its reroute of the whole design ends clean (run 42 had 23 violations left after iteration 11 when recorded). Routing only the changed nets grew past 27 GB a fifth of the way across the die on run 30's copy. With ECO=0 the finish stage takes the route stage's own layout, which is put back in place first, because an earlier ECO's copy would otherwise be taken as up to date.
+# make final runs the routed ECO between route and finish only with ECO=1, until a sign-off run shows its result. Run 42's reroute of the whole design ended clean after iteration 13, and its sign-off run was not finished when this was written. Routing only the changed nets grew past 27 GB a fifth of the way across the die on run 30's copy. With ECO=0 the finish stage takes the route stage's own layout, which is put back in place first, because an earlier ECO's copy would otherwise be taken as up to date.
 ECO ?= 0
 final: $(if $(filter 1,$(ECO)),eco,route)
 ifneq ($(ECO),1)

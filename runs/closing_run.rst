@@ -255,6 +255,20 @@ The first route session was stopped by a memory watch after 24 minutes, when run
 
 .. code-block:: text
 
-   86724 20962 17904 1551 301 107 74 30 25 25 23 23     (iterations 0 to 11)
+   86724 20962 17904 1551 301 107 74 30 25 25 23 23 3 0     (iterations 0 to 13)
 
-Run 41's route had come down to 17, then 7 and 0 over the same iterations. Here 23 violations were left after iteration 11, at 1.5 minutes an iteration, when this record was written. The run had not finished its route, its finish stage or a sign-off run by then, so there is no routed figure after the ECO yet. The ECO stays out of ``make final`` until a run shows that the whole reroute ends clean and that its repairs hold on the new routes.
+The reroute ended with no violation after iteration 13 and no antenna violation, and the route session took 128 minutes at 7 threads. Extracted again, the design reads:
+
+.. code-block:: text
+
+   eco: figure                                   before     repaired       routed
+   eco: setup WNS at SS (ps)                      -81.2          0.3        -20.7
+   eco: setup TNS at SS (ps)                    -1330.1          0.0       -143.0
+   eco: failing setup endpoints                   119.0          0.0         15.0
+   eco: hold WNS at FF (ps)                        -3.9         10.0          8.1
+   eco: hold TNS at FF (ps)                        -7.4          0.0          0.0
+   eco: failing hold endpoints                      4.0          0.0          0.0
+   eco: slew violations                           246.0         34.0         80.0
+   eco: 1564 nets changed or new, 0 router violations left
+
+On the ECO's own extraction, setup improves by 60.5 ps and hold is met. The repairs do not hold in full on the new routes, because every net was routed again and not only the changed ones. The finish stage of commit 4031a27 and a sign-off run on run 42 were started after this; their results are not part of this record.

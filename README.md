@@ -69,7 +69,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- A whole `make signoff` with the finish stage's port names (commit 4031a27) and the routed ECO. Run 42 applied the ECO to run 41's routed database: the repair brings setup from -81.2 ps to +0.3 ps and hold from -3.9 ps to +10.0 ps on its own estimate, and the whole reroute fits the machine (25.4 GB), but it had 23 violations left after iteration 11 when recorded, so no routed figure after the ECO exists yet (runs/closing_run.rst, *Run 42*).
+- A whole `make signoff` with the finish stage's port names (commit 4031a27) and the routed ECO. Run 42 applied the ECO to run 41's routed database: the whole reroute fits the machine (25.4 GB) and ends with no violation after iteration 13, and on the ECO's own extraction setup goes from -81.2 ps to -20.7 ps and hold from -3.9 ps to +8.1 ps (runs/closing_run.rst, *Run 42*). Its finish stage and sign-off run were not finished when this was written.
 - Setup at sign-off: -52.2 ps at SS on 53 endpoints in run 41, led by the enables of the above-left store's slice gates. Global routing had read -3.3 ps, so the miss comes with the detailed routes, and the routed ECO repairs on the extracted ones.
 - Slew: 155 pins over 320 ps at SS in run 41. The second repair round after global routing judges slew before its own incremental reroute.
 - Scan output buffering in `flow/scan_ports.tcl` still leaves the chain's last net with the port's name. The finish stage renames it, and the cause is to be fixed at the next full run, since changing it now would change every stage after placement.
