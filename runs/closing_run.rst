@@ -271,4 +271,22 @@ The reroute ended with no violation after iteration 13 and no antenna violation,
    eco: slew violations                           246.0         34.0         80.0
    eco: 1564 nets changed or new, 0 router violations left
 
-On the ECO's own extraction, setup improves by 60.5 ps and hold is met. The repairs do not hold in full on the new routes, because every net was routed again and not only the changed ones. The finish stage of commit 4031a27 and a sign-off run on run 42 were started after this; their results are not part of this record.
+On the ECO's own extraction, setup improves by 60.5 ps and hold is met. The repairs do not hold in full on the new routes, because every net was routed again and not only the changed ones. The finish stage of commit 4031a27 then ran on the ECO's result, in the copy of run 41's build, and renamed the same three port nets as on run 41b. The whole sign-off run (``signoff run signoff/jird_mvre.toml -j 8 --out build/signoff/full --record``) was started on it from a worktree of commit a9a10b0. That commit differs from main only in its pending rows, which leave out the port-name rows, and in ``runs/signoff.csv``. The project's own checks ran beside it at 4 threads.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 59 s
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  gatesim      20 of 20 items passed, 518 s
+   PASS  rtl          7 of 7 items passed, 795 s
+   PASS  crossings    8 of 8 items passed, 1596 s
+   scan_shift: PASS
+   four_state: PASS
+   check_gds_layers: PASS
+   check_vt_share: SLVT 213 of 174936 standard cells = 0.12% (limit 25%)
+   clock_tree: func  SS core_clk 28300 sinks  insertion  657.2 ps (...)  earliest  519.4 ps (...)  skew 137.7 ps
+   clock_tree: func  SS 46926 clock-tree pins against {core_clk 60 ring_clk 60}, worst slew 162.4 ps (...), 290 over
+   check_floorplan: cells 26557 um2, free rows 44346 um2, utilization 59.9%
+   FAIL: utilization 59.9% is more than 5 points from the target of 52%
+
+With the port nets named, the final netlist is proved equal to the synthesized one and to the RTL, passes every gate-level bench run from every start, and every scan chain shifts. The clock-tree and utilization checks fail as on run 41 (skew 110.5 ps at TT and 96.1 ps at FF).
