@@ -29,7 +29,7 @@ Figures that rest on the typical-only SRAM views are estimates. The hand-off vie
 | Standard cells | planned about 50,000; the frozen RTL counts about 150,000 without buffers and ties, and the size setting is 300,000 | 161,349 after synthesis (run 41), 174,189 after routing without fill, taps and macros; the size check passes | `make synth` and whole sign-off run, run 41 |
 | Cost lanes | 2 to 4, nearest 50,000 cells | 2 | first synthesis at 4 lanes gave 216,126 cells |
 | Die side S | from 52% over the free area; die area (bounding box) at most 74,200 um2 | flow set to 272.16 um (74,071 um2), L-shaped polygon; runs up to 31 used 270.54 um | *Jird-MVRE specification*, *Die side*; run 27 |
-| Utilization over the free rows | 52% at RTL freeze | 51.9% placed; 59.7% after routing (the final check's bound is 5 points, miss) | `make check-floorplan` in `make ci` on commit 0cde89c; `make check-utilization`, run 41 |
+| Utilization over the free rows | 52% at RTL freeze | 51.9% placed; 59.9% after routing and the ECO (the final check's bound is 5 points, miss) | `make check-floorplan` in `make ci` on commit 0cde89c; `make check-utilization`, run 42 |
 | Placed setup WNS, SS, `func` | -47 ps or better | -14.9 ps, TNS -188 ps (estimate), the line buffer's write data and the merge builder's factor products | `make timing`, run 41 |
 | Placed hold WNS, FF, before repair | | -0.7 ps (estimate) | `make timing`, run 41 |
 | Hypothesis rate | at least 100% | 99.4% (miss, after three attempts) | bench `test=workload`, `signoff --only lock,design,bench,coverage,mutants` on commit 84237c2, whose RTL run 36 carries |
@@ -38,20 +38,20 @@ Figures that rest on the typical-only SRAM views are estimates. The hand-off vie
 | Hypothesis rate, CUs of 8 hypotheses | reported | 36.4% | the same run, `test=short_cu` |
 | Line and branch coverage | 90% | 99.5% and 98.9% | the same run, and `make ci` on commit 007386a |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor; the draws with `--seed 2` and `--seed 3` pass too, with their survivors argued or proved in runs/mutants.rst | the same run, and `--seed 2` and `--seed 3` on the same RTL |
-| Gate-level simulation | every bench run, both netlists | FAIL: every test passes on the synthesized netlist, 9 of 10 fail on the final one, which joins two scan chains' last nets to their ports (fixed in the finish stage, commit 4031a27, not yet simulated) | whole sign-off run, run 41 |
-| Equivalence, final netlist against the synthesized one | proved | FAIL on run 41 (2 registers, the same cause); PASS on run 41's routed database finished with the stage of commit 4031a27 | whole sign-off run, run 41; `signoff --only structure,equiv`, run 41b |
+| Gate-level simulation | every bench run, both netlists | PASS, all 20 runs on the synthesized and the final netlist (run 42); run 41's final netlist failed 9 of 10 tests, because two scan chains' last nets carried their ports' names | whole sign-off runs, runs 42 and 41 |
+| Equivalence, final netlist against the synthesized one | proved | PASS, and the final netlist against the RTL too (run 42); FAIL on run 41 (2 registers, the same cause) | whole sign-off runs, runs 42 and 41 |
 | Early sign-off on the placed database | PARTIAL is its best verdict | PARTIAL | `make early`, run 27; `make ci` on commit 2e62696 |
-| No control output unknown after reset | Icarus four-state run | PASS | `make check-four-state`, run 41 |
+| No control output unknown after reset | Icarus four-state run | PASS | `make check-four-state`, runs 42 and 41 |
 | Setup and hold after the tree | | +0.01 ps and +9.1 ps after repair, placement parasitics (estimate) | `make cts`, run 41 |
 | Global routing overflow | none | 0 at the stock track share, after 10 extra rounds; setup -3.3 ps and hold +3.2 ps on its parasitics | `make grt` and `make routed-timing`, run 41 |
 | Detailed routing violations | none | 0 after iteration 14 of the stock count | `make route`, run 41 |
 | Setup and hold at sign-off | 0 or better | setup -52.2 ps at SS (53 endpoints), hold -4.0 ps at FF (3 endpoints) (miss); run 30: -118.5 ps (376) and -74.1 ps (584) | whole sign-off run, run 41 |
 | DRC and LVS | clean | clean: DRC in 157 of the die's 784 windows, LVS by tracing the GDS to the cells' pins, and the routing check | whole sign-off run, run 41 |
-| Clock tree on the routed database | skew 40 ps and insertion 300 ps at SS, slew 60 ps | skew 138.0 ps and insertion 655.6 ps at SS (110.8 and 512.2 ps at TT, 96.2 and 433.2 ps at FF), 296 of 46,926 tree pins over 60 ps at SS (miss); sign-off's clocks check (register clock pins at TT, port-register skew) passes | `make check-clock-tree` and whole sign-off run, run 41 |
-| Scan shift through every chain | all 16 chains | FAIL: 14 chains shift, chains 5 and 8 are broken in the final Verilog by the same port-name cause; 28,420 scan flops | `make check-scan-shift`, run 41 |
+| Clock tree on the routed database | skew 40 ps and insertion 300 ps at SS, slew 60 ps | skew 137.7 ps and insertion 657.2 ps at SS (110.5 ps and 513.7 ps at TT, 96.1 ps and 434.6 ps at FF), 290 of 46,926 tree pins over 60 ps at SS (miss); sign-off's clocks check (register clock pins at TT, port-register skew) passed on run 41 | `make check-clock-tree`, run 42; whole sign-off run, run 41 |
+| Scan shift through every chain | all 16 chains | PASS, 28,420 scan flops (run 42); run 41 broke chains 5 and 8 in its final Verilog | `make check-scan-shift`, runs 42 and 41 |
 | Static IR drop | at most 3% per rail | not measured on run 41, because the workload fails on its final netlist; run 30: 2.63% with the workload's activity (165.0 mW, estimate) | whole sign-off run, runs 41 and 30 |
 | Shapes above M7 in the GDS | none | PASS, 0 shapes above M7 | `make check-gds-layers`, run 41 |
-| SLVT share | at most 25% | 0.11% (187 of 174,189 cells) | `make check-vt-share`, run 41 |
+| SLVT share | at most 25% | 0.12% (213 of 174,936 cells) | `make check-vt-share`, run 42 |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
