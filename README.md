@@ -10,7 +10,9 @@ The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list 
 
 RTL freeze: the RTL is frozen at commit 7ca9828, the RTL that run 27 carries. It synthesizes to 160,958 cells (149,715 at the sign-off size check, buffers and ties aside) with 28,693 registers, and run 27 places it in 23,084 um2 of standard cells. At 52% over the free rows that area needs a die side of S = 272.3 um, and the flow now uses 272.16 um, the largest side of whole rows within the die area goal. Runs up to 31 used 270.54 um, where the placement stood at 52.8%. Any later RTL change needs a reason from a report, a review or a failing test.
 
-The design is not signed off. The last whole sign-off run is run 41, one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean clone of commit 0cde89c, whose stages up to global routing ran at 6 threads (runs/closing_run.rst). Its verdict is SIGNOFF FAIL. Detailed routing ends with no violation, and DRC, LVS, the routing check and sign-off's clocks check pass. Setup misses by 52.2 ps at SS on 53 endpoints and hold by 4.0 ps at FF on 3, and 155 pins are over the slew limit at SS. The structure, equivalence, RTL and gate-level checks fail, and power and IR drop cannot run, for one cause in the final Verilog: the chain's last net of scan outputs 5 and 8 kept the port's name when the port was buffered, so the Verilog joins it to the port. The finish stage names every port's net since commit 4031a27, and run 41's routed database finished again that way passes structure and equivalence. Every failure stands in `signoff/pending` with its figure and cause.
+The design is not signed off. Run 41 is the last whole `make signoff` from a clean clone, of commit 0cde89c, whose stages up to global routing ran at 6 threads (runs/closing_run.rst). It routes clean, and DRC, LVS, the routing check and sign-off's clocks check pass. Setup missed by 52.2 ps at SS on 53 endpoints and hold by 4.0 ps at FF on 3. Its final Verilog joined the last nets of scan chains 5 and 8 to their ports, because those nets kept the ports' names when the ports were buffered, so structure, equivalence, the RTL check, gate-level simulation and scan shift failed, and power and IR drop could not run.
+
+Run 42 takes run 41's routed database through the routed ECO, which repairs on the extracted routes and then routes the whole design again (ended clean after iteration 13), and through the finish stage of commit 4031a27, which gives every port's net its port's name. Its whole sign-off run, from a worktree whose only differences from main are its pending rows, finds the final netlist equal to the synthesized one and to the RTL and passes every gate-level run and scan shift. Setup misses by 4.3 ps at SS on 2 input paths from `cu_data`, hold is met, and 39 pins are over the slew limit at SS. Its remaining checks and verdict were not in when this was written. The ECO is not yet a default stage of `make final`. Every failure stands in `signoff/pending` with its figure and cause.
 
 Since run 30 the RTL and the flow have changed:
 
@@ -45,7 +47,7 @@ Figures that rest on the typical-only SRAM views are estimates. The hand-off vie
 | Setup and hold after the tree | | +0.01 ps and +9.1 ps after repair, placement parasitics (estimate) | `make cts`, run 41 |
 | Global routing overflow | none | 0 at the stock track share, after 10 extra rounds; setup -3.3 ps and hold +3.2 ps on its parasitics | `make grt` and `make routed-timing`, run 41 |
 | Detailed routing violations | none | 0 after iteration 14 of the stock count | `make route`, run 41 |
-| Setup and hold at sign-off | 0 or better | setup -52.2 ps at SS (53 endpoints), hold -4.0 ps at FF (3 endpoints) (miss); run 30: -118.5 ps (376) and -74.1 ps (584) | whole sign-off run, run 41 |
+| Setup and hold at sign-off | 0 or better | run 42 (run 41 after the routed ECO): setup -4.3 ps at SS on 2 endpoints, both from the input cu_data (miss), hold met; run 41: -52.2 ps (53) and -4.0 ps (3); run 30: -118.5 ps (376) and -74.1 ps (584) | whole sign-off runs, runs 42 and 41 |
 | DRC and LVS | clean | clean: DRC in 157 of the die's 784 windows, LVS by tracing the GDS to the cells' pins, and the routing check | whole sign-off run, run 41 |
 | Clock tree on the routed database | skew 40 ps and insertion 300 ps at SS, slew 60 ps | skew 137.7 ps and insertion 657.2 ps at SS (110.5 ps and 513.7 ps at TT, 96.1 ps and 434.6 ps at FF), 290 of 46,926 tree pins over 60 ps at SS (miss); sign-off's clocks check (register clock pins at TT, port-register skew) passed on run 41 | `make check-clock-tree`, run 42; whole sign-off run, run 41 |
 | Scan shift through every chain | all 16 chains | PASS, 28,420 scan flops (run 42); run 41 broke chains 5 and 8 in its final Verilog | `make check-scan-shift`, runs 42 and 41 |
