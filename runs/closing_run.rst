@@ -289,4 +289,15 @@ On the ECO's own extraction, setup improves by 60.5 ps and hold is met. The repa
    check_floorplan: cells 26557 um2, free rows 44346 um2, utilization 59.9%
    FAIL: utilization 59.9% is more than 5 points from the target of 52%
 
+The timing checks of the same run:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1873 s
+           fail slew/func/SS: 39 pins over; worst neighbor_store/left_column_store/_7712_/B1 0.3583 ns (at most 0.32), neighbor_store/left_column_store/_7522_/A1 0.3571 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed, 1876 s
+           fail setup/func/SS: -0.004263 ns (at least 0), cu_data[31] to cu_intake/request_y_below[8]$_DFF_P_/D; 2 of 58162 endpoints miss, by 0.008174 ns in all
+
+Setup misses by 4.3 ps on two paths from the input ``cu_data``, whose port budget leaves them short, and every register-to-register path meets it (run 41: -52.2 ps on 53 endpoints). Hold is met at every corner in both modes (run 41: -4.0 ps). 39 pins are over the slew limit at SS (run 41: 155). The ECO's own extraction had read -20.7 ps, so it reads setup about 16 ps worse than sign-off here.
+
 With the port nets named, the final netlist is proved equal to the synthesized one and to the RTL, passes every gate-level bench run from every start, and every scan chain shifts. The clock-tree and utilization checks fail as on run 41 (skew 110.5 ps at TT and 96.1 ps at FF).

@@ -71,9 +71,9 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- A whole `make signoff` with the finish stage's port names (commit 4031a27) and the routed ECO. Run 42 applied the ECO to run 41's routed database: the whole reroute fits the machine (25.4 GB) and ends with no violation after iteration 13, and on the ECO's own extraction setup goes from -81.2 ps to -20.7 ps and hold from -3.9 ps to +8.1 ps (runs/closing_run.rst, *Run 42*). Its finish stage and sign-off run were not finished when this was written.
-- Setup at sign-off: -52.2 ps at SS on 53 endpoints in run 41, led by the enables of the above-left store's slice gates. Global routing had read -3.3 ps, so the miss comes with the detailed routes, and the routed ECO repairs on the extracted ones.
-- Slew: 155 pins over 320 ps at SS in run 41. The second repair round after global routing judges slew before its own incremental reroute.
+- A whole `make signoff` from a clean clone with the routed ECO in `make final`. Run 42 shows the ECO on run 41's routed database; the ECO becomes a default stage once a sign-off run on it is complete.
+- Setup at sign-off: -4.3 ps at SS on 2 paths from the input `cu_data` in run 42, which the port budget leaves short. Before the ECO (run 41), -52.2 ps on 53 endpoints, led by the enables of the above-left store's slice gates.
+- Slew: 39 pins over 320 ps at SS in run 42 (run 41: 155). The ECO repairs slew on its own extraction and then routes every net again, which moves some nets back over the limit.
 - Scan output buffering in `flow/scan_ports.tcl` still leaves the chain's last net with the port's name. The finish stage renames it, and the cause is to be fixed at the next full run, since changing it now would change every stage after placement.
 - Throughput: 99.4% and 3.01 cycles after three attempts. Every lost cycle lies at the CTU starts, in the neighbor store's CTU-start hold and the AMVP above-row wait (review row R37).
 - Clock tree: skew 138.0 ps and insertion 655.6 ps at SS against 40 ps and 300 ps (run 41). Every clock gate adds its own subtree below the point where the builder balances it, and the cost lanes' flops are clocked 138 ps before the above-left store's payload. The tree step's hold cells (4,469 in run 41) serve mostly scan links across that skew (runs/store_gates.rst).
