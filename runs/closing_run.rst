@@ -301,3 +301,17 @@ The timing checks of the same run:
 Setup misses by 4.3 ps on two paths from the input ``cu_data``, whose port budget leaves them short, and every register-to-register path meets it (run 41: -52.2 ps on 53 endpoints). Hold is met at every corner in both modes (run 41: -4.0 ps). 39 pins are over the slew limit at SS (run 41: 155). The ECO's own extraction had read -20.7 ps, so it reads setup about 16 ps worse than sign-off here.
 
 With the port nets named, the final netlist is proved equal to the synthesized one and to the RTL, passes every gate-level bench run from every start, and every scan chain shifts. The clock-tree and utilization checks fail as on run 41 (skew 110.5 ps at TT and 96.1 ps at FF).
+
+The DRC check fails on run 42, where run 41 was clean:
+
+.. code-block:: text
+
+   FAIL  drc          2 of 7 items passed, 2990 s
+           fail gds/wires: 23 wires, vias or pins of the database are missing from the GDS: on M2 at 156.756 9.261 um, ...
+           fail rule/M2.S.6: 44 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 49 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+           fail rule/V1.M2.EN.2: 48725 of 'enclosure of V1 by M2 on one side : 5nm' ...
+           fail rule/V1.S.3: 6 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' ...
+
+The router reported no violation, so the layout that reached the GDS differs from the router's view. Run 42's final DEF is also about half the size of run 41's (129 MB against 238 MB) for the same cells. The ECO's route session calls ``detailed_route`` with its own arguments and not with the route stage's, which is the first suspect and was not traced. This is the reason the ECO stays out of ``make final``.
+

@@ -12,7 +12,7 @@ RTL freeze: the RTL is frozen at commit 7ca9828, the RTL that run 27 carries. It
 
 The design is not signed off. Run 41 is the last whole `make signoff` from a clean clone, of commit 0cde89c, whose stages up to global routing ran at 6 threads (runs/closing_run.rst). It routes clean, and DRC, LVS, the routing check and sign-off's clocks check pass. Setup missed by 52.2 ps at SS on 53 endpoints and hold by 4.0 ps at FF on 3. Its final Verilog joined the last nets of scan chains 5 and 8 to their ports, because those nets kept the ports' names when the ports were buffered, so structure, equivalence, the RTL check, gate-level simulation and scan shift failed, and power and IR drop could not run.
 
-Run 42 takes run 41's routed database through the routed ECO, which repairs on the extracted routes and then routes the whole design again (ended clean after iteration 13), and through the finish stage of commit 4031a27, which gives every port's net its port's name. Its whole sign-off run, from a worktree whose only differences from main are its pending rows, finds the final netlist equal to the synthesized one and to the RTL and passes every gate-level run and scan shift. Setup misses by 4.3 ps at SS on 2 input paths from `cu_data`, hold is met, and 39 pins are over the slew limit at SS. Its remaining checks and verdict were not in when this was written. The ECO is not yet a default stage of `make final`. Every failure stands in `signoff/pending` with its figure and cause.
+Run 42 takes run 41's routed database through the routed ECO, which repairs on the extracted routes and then routes the whole design again (ended clean after iteration 13), and through the finish stage of commit 4031a27, which gives every port's net its port's name. Its whole sign-off run, from a worktree whose only differences from main are its pending rows, finds the final netlist equal to the synthesized one and to the RTL and passes every gate-level run and scan shift. Setup misses by 4.3 ps at SS on 2 input paths from `cu_data`, hold is met, and 39 pins are over the slew limit at SS. But its GDS breaks four DRC rules (48,725 markers of V1 enclosure by M2 in the sampled windows) and misses 23 of the database's shapes, where run 41 was clean, so the ECO's route session is not yet fit for the default flow. Its other checks and verdict were not in when this was written. The ECO is not yet a default stage of `make final`. Every failure stands in `signoff/pending` with its figure and cause.
 
 Since run 30 the RTL and the flow have changed:
 
@@ -48,7 +48,7 @@ Figures that rest on the typical-only SRAM views are estimates. The hand-off vie
 | Global routing overflow | none | 0 at the stock track share, after 10 extra rounds; setup -3.3 ps and hold +3.2 ps on its parasitics | `make grt` and `make routed-timing`, run 41 |
 | Detailed routing violations | none | 0 after iteration 14 of the stock count | `make route`, run 41 |
 | Setup and hold at sign-off | 0 or better | run 42 (run 41 after the routed ECO): setup -4.3 ps at SS on 2 endpoints, both from the input cu_data (miss), hold met; run 41: -52.2 ps (53) and -4.0 ps (3); run 30: -118.5 ps (376) and -74.1 ps (584) | whole sign-off runs, runs 42 and 41 |
-| DRC and LVS | clean | clean: DRC in 157 of the die's 784 windows, LVS by tracing the GDS to the cells' pins, and the routing check | whole sign-off run, run 41 |
+| DRC and LVS | clean | run 41: clean (DRC in 157 of the die's 784 windows, LVS by tracing the GDS to the cells' pins, routing check); run 42, after the ECO: DRC fails (V1.M2.EN.2 48,725, M3.S.6 49, M2.S.6 44, V1.S.3 6, 23 shapes missing from the GDS) | whole sign-off runs, runs 41 and 42 |
 | Clock tree on the routed database | skew 40 ps and insertion 300 ps at SS, slew 60 ps | skew 137.7 ps and insertion 657.2 ps at SS (110.5 ps and 513.7 ps at TT, 96.1 ps and 434.6 ps at FF), 290 of 46,926 tree pins over 60 ps at SS (miss); sign-off's clocks check (register clock pins at TT, port-register skew) passed on run 41 | `make check-clock-tree`, run 42; whole sign-off run, run 41 |
 | Scan shift through every chain | all 16 chains | PASS, 28,420 scan flops (run 42); run 41 broke chains 5 and 8 in its final Verilog | `make check-scan-shift`, runs 42 and 41 |
 | Static IR drop | at most 3% per rail | not measured on run 41, because the workload fails on its final netlist; run 30: 2.63% with the workload's activity (165.0 mW, estimate) | whole sign-off run, runs 41 and 30 |
@@ -71,7 +71,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- A whole `make signoff` from a clean clone with the routed ECO in `make final`. Run 42 shows the ECO on run 41's routed database; the ECO becomes a default stage once a sign-off run on it is complete.
+- A whole `make signoff` from a clean clone with the routed ECO in `make final`. Run 42 shows the ECO on run 41's routed database, but its GDS fails DRC (V1 enclosure by M2, corner spacing on M2 and M3) and misses 23 shapes of the database, where run 41's route-stage layout was clean. The ECO's route session calls `detailed_route` with its own arguments, the first suspect.
 - Setup at sign-off: -4.3 ps at SS on 2 paths from the input `cu_data` in run 42, which the port budget leaves short. Before the ECO (run 41), -52.2 ps on 53 endpoints, led by the enables of the above-left store's slice gates.
 - Slew: 39 pins over 320 ps at SS in run 42 (run 41: 155). The ECO repairs slew on its own extraction and then routes every net again, which moves some nets back over the limit.
 - Scan output buffering in `flow/scan_ports.tcl` still leaves the chain's last net with the port's name. The finish stage renames it, and the cause is to be fixed at the next full run, since changing it now would change every stage after placement.
