@@ -408,10 +408,10 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - *Run 41: SLVT in the database and a second repair round after global routing*
    * - 42
      - run 41's routed database, routed ECO of commit 12344a1 (repair, then the whole design routed again from its guides)
-     - ECO detailed routing, 0 violations after iteration 13
-     - -81.2 (ECO's extraction, before repair); +0.3 (after repair, estimate); -20.7 (ECO's extraction, routed)
-     - -1,330 (before repair); 0 (after repair, estimate); -143 (routed)
-     - -3.9 (before repair, FF); +10.0 (after repair, estimate); +8.1 (routed, FF)
+     - sign-off, whole run not finished when recorded (DRC fails)
+     - -81.2 (ECO's extraction, before repair); +0.3 (after repair, estimate); -20.7 (ECO's extraction, routed); -4.3 (sign-off, SS)
+     - -1,330 (before repair); 0 (after repair, estimate); -143 (routed); -8.2 (sign-off)
+     - -3.9 (before repair, FF); +10.0 (after repair, estimate); +8.1 (routed, FF); met (sign-off)
      - not run (incremental global route of the changed nets)
      - 0 after iteration 13
      - not measured
