@@ -316,3 +316,5 @@ The DRC check fails on run 42, where run 41 was clean:
 The router reported no violation, so the layout that reached the GDS differs from the router's view. Run 42's final DEF is also about half the size of run 41's (129 MB against 238 MB) for the same cells. The ECO's route session calls ``detailed_route`` with its own arguments and not with the route stage's, which is the first suspect and was not traced. This is the reason the ECO stays out of ``make final``.
 
 The power check passes on run 42 with the workload's activity (``PASS  power  4 of 4 items passed``), which run 41 could not run.
+
+Sign-off's clocks check passes on run 42 (16 of 16 items). LVS fails on the same 23 shapes that are missing from the GDS (``FAIL  lvs  6 of 7 items passed``). The IR-drop and routing checks and the verdict were not in when this record was written.

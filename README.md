@@ -12,7 +12,7 @@ RTL freeze: the RTL is frozen at commit 7ca9828, the RTL that run 27 carries. It
 
 The design is not signed off. Run 41 is the last whole `make signoff` from a clean clone, of commit 0cde89c, whose stages up to global routing ran at 6 threads (runs/closing_run.rst). It routes clean, and DRC, LVS, the routing check and sign-off's clocks check pass. Setup missed by 52.2 ps at SS on 53 endpoints and hold by 4.0 ps at FF on 3. Its final Verilog joined the last nets of scan chains 5 and 8 to their ports, because those nets kept the ports' names when the ports were buffered, so structure, equivalence, the RTL check, gate-level simulation and scan shift failed, and power and IR drop could not run.
 
-Run 42 takes run 41's routed database through the routed ECO, which repairs on the extracted routes and then routes the whole design again (ended clean after iteration 13), and through the finish stage of commit 4031a27, which gives every port's net its port's name. Its whole sign-off run, from a worktree whose only differences from main are its pending rows, finds the final netlist equal to the synthesized one and to the RTL and passes every gate-level run and scan shift. Setup misses by 4.3 ps at SS on 2 input paths from `cu_data`, hold is met, and 39 pins are over the slew limit at SS. But its GDS breaks four DRC rules (48,725 markers of V1 enclosure by M2 in the sampled windows) and misses 23 of the database's shapes, where run 41 was clean, so the ECO's route session is not yet fit for the default flow. Its other checks and verdict were not in when this was written. The ECO is not yet a default stage of `make final`. Every failure stands in `signoff/pending` with its figure and cause.
+Run 42 takes run 41's routed database through the routed ECO, which repairs on the extracted routes and then routes the whole design again (ended clean after iteration 13), and through the finish stage of commit 4031a27, which gives every port's net its port's name. Its whole sign-off run, from a worktree whose only differences from main are its pending rows, finds the final netlist equal to the synthesized one and to the RTL and passes every gate-level run and scan shift. Setup misses by 4.3 ps at SS on 2 input paths from `cu_data`, hold is met, and 39 pins are over the slew limit at SS. But its GDS breaks four DRC rules (48,725 markers of V1 enclosure by M2 in the sampled windows) and misses 23 of the database's shapes, which fails LVS too, where run 41 was clean, so the ECO's route session is not yet fit for the default flow. Sign-off's clocks check passes. The IR-drop and routing checks and the verdict were not in when this was written. The ECO is not yet a default stage of `make final`. Every failure stands in `signoff/pending` with its figure and cause.
 
 Since run 30 the RTL and the flow have changed:
 
