@@ -59,6 +59,10 @@ proc report_session {} {
 }
 
 if {$step eq "repair"} {
+  # The extraction below orders the routed wires again and drops their patch shapes, so no routed wire of this session may be kept: only the whole reroute is sound.
+  if {$::env(JIRD_ECO_REROUTE) ne "all"} {
+    utl::error FLW 980 "eco: JIRD_ECO_REROUTE=$::env(JIRD_ECO_REROUTE) would keep wires that the extraction has re-encoded without their patches; only all is supported"
+  }
   extract_routed $::env(OBJECTS_DIR)/5_4_eco_before.spef
   set before [report_eco "before repair"]
 
@@ -311,6 +315,10 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Write the routed database before extraction
+# extract_parasitics orders every net's wires again (odb::orderWires) and drops the router's patch shapes on the way, so a database written after it fails DRC and LVS: run 42 wrote its database after the extraction, and its final DEF carries no patch rectangle where run 41 carries 277,550, and its GDS breaks V1.M2.EN.2 48,725 times (runs/closing_run.rst, Run 42). The reports below read the extraction of the session's copy, which is not written.
+log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
 # Report on the new wires
 extract_routed $::env(OBJECTS_DIR)/5_4_eco_after.spef
 set routed [report_eco "after routing"]
@@ -334,5 +342,3 @@ foreach {key label} {
 }
 puts "eco: $changed_nets nets changed or new, $router_violations router violations left"
 report_session
-
-log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
