@@ -55,7 +55,12 @@ for {set index 0} {$index < 16} {incr index} {
         continue
       }
       set buffer [::scan_port_buffer $block $port_buffer_master $bterm]
-      set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
+      # The port's name goes to the port's new net: Verilog writes a net of the port's name as the port itself, so the chain's last net, left with that name, joined the port in run 41's final netlist (scan_out[5] and scan_out[8])
+      set port_name [$bterm getName]
+      if {[$net getName] eq $port_name} {
+        $net rename "scan_out_unbuffered_$index"
+      }
+      set buffered [odb::dbNet_create $block $port_name]
       $bterm disconnect
       $bterm connect $buffered
       [$buffer findITerm A] connect $net
