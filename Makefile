@@ -91,8 +91,8 @@ do-eco: inputs
 	cp $(ECO_RESULT) $(RESULTS)/5_route.odb
 
 # Fill, final report and GDS
-# make final runs the routed ECO between route and finish only with ECO=1, until a sign-off run shows its result. Run 42's reroute of the whole design ended clean after iteration 13, and its sign-off run was not finished when this was written. Routing only the changed nets grew past 27 GB a fifth of the way across the die on run 30's copy. With ECO=0 the finish stage takes the route stage's own layout, which is put back in place first, because an earlier ECO's copy would otherwise be taken as up to date.
-ECO ?= 0
+# make final runs the routed ECO between route and finish, for the setup, hold and slew that only the routed parasitics show (run 41: setup -52.2 ps at SS after routing against -3.3 ps at global route). ECO=0 gives the finish stage the route stage's own layout, which is put back in place first, because an earlier ECO's copy would otherwise be taken as up to date. Routing only the changed nets grew past 27 GB a fifth of the way across the die on run 30's copy, so the ECO routes the whole design again.
+ECO ?= 1
 final: $(if $(filter 1,$(ECO)),eco,route)
 ifneq ($(ECO),1)
 	cmp -s $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
