@@ -313,7 +313,18 @@ The DRC check fails on run 42, where run 41 was clean:
            fail rule/V1.M2.EN.2: 48725 of 'enclosure of V1 by M2 on one side : 5nm' ...
            fail rule/V1.S.3: 6 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' ...
 
-The router reported no violation, so the layout that reached the GDS differs from the router's view. Run 42's final DEF is also about half the size of run 41's (129 MB against 238 MB) for the same cells. The ECO's route session calls ``detailed_route`` with its own arguments and not with the route stage's, which is the first suspect and was not traced. This is the reason the ECO stays out of ``make final``.
+The router reported no violation, so the layout that reached the GDS differs from the router's view. Run 42's final DEF is also about half the size of run 41's (129 MB against 238 MB) for the same cells. The ECO's route session calls ``detailed_route`` with its own arguments and not with the route stage's, which was the first suspect. This was the reason the ECO stayed out of ``make final``.
+
+The cause, traced afterwards on the two final DEFs, is not the router's arguments. Both sessions call ``detailed_route`` with the same options apart from the maze log and the report step (``5_2_route.log`` of run 41 against ``flow/eco.tcl``). The NETS sections differ:
+
+.. code-block:: text
+
+                                  run 41         run 42
+   lines in NETS                4,186,566        958,271
+   RECT patches in NETS           277,550              0
+   VIA12 / VIA23 / VIA34    531,412 / 1,109,147 / 304,971    532,949 / 1,110,310 / 305,374
+
+Run 42 has the same vias but none of the router's patch rectangles, and its wires are written as connected paths where run 41's are written segment by segment. The ECO's route session extracted the new routes (``extract_parasitics``) and wrote its database after that. Extraction orders every net's wires again (``odb::orderWires``), and that re-encoding keeps the paths and vias but drops the patches; the same behaviour is described in the OpenROAD issue tracker under the title "extract_parasitics corrupts the routing it measures: odb::orderWires() re-encode is not geometry-preserving". The patches are what the router adds for via enclosure and minimum area, which matches the 48,725 V1.M2.EN.2 markers. Commit 13c5e78 writes the ECO's database before the extraction, and refuses ``ECO_REROUTE = changed``, because the repair session's extraction would leave the kept wires without their patches. The finish stage reads the database without extracting it first, and ORFS's own final report extracts only after writing ``6_final.odb`` and ``6_final.def``.
 
 The power check passes on run 42 with the workload's activity (``PASS  power  4 of 4 items passed``), which run 41 could not run.
 
