@@ -51,12 +51,19 @@ for {set index 0} {$index < 16} {incr index} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $buffered
     } else {
+      # Rename a net that keeps the port's name without the port
+      # Verilog writes a net of the port's name as the port itself. When the stitch moves the port onto the chain's last net, the net that the port leaves keeps the port's name if it still has functional loads, and the final netlist then joins that net to the port (scan_out[5] and scan_out[8] in run 41).
+      set port_name [$bterm getName]
+      set namesake [$block findNet $port_name]
+      if {$namesake ne "NULL" && [$namesake getId] != [$net getId]} {
+        $namesake rename "scan_out_former_$index"
+        utl::info FLW 981 "scan_ports: net $port_name renamed scan_out_former_$index, since the port has left it"
+      }
       if {[llength $loads] == 0 && $others == 0 && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
       }
       set buffer [::scan_port_buffer $block $port_buffer_master $bterm]
-      # The port's name goes to the port's new net: Verilog writes a net of the port's name as the port itself, so the chain's last net, left with that name, joined the port in run 41's final netlist (scan_out[5] and scan_out[8])
-      set port_name [$bterm getName]
+      # The port's new net takes the port's name, and the chain's last net gives it up
       if {[$net getName] eq $port_name} {
         $net rename "scan_out_unbuffered_$index"
       }
