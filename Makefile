@@ -76,6 +76,7 @@ $(ECO_RESULT): $(RESULTS)/5_2_route.odb
 	$(MAKE) --no-print-directory do-eco
 
 # ECO alone, on the routed database in build/
+# Three sessions: repair, the whole design routed again, and threshold swaps on the new routes (flow/eco_vt.tcl), which change no wire. The swaps leave alone every cell on a path with less than 20 ps of hold slack at FF, because without that guard run 43's trial broke hold on 8 endpoints (-15.7 ps).
 # Setup repair is bounded to 100 rounds and hold repair to 100 passes, because at global route the repairs spent up to an hour on single endpoints that they could not mend (runs 23 and 32). The global router gets 10 congestion rounds, because the kept wires fill the neighbor stores and further rounds there only move the new guides about.
 # ECO_REROUTE = all routes the whole design again from its guides, at the stock iteration count. ECO_REROUTE = changed, which kept the other wires and routed the changed nets up to ECO_ROUTE_ITERATIONS, is refused by flow/eco.tcl, because the repair session's extraction re-encodes the kept wires without the router's patch shapes.
 ECO_REROUTE ?= all
@@ -83,11 +84,12 @@ ECO_ROUTE_ITERATIONS ?= 12
 # The repair runs with a 20 ps setup margin and a 20% slew margin, because it times the changed nets on placement estimates and the reroute then moves them: in run 42 setup went from +0.3 ps estimated to -20.7 ps on the ECO's own extraction of the new routes, and slew violations from 34 to 80.
 ECO_SETTINGS := JIRD_ECO_INPUT=5_2_route.odb JIRD_ECO_SETUP_ITERATIONS=100 JIRD_ECO_HOLD_PASSES=100 \
 	JIRD_ECO_GLOBAL_ITERATIONS=10 JIRD_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) JIRD_ECO_REROUTE=$(ECO_REROUTE) \
-	SETUP_SLACK_MARGIN=20 SLEW_MARGIN=20
+	SETUP_SLACK_MARGIN=20 SLEW_MARGIN=20 JIRD_ECO_VT_HOLD_GUARD_PS=20 JIRD_ECO_VT_ITERATIONS=200
 
 do-eco: inputs
 	$(ORFS) run RUN_SCRIPT=$(INPUTS)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair JIRD_ECO_STEP=repair $(ECO_SETTINGS)
 	$(ORFS) run RUN_SCRIPT=$(INPUTS)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route JIRD_ECO_STEP=route $(ECO_SETTINGS)
+	$(ORFS) run RUN_SCRIPT=$(INPUTS)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt $(ECO_SETTINGS)
 	cp $(ECO_RESULT) $(RESULTS)/5_route.odb
 
 # Fill, final report and GDS
