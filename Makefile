@@ -84,7 +84,7 @@ ECO_ROUTE_ITERATIONS ?= 12
 # The repair runs with a 20 ps setup margin and a 20% slew margin, because it times the changed nets on placement estimates and the reroute then moves them: in run 42 setup went from +0.3 ps estimated to -20.7 ps on the ECO's own extraction of the new routes, and slew violations from 34 to 80.
 ECO_SETTINGS := JIRD_ECO_INPUT=5_2_route.odb JIRD_ECO_SETUP_ITERATIONS=100 JIRD_ECO_HOLD_PASSES=100 \
 	JIRD_ECO_GLOBAL_ITERATIONS=10 JIRD_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) JIRD_ECO_REROUTE=$(ECO_REROUTE) \
-	SETUP_SLACK_MARGIN=20 SLEW_MARGIN=20 JIRD_ECO_VT_HOLD_GUARD_PS=20 JIRD_ECO_VT_ITERATIONS=200
+	SETUP_SLACK_MARGIN=20 SLEW_MARGIN=20 JIRD_ECO_VT_HOLD_GUARD_PS=20 JIRD_ECO_VT_ITERATIONS=200 JIRD_ECO_MAX_WIRE_UM=150
 
 do-eco: inputs
 	$(ORFS) run RUN_SCRIPT=$(INPUTS)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair JIRD_ECO_STEP=repair $(ECO_SETTINGS)

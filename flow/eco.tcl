@@ -159,8 +159,9 @@ if {$step eq "repair"} {
     utl::info FLW 975 "eco: [$buffer getName] at port [$bterm getName]"
   }
 
-  # Repair slew, capacitance and fanout
-  repair_design_helper
+  # Repair slew, capacitance and fanout, and put a repeater on every wire longer than 150 um
+  # The new routes of a long net in the neighbor stores run much longer than its estimate: in run 43 the enable net of one store entry's slice gates, whose driver and three loads span about 70 um by 77 um, was routed in about 372 um and reached 786.5 ps of slew at SS in sign-off. 150 um is the shortest length at which the resizer does not warn that a repeater adds delay (RSZ-0065); run again on run 43's repaired database with this length, it buffers 30 more nets.
+  log_cmd repair_design -verbose -max_wire_length $::env(JIRD_ECO_MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN)
 
   # Repair setup within a bound
   # Setup repair is bounded in rounds, because at global route it spent most of an hour on one endpoint that it could not mend (run 32). Buffer removal is left out, because it merges two nets whose kept routes the incremental global router cannot join (GRT-0703).
