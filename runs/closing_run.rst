@@ -329,3 +329,75 @@ Run 42 has the same vias but none of the router's patch rectangles, and its wire
 The power check passes on run 42 with the workload's activity (``PASS  power  4 of 4 items passed``), which run 41 could not run.
 
 Sign-off's clocks check passes on run 42 (16 of 16 items). LVS fails on the same 23 shapes that are missing from the GDS (``FAIL  lvs  6 of 7 items passed``). The IR-drop and routing checks and the verdict were not in when this record was written.
+
+Run 43: the routed ECO with its database written before extraction
+-------------------------------------------------------------------
+
+Run 43 takes run 41's build up to the route stage again (a copy of run 42's copy, with run 41's intermediate results put back and their times set in stage order, so that the flow took every stage before the ECO as done) and runs ``make do-eco NUM_CORES=12`` of commit 13c5e78. That commit writes the ECO's database before the extraction (see Run 42) and repairs with a 20 ps setup margin and a 20% slew margin, because in run 42 the reroute had moved setup from +0.3 ps estimated to -20.7 ps and slew violations from 34 to 80. The repair session took 9 minutes at a peak of 7.6 GB:
+
+.. code-block:: text
+
+   eco: before repair: setup WNS -81.2 ps TNS -1330 ps at SS, hold WNS -3.9 ps TNS -7 ps at FF
+   [INFO RSZ-0038] Inserted 255 buffers in 203 nets.
+   [INFO RSZ-0040] Inserted 32 buffers.
+   [INFO RSZ-0051] Resized 275 instances: 14 up, 0 up match, 0 down, 261 VT
+   [INFO RSZ-0032] Inserted 94 hold buffers.
+   [INFO RSZ-0032] Inserted 72 hold buffers.
+   eco: after repair, changed nets estimated: setup WNS 19.9 ps TNS 0 ps at SS, hold WNS 10.0 ps TNS 0 ps at FF
+   eco: after repair, changed nets estimated: 27 slew and 0 capacitance violations
+   [INFO FLW-0972] eco: 2434 nets changed or new, 0 removed, 1474 wires removed here
+
+The route session routed the whole design again in 79 minutes at 12 threads, at a peak of 26.3 GB, and ended with no violation after iteration 16:
+
+.. code-block:: text
+
+   86065 20715 17677 1548 408 154 105 78 37 27 11 11 3 1 1 1 0     (iterations 0 to 16)
+
+   eco: figure                                   before     repaired       routed
+   eco: setup WNS at SS (ps)                      -81.2         19.9       -211.8
+   eco: setup TNS at SS (ps)                    -1330.1          0.0      -1256.5
+   eco: failing setup endpoints                   119.0          0.0         22.0
+   eco: hold WNS at FF (ps)                        -3.9         10.0          5.8
+   eco: slew violations                           246.0         27.0         75.0
+
+The finish stage (ORFS ``finish`` called directly in the copy, with ``flow/final_pre.tcl`` of commit 13c5e78) renamed the namesake nets of scan_out[5] and scan_out[8] as on run 41b. Its final DEF carries 279,074 patch rectangles in its NETS section and is 239 MB, against none and 129 MB in run 42. The whole sign-off run (``signoff run signoff/jird_mvre.toml -j 8 --out build/signoff/full --record``, from the same worktree moved to commit d73095c, which differs from 13c5e78 in the scan port buffering, the ECO default and pending rows only) then gave:
+
+.. code-block:: text
+
+   PASS  structure, design, bench, equiv, coverage, crossings, mutants, gatesim (20 of 20), placement, rtl, grid,
+         power, parasitics, corners, constrained, clocks (16 of 16), exceptions, sdc, macros, routing (7 of 7)
+   FAIL  lvs          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row jird_mvre:lvs: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row jird_mvre:drc: remove the row
+           note: the deck ran on 157 of the die's 784 windows; --seed draws others
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row jird_mvre:ir: remove the row
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 58 pins over; worst neighbor_store/above_left_store/g_entry[54].g_used.g_slice[1].gate/icg/ENA 0.7865 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/SS: -0.16968 ns (at least 0), neighbor_store/diagonal_high[5]$_DFFE_PP_/QN to neighbor_store/above_left_store/g_entry[54].g_used.g_slice[1].gate/icg/ENA; 11 of 58162 endpoints miss
+   OPEN  goals        2 of 4 items passed (hypothesis rate 99.4, merge interval 3.01)
+   SIGNOFF FAIL jird_mvre (not signed off): 21 passed; failed: ir, drc, lvs; open: slack, electrical, goals
+
+DRC, LVS and IR drop fail only because their pending rows had nothing left to hold: the GDS is clean in the sampled windows, LVS traces every shape, and the static IR drop is 2.95% on VDD with the workload's activity (191.9 mW, 20.6 mV at 0.7 V). Those rows are removed. Hold is met (+5.7 ps at FF); setup is not.
+
+The setup and slew misses sit on one net: the enable of the above-left store's entry 54, whose four slice gates lie up to 114 um apart (run 38). The ECO's repair buffered the net for three of them with one BUFx16f (``wire30354``); its driver and three loads span about 70 um by 77 um, but the new route runs about 372 um on M2 to M7 through the store, so the slew at the farthest gate is 786.5 ps and the gate's setup time alone is 145 ps. The estimate on which the repair worked saw none of this. Run 42 had the same net, buffered the same way, and no path through it missed by more than run 42's worst 4.3 ps; whether the net routes long depends on the reroute, which the ECO does not steer.
+
+The project's own checks on run 43:
+
+.. code-block:: text
+
+   scan_shift: PASS (28,420 scan flops, 16 chains)
+   four_state: PASS
+   check_gds_layers: 0 shapes above M7, PASS
+   check_vt_share: SLVT 458 of 175149 standard cells = 0.26% (limit 25%), PASS
+   clock_tree: func SS core_clk skew 138.4 ps, insertion 657.6 ps; 286 of 46,926 tree pins over 60 ps (TT 160, FF 152), FAIL
+   check_floorplan: cells 26599 um2, free rows 44346 um2, utilization 60.0%, FAIL
+
+Two changes for the next ECO follow from this run; neither has run through sign-off yet:
+
+- A threshold swap after the reroute (``flow/eco_vt.tcl``, commit 99a9d26). The kit's LVT, RVT and SLVT masters of a cell have the same size and pin shapes (compared macro by macro, the 212 cells of the three LEF files differ only in their names and in the threshold-voltage layers LVTN/LVTP, RVTN/RVTP and SLVTN/SLVTP), so a swap keeps every route valid. Applied to run 43's ECO database at 4 threads, with the cells of every path with less than 20 ps of hold slack at FF left alone (27,969 cells), it swapped 105 cells (59 LVT and 46 RVT to SLVT, 103 of them in the neighbor stores). Timed in a new session on a new extraction of the written database, setup went from -211.8 ps on 22 endpoints to -105.5 ps on 6 and hold stayed at +5.8 ps. The same session's own second extraction had read +4.6 ps and -9.6 ps instead, so the script reports only the resizer's view and leaves the judgment to the finish stage and sign-off. Run 43 with these swaps was not finished or signed off, because the release run's detailed route held the memory.
+- A repeater on every wire longer than 150 um in the ECO's repair (commit 4bc8384), the shortest length for which the resizer does not warn that repeaters add delay. Run again on run 43's repaired database, it buffers 30 more nets.
+
+The README's layout picture (runs/layout.png) is run 43's final database, drawn by ``make layout-image`` in the same worktree, with the title shortened to "jird_mvre, run 43" so that it fits the picture.

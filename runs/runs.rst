@@ -416,6 +416,16 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - 0 after iteration 13
      - not measured
      - *Run 41: SLVT in the database and a second repair round after global routing*
+   * - 43
+     - run 41's routed database, routed ECO of commit 13c5e78 (database written before extraction, 20 ps setup and 20% slew margins), finish, whole sign-off run at commit d73095c
+     - sign-off (SIGNOFF FAIL: DRC, LVS and IR drop only on stale pending rows; slack, electrical and goals open)
+     - -81.2 (ECO's extraction, before repair); +19.9 (after repair, estimate); -211.8 (ECO's extraction, routed); -169.7 (sign-off, SS, 11 endpoints); -105.5 (threshold swaps applied, own extraction, not signed off)
+     - -1,330 (before repair); 0 (after repair, estimate); -1,257 (routed)
+     - -3.9 (before repair, FF); +10.0 (after repair, estimate); +5.8 (routed, FF); +5.7 (sign-off, FF)
+     - not run (incremental global route of the changed nets)
+     - 0 after iteration 16
+     - 26,621 (sign-off)
+     - *Run 41: SLVT in the database and a second repair round after global routing*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 
