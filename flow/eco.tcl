@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set eco_start [clock seconds]
 
 # Load the routed or the repaired database
-# The ECO runs as two sessions, repair and route, so that the detailed router does not share its memory with the timing graph and both corners' parasitics (11 GB in one session against 6 GB in two when routing starts on run 30's copy). The routed database is taken before fill, so that new and resized cells find free sites without removing fillers first. Fill is placed once, at the end.
+# The ECO runs as two sessions of this script, repair and route, and a third of flow/eco_vt.tcl, so that the detailed router does not share its memory with the timing graph and both corners' parasitics (11 GB in one session against 6 GB in two when routing starts on run 30's copy). The routed database is taken before fill, so that new and resized cells find free sites without removing fillers first. Fill is placed once, at the end.
 set step $::env(JIRD_ECO_STEP)
 if {$step eq "repair"} {
   load_design $::env(JIRD_ECO_INPUT) 5_1_grt.sdc
