@@ -72,7 +72,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- A whole `make signoff` from a clean clone of the current commit, with the routed ECO in `make final`. Run 43 shows the ECO on a copy of run 41's build; a clean-clone run of commit 4bc8384 was started and had not reached sign-off when this was written. The release run (`signoff run --release`) and release 1.0 wait for it.
+- A whole `make signoff` from a clean clone of the current commit, with the routed ECO in `make final`. Run 43 shows the ECO on a copy of run 41's build; run 44, a clean clone taken at commit d73095c and brought to commit 57f46b7 before its ECO (the commits between them change only the ECO, its settings and the records), was in detailed routing when this was written. The release run (`signoff run --release`) and release 1.0 wait for it.
 - Setup at sign-off: -169.7 ps at SS on 11 endpoints in run 43, all through the enable net of the above-left store's entry 54, whose slice gates lie far apart and whose new route runs about 372 um. The ECO's repeater on wires over 150 um and its threshold swaps (-105.5 ps on the project's extraction of run 43 with the swaps) are in the flow and have not been through sign-off. Gathering each entry's slice gates, or driving each gate's enable from a copy near it, is the structural fix, not yet tried.
 - Slew: 58 pins over 320 ps at SS in run 43 (run 42: 39, run 41: 155), led by the same net.
 - Throughput: 99.4% and 3.01 cycles after three attempts. Every lost cycle lies at the CTU starts, in the neighbor store's CTU-start hold and the AMVP above-row wait (review row R37).
