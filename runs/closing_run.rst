@@ -401,3 +401,94 @@ Two changes for the next ECO follow from this run; neither has run through sign-
 - A repeater on every wire longer than 150 um in the ECO's repair (commit 4bc8384), the shortest length for which the resizer does not warn that repeaters add delay. Run again on run 43's repaired database, it buffers 30 more nets.
 
 The README's layout picture (runs/layout.png) is run 43's final database, drawn by ``make layout-image`` in the same worktree, with the title shortened to "jird_mvre, run 43" so that it fits the picture.
+
+Run 44: the whole flow with the routed ECO, from a clean clone
+--------------------------------------------------------------
+
+Run 44 is one ``make signoff`` on a clean clone with an empty build folder. The clone was taken at commit d73095c, ran ``make grt NUM_CORES=3`` and ``make route NUM_CORES=4`` beside other work, and was brought to commit 57f46b7 before the ECO, which then ran with the rest of ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``. The commits between them change only the ECO (the threshold swaps of ``flow/eco_vt.tcl``, the 150 um repeater rule and the ECO as a default stage of ``make final``) and records, so every stage up to detailed routing has the same inputs at both. That first sign-off run was stopped before its verdict. The whole sign-off and the project's own checks were then run again in the same clone at commit 0861c93, which changes only the README, with every stage taken as done (``flow/sync_inputs.sh``: no input changed).
+
+The stages up to detailed routing repeat run 41 exactly, although they ran at 3, 4 and 12 threads where run 41 ran at 6 and 8. Detailed routing ends with the same counts, and the ECO's extraction reads the same -81.2 ps before repair:
+
+.. code-block:: text
+
+   85091 20991 18391 1625 470 203 121 76 17 7 7 4 2 2 0     (route stage, iterations 0 to 14, as in run 41)
+
+   [INFO RSZ-0038] Inserted 286 buffers in 230 nets.
+   eco: after repair, changed nets estimated: setup WNS 19.9 ps TNS 0 ps at SS, hold WNS 10.0 ps TNS 0 ps at FF
+   eco: after repair, changed nets estimated: 25 slew and 0 capacitance violations
+   [INFO FLW-0974] eco: repair session 9 min, peak memory 7633 MB
+
+   87705 20971 17956 1717 275 155 100 26 23 22 8 7 2 0     (ECO reroute, iterations 0 to 13)
+   [INFO FLW-0974] eco: route session 83 min, peak memory 26120 MB
+
+   [INFO FLW-0990] eco_vt: 27864 cells on paths with less than 20 ps of hold slack at FF kept
+   [INFO RSZ-0051] Resized 109 instances: 0 up, 0 up match, 0 down, 109 VT
+   [INFO FLW-0997] eco_vt: session 5 min, peak memory 7659 MB
+
+The 150 um repeater rule adds 31 buffers and 27 nets to run 43's repair (286 in 230 against 255 in 203). The figures of the three ECO sessions, on the flow's own extraction except where the resizer's estimate is named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 43
+     - Run 44
+     - Run 44, sign-off
+   * - Setup at SS before repair
+     - -81.2 ps, 119 endpoints
+     - -81.2 ps, 119 endpoints
+     -
+   * - Setup at SS after the reroute
+     - -211.8 ps, 22 endpoints
+     - -145.2 ps, 47 endpoints
+     -
+   * - Setup at SS after the threshold swaps (resizer's estimate)
+     - not run in the flow
+     - -38.7 ps, 3 endpoints
+     - -6.9 ps, 1 endpoint
+   * - Hold at FF
+     - +5.8 ps
+     - +5.2 ps
+     - +3.6 ps
+   * - Slew violations
+     - 75
+     - 84
+     - 64 pins at SS
+
+The whole sign-off run (``signoff run signoff/jird_mvre.toml -j 8 --out build/signoff/full --record``, 103 minutes, with the hand-off views built beside it) gave SIGNOFF OPEN, the first run of the project in which nothing fails outside the pending list:
+
+.. code-block:: text
+
+   PASS  size, structure, design, bench, equiv, coverage, crossings, mutants, gatesim (20 of 20), rtl,
+         drc (3 of 3), lvs (7 of 7), placement, grid, parasitics, corners, power, constrained, clocks (16 of 16),
+         exceptions, sdc, macros, ir, routing (7 of 7)
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 64 pins over; worst neighbor_store/above_left_store/g_entry[54].g_used.g_slice[1].gate/icg/ENA 0.6529 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/SS: -0.006906 ns (at least 0), neighbor_store/diagonal_low[5]$_DFFE_PP_/QN to neighbor_store/above_left_store/g_entry[54].g_used.g_slice[1].gate/icg/ENA; 1 of 58162 endpoints miss
+   OPEN  goals        2 of 4 items passed
+   SIGNOFF OPEN jird_mvre (not signed off): 25 passed; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold is met at every corner (+3.6 ps at FF in func and shift), and setup at TT and FF (+125.2 ps and +174.8 ps). The static IR drop is 2.95% on VDD (20.7 mV) and 2.90% on VSS with the workload's activity, 191.9 mW in all, of which 107.5 mW is the SRAM macros' assumed power, so the figure is an estimate.
+
+Every pin over the slew limit lies in the neighbor stores, and 30 of the 64 at SS are enables of the above-left store's slice gates 0 and 1. The worst is entry 54's enable. Its four slice gates stand at (30.5, 116.6), (30.7, 161.2), (92.7, 185.5) and (112.1, 243.3) um, because each slice gate sits with its slice's flops and the slices of one entry do not lie together. The ECO's repair left one BUFx16f (``wire30362``) at (99.9, 193.3), next to slice 2, driving slices 0, 1 and 2. Slices 0 and 1 lie about 145 um and 100 um away from it, so the 150 um repeater rule did not split the net, and the reroute gave it 652.9 ps of slew at slice 1 (run 43: 786.5 ps on the same net). On the failing path the wire from that buffer to slice 1 alone takes 216.0 ps (65.7 fF on the net), and the gate's setup time at that slew is 122.5 ps. The gate's clock also arrives 136 ps before the launching flop's (415.6 ps against 551.6 ps), because a clock gate sits above its own subtree, so the enable has that much less of the period than a path between flops. The threshold swaps took the flow's extraction from -145.2 ps on 47 endpoints to -38.7 ps on 3 in the resizer's estimate, and sign-off reads -6.9 ps on 1, so they did the part of the repair that needs no wire.
+
+The structural fix is to drive each slice gate's enable from a copy of the entry's write enable placed next to it, so that no enable net crosses the store. It has to be in the netlist before placement, either in the RTL or as a synthesis or floorplan step, because the ECO only buffers nets that the reroute then lays out anew. It has not been tried.
+
+The project's own checks on run 44, run by the same ``make signoff`` after the sign-off run:
+
+.. code-block:: text
+
+   scan_shift: 28420 scan flops, shifting chains 0 to 14 on core_clk for 2023 cycles
+   check_scan_shift: PASS
+   check_four_state: PASS
+   check_gds_layers: PASS
+   check_vt_share: SLVT 567 of 175180 standard cells = 0.32% (limit 25%)
+   clock_tree: func  SS core_clk 28300 sinks  insertion  655.5 ps  earliest  518.3 ps  skew 137.2 ps
+   clock_tree: func  SS 46926 clock-tree pins against {core_clk 60 ring_clk 60}, worst slew 163.5 ps, 287 over
+   check_clock_tree: FAIL
+   check_floorplan: cells 26608 um2, free rows 44346 um2, utilization 60.0%
+   check_floorplan: FAIL (1)
+
+The README's layout picture (runs/layout.png) is run 44's final database, drawn by ``make layout-image`` with ``VIEWS_RESULTS`` set to run 44's results, at commit 0861c93 with the title "jird_mvre, run 44".

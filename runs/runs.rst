@@ -426,6 +426,16 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - 0 after iteration 16
      - 26,621 (sign-off)
      - *Run 41: SLVT in the database and a second repair round after global routing*
+   * - 44
+     - clean clone, commit d73095c to detailed routing, then commit 57f46b7 (routed ECO with the 150 um repeater rule and threshold swaps), whole sign-off run at commit 0861c93
+     - sign-off (SIGNOFF OPEN: slack, electrical and goals open, everything else passes)
+     - -81.2 (ECO's extraction, before repair); +19.9 (after repair, estimate); -145.2 (ECO's extraction, routed); -38.7 (after 109 threshold swaps, estimate); -6.9 (sign-off, SS, 1 endpoint)
+     - -1,330 (before repair); 0 (after repair, estimate); -1,725 (routed); -50.9 (after the swaps, estimate); -6.9 (sign-off)
+     - -3.9 (before repair, FF); +10.0 (after repair, estimate); +5.2 (routed, FF); +3.6 (sign-off, FF)
+     - 0 (as run 41)
+     - 0 after iteration 14 (route stage), 0 after iteration 13 (ECO reroute)
+     - 26,630 (sign-off)
+     - *Run 41: SLVT in the database and a second repair round after global routing*, section *Run 44*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 
