@@ -1,7 +1,192 @@
 Hand-off views
 ==============
 
-The views have been built on two runs. Run 41 is the closing run at S = 272.16 um, and its figures are the current ones. Run 30, at S = 270.54 um, is kept below as the record of how ``make views`` came to be and of what it found then.
+The views have been built on three runs. Run 44 is the newest routed run at S = 272.16 um, the first built from a final database that has been through the routed ECO, and its figures are the current ones. Run 41, the same layout before the ECO, and run 30, at S = 270.54 um, are kept below as records. Run 30's section tells how ``make views`` came to be and what it found then.
+
+Run 44
+------
+
+``make views NUM_CORES=2`` built the views on commit 0861c93, with ``VIEWS_RESULTS`` set to the results folder of run 44's clone. The view scripts and the ``views`` target are the same as when run 41's views were built (no commit since 9592872 changes ``scripts/``, and the Makefile changes since then touch only the ECO and ``make final``). Run 44 is one ``make signoff`` on a clean clone with an empty build folder. The clone was taken at commit d73095c, brought to commit 57f46b7 before the routed ECO, and its sign-off and the project's own checks were run again in the same clone at commit 0861c93, which changes only the README. The stages up to detailed routing repeat run 41 exactly, and the final database differs from run 41's by the routed ECO (286 buffers in 230 nets, the whole design routed again, 109 threshold swaps). The views read the ``6_final.*`` files in place, and ``jird_mvre.gds``, ``jird_mvre.spef`` and ``jird_mvre.v`` are byte for byte equal to ``6_final.gds``, ``6_final.spef`` and ``6_final.v``. The target took 37 minutes of wall time (06:53 to 07:30) at two threads, while run 44's sign-off ran beside it at eight. Every check ran, and the target stopped with an error because the timing-model comparison failed at all three corners, as on run 41:
+
+.. code-block:: text
+
+   check_gds_layers: 0 shapes above M7 in the whole hierarchy
+   check_gds_layers: PASS
+   check_abstract: /work/main/build/handoff/jird_mvre.lef: macro jird_mvre, 1288 pins; DEF 1288 pins, notch 18517.8 um2
+   check_abstract: M7: obstructions and 338 pin shapes cover the outline
+   check_abstract: PASS
+   views: func core_clk slow: 28284 registers, mean arrival 529.6 ps, reference amvp_builder/collocated_distance[60]$_DFFE_PP_/CLK
+   views: shift core_clk slow: 12745 registers, mean arrival 524.2 ps, reference merge_builder/delay_motion[144]$_DFF_P_/CLK
+   check_timing_model: slow: 1812 port checks compared, worst difference +250.11 ps at cu_ready hold, report .../timing_model_slow.tsv
+   check_timing_model: slow: inputs setup  482 ports, model minus routed   -10.40 to   +24.31 ps, 146 over 5 ps
+   check_timing_model: slow: outputs hold   424 ports, model minus routed   +12.11 to  +250.11 ps, 424 over 5 ps
+   check_timing_model: slow: FAIL
+   check_timing_model: typical: FAIL
+   check_timing_model: fast: FAIL
+   views: failed checks: timing_model_slow timing_model_typical timing_model_fast
+
+Checks on run 44
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Check
+     - Result on run 44
+     - Self-test
+   * - ``check_gds_layers``
+     - PASS, 0 shapes above M7 in the GDS with fill (38 layers in the top cell)
+     - Not run on run 44's views
+   * - ``check_abstract``, both abstracts
+     - PASS. All 1,288 DEF pins (950 signal, 338 supply) are present, with 721 pin shapes on M4, 229 on M5 and 338 on M7. Obstructions and pins cover the L on every metal from M1 to M7, and nothing lies in the notch of 18,517.8 um2
+     - Not run on run 44's views
+   * - ``check_timing_model``, SS, TT and FF
+     - FAIL at every corner, 790 of 1,812 port checks over 5 ps at SS, 571 at TT and 481 at FF
+     - Not run on run 44's views
+
+The self-tests were last run on run 41's views, where each caught its fault (section *Run 41* below). The check scripts have not changed since.
+
+The timing-model miss is still the one listed in signoff/pending as ``timing_model``, with the cause found on run 30. A Liberty output keeps one clock-to-output an edge, the latest, and ``write_timing_model`` has no option for the earliest, so hold at the outputs reads better in the model than in the routed block. Every end of the ranges lies within 4 ps of run 41's.
+
+.. list-table:: Model minus routed slack of every port, run 44 (run 41 in parentheses)
+   :header-rows: 1
+   :widths: 16 18 10 18 10 18 10
+
+   * - Ports compared (482 inputs, 424 outputs)
+     - SS, model minus routed (ps)
+     - SS, over 5 ps
+     - TT (ps)
+     - TT, over 5 ps
+     - FF (ps)
+     - FF, over 5 ps
+   * - Inputs, setup
+     - -10.4 to +24.3 (-8.5 to +23.7)
+     - 146 (139)
+     - -11.2 to +11.4 (-15.0 to +11.3)
+     - 47 (60)
+     - -7.7 to +6.0 (-10.4 to +6.1)
+     - 20 (34)
+   * - Inputs, hold
+     - -18.8 to +5.2 (-19.0 to +6.6)
+     - 172 (166)
+     - -10.8 to +7.5 (-11.4 to +10.6)
+     - 71 (76)
+     - -6.1 to +8.8 (-6.2 to +10.6)
+     - 17 (30)
+   * - Outputs, setup
+     - -14.5 to -0.2 (-15.1 to -0.2)
+     - 48 (47)
+     - -10.0 to -0.2 (-10.5 to -0.2)
+     - 29 (29)
+     - -7.0 to -0.1 (-7.4 to -0.1)
+     - 20 (20)
+   * - Outputs, hold
+     - +12.1 to +250.1 (+12.3 to +246.7)
+     - 424 (424)
+     - +9.2 to +201.7 (+9.2 to +198.5)
+     - 424 (424)
+     - +7.4 to +170.3 (+7.4 to +167.8)
+     - 424 (424)
+
+The largest hold differences are again at ``cu_ready`` (250.1 ps at SS, 201.7 ps at TT, 170.3 ps at FF), ``cand_valid`` (236.9 ps at SS), ``rate_valid`` (209.9 ps) and ``hyp_ready`` (195.1 ps). At SS the data outputs read 25.0 to 37.0 ps better (``rate_data``) and 27.3 to 33.1 ps better (``cand_data``). For setup at SS the worst inputs are ``wb_data`` (up to 24.3 ps), ``hyp_data`` (17.4 ps) and ``cu_data`` (11.3 ps). The reports are ``build/handoff/checks/timing_model_CORNER.txt`` and ``.tsv``.
+
+Clocks on run 44
+~~~~~~~~~~~~~~~~
+
+``scripts/write_mode_sdc.tcl`` measured the clock arrival at every register clock pin with the three corners loaded together, and chose these reference pins (``build/handoff/checks/clocks_func.tsv`` and ``clocks_shift.tsv``):
+
+.. list-table:: Clock arrival at the registers and reference pins, run 44
+   :header-rows: 1
+   :widths: 9 11 10 24 46
+
+   * - Mode
+     - Clock
+     - Registers
+     - Mean arrival at SS, TT, FF (ps)
+     - Reference pin
+   * - func
+     - ``core_clk``
+     - 28,284
+     - 529.6, 407.4, 339.9
+     - ``amvp_builder/collocated_distance[60]$_DFFE_PP_/CLK``
+   * - func, shift
+     - ``ring_clk``
+     - 146
+     - 111.0, 81.3, 65.6
+     - ``ring_node/answer_data[24]$_SDFFE_PP0P_/CLK``
+   * - shift
+     - ``core_clk``
+     - 12,745
+     - 524.2, 401.7, 333.9
+     - ``merge_builder/delay_motion[144]$_DFF_P_/CLK``
+
+The mean arrival of ``core_clk`` at SS is 529.6 ps against 529.2 ps on run 41, and the arrivals span 480.9 to 609.1 ps (run 41: 480.2 to 609.1 ps). The reference registers differ from run 41's, since the reference is the register nearest the mean arrival over the three corners, and the mean has moved.
+
+A trial session, with a script kept in the build folder and not committed, ran the same measurement on run 44 in functional mode with only one corner loaded, once with the fast corner and once with the slow one. The earliest, mean and latest arrivals are those of the three-corner session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 35 30
+
+   * - Clock
+     - Corner
+     - Earliest, mean, latest (ps), one corner and three corners loaded
+     - Reference register with one corner loaded
+   * - ``core_clk``
+     - FF
+     - 314.5, 339.9, 402.4
+     - The same
+   * - ``core_clk``
+     - SS
+     - 480.9, 529.6, 609.1
+     - ``neighbor_store/f2_b1_queued_motion[78]$_DFF_P_``
+   * - ``ring_clk``
+     - FF
+     - 62.4, 65.6, 68.3
+     - The same
+   * - ``ring_clk``
+     - SS
+     - 108.2, 111.0, 113.4
+     - ``ring_node/ring_out_data[1]$_DFFE_PP_``
+
+Only the reference differs in the slow session, which is expected, since the reference is chosen over every corner loaded. The arrival measurement therefore does not take the slow delays for the fast corner, as a timing view written with several corners loaded can.
+
+Other findings on run 44
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 44's final netlist passes sign-off's equivalence check and all 20 gate-level runs, where run 41's failed both because of its two joined scan nets. ``jird_mvre.v`` is byte for byte equal to ``6_final.v``, so the warning on run 41's views below does not apply to these, and they are the hand-off views of release 1.0. Run 44 itself is not signed off. Setup misses by 6.9 ps at SS on one of 58,162 endpoints, the enable of the clock gate of the above-left store's entry 54, slice 1. Hold is met (+3.6 ps at FF). At SS 64 pins in the neighbor stores are over the 320 ps slew limit, worst at that same enable (652.9 ps). Its sign-off lines (``make signoff`` at commit 0861c93):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 148 s
+   PASS  gatesim      20 of 20 items passed, 1016 s
+   PASS  rtl          7 of 7 items passed, 1412 s
+   PASS  drc          3 of 3 items passed, 1879 s
+   PASS  lvs          7 of 7 items passed, 1979 s
+   OPEN  electrical   7 of 13 items passed, 2836 s
+           fail slew/func/SS: 64 pins over; worst neighbor_store/above_left_store/g_entry[54].g_used.g_slice[1].gate/icg/ENA 0.6529 ns (at most 0.32), ...
+   OPEN  slack        41 of 42 items passed, 2843 s
+           fail setup/func/SS: -0.006906 ns (at least 0), neighbor_store/diagonal_low[5]$_DFFE_PP_/QN to neighbor_store/above_left_store/g_entry[54].g_used.g_slice[1].gate/icg/ENA; 1 of 58162 endpoints miss, ...
+   PASS  power        4 of 4 items passed, 4248 s
+   PASS  ir           2 of 2 items passed, 5666 s
+   SIGNOFF OPEN jird_mvre (not signed off): 25 passed; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   scan_shift: chain 15 ring_clk   140 flops, scan_out     true
+   check_scan_shift: PASS
+
+Static IR drop is 2.95% (20.7 mV) on ``VDD`` and 2.90% (20.3 mV) on ``VSS`` in sign-off's ``ir/VDD.log`` and ``ir/VSS.log``, with 191.9 mW on the workload at TT. Both are estimates, because the SRAM power is assumed. The project's scan shift check flushes all 16 chains of run 44's final netlist. The clock tree's skew and insertion (137.2 ps and 655.5 ps at SS), the utilization after routing and the timing models' hold at the outputs are misses of the project's own checks, listed in signoff/pending with the rest.
+
+``read_spef`` again leaves 751 drivers without parasitics in each corner's model session, as on run 41. OpenSTA warns 28 times in each mode session that seven RVT cells of the FF library lack arcs of the SS library (STA-1111), also as on run 41.
+
+The abstract has the same 1,288 pins as run 41's, with the supply pins ``VDD_1`` to ``VDD_169`` and ``VSS_170`` to ``VSS_338``. ``make pin-tables`` wrote the pin tables of *Jird-MVRE integration notes* again from run 44's final DEF, and they differ from run 41's only in their source line.
+
+Not run on run 44
+~~~~~~~~~~~~~~~~~
+
+- The self-tests of ``check_gds_layers``, ``check_abstract`` and ``check_timing_model`` were not run on run 44's views.
+- The comparison of the flow's extraction with sign-off's on sign-off's worst setup path was not repeated. The figures of run 41 (about 29 ps) and run 30 (about 40 ps) are the latest.
+- No chip-level tool read the abstracts, and OpenROAD's LEF reader was not tried on them either.
+- The LVS netlist was not run through LVS, and the resolved constraints were not read in a flat chip-level run.
 
 Run 41
 ------
