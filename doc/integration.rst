@@ -45,7 +45,7 @@ Hand-off views
      - ``pin_order.cfg``, ``reduced_stack.py``
      - Copies of ``flow/pin_order.cfg`` and ``flow/reduced_stack.py``
 
-The reports of the checks are written to ``build/handoff/checks/``. Every check runs even when an earlier one fails, and ``make views`` fails at the end if any of them did. Each check has a ``--self-test`` that shows it failing on a bad input. The self-tests were last run on run 41's views and were not run on run 44's (run record *Hand-off views* in runs/).
+The reports of the checks are written to ``build/handoff/checks/``. Every check runs even when an earlier one fails, and ``make views`` fails at the end if any of them did. Each check has a ``--self-test`` that shows it failing on a bad input. Each self-test was run on run 44's views and caught its fault (run record *Hand-off views* in runs/).
 
 Reduced-stack setup
 ~~~~~~~~~~~~~~~~~~~

@@ -37,15 +37,15 @@ Checks on run 44
      - Self-test
    * - ``check_gds_layers``
      - PASS, 0 shapes above M7 in the GDS with fill (38 layers in the top cell)
-     - Not run on run 44's views
+     - PASS, an added M8 box was caught
    * - ``check_abstract``, both abstracts
      - PASS. All 1,288 DEF pins (950 signal, 338 supply) are present, with 721 pin shapes on M4, 229 on M5 and 338 on M7. Obstructions and pins cover the L on every metal from M1 to M7, and nothing lies in the notch of 18,517.8 um2
-     - Not run on run 44's views
+     - PASS on both, a removed pin (``cand_data[0]``), an M8 shape and an obstruction in the notch were each caught
    * - ``check_timing_model``, SS, TT and FF
      - FAIL at every corner, 790 of 1,812 port checks over 5 ps at SS, 571 at TT and 481 at FF
-     - Not run on run 44's views
+     - PASS, a 20 ps move of the setup arc of ``col_data[0]`` (SS) and of ``cand_ready`` (TT, FF) was caught
 
-The self-tests were last run on run 41's views, where each caught its fault (section *Run 41* below). The check scripts have not changed since.
+Each self-test was run on run 44's views after ``make views`` (a script in the build folder calling each check with ``--self-test`` and the target's arguments), with the same faults as on runs 41 and 30, and each caught its fault.
 
 The timing-model miss is still the one listed in signoff/pending as ``timing_model``, with the cause found on run 30. A Liberty output keeps one clock-to-output an edge, the latest, and ``write_timing_model`` has no option for the earliest, so hold at the outputs reads better in the model than in the routed block. Every end of the ranges lies within 4 ps of run 41's.
 
@@ -183,7 +183,6 @@ The abstract has the same 1,288 pins as run 41's, with the supply pins ``VDD_1``
 Not run on run 44
 ~~~~~~~~~~~~~~~~~
 
-- The self-tests of ``check_gds_layers``, ``check_abstract`` and ``check_timing_model`` were not run on run 44's views.
 - The comparison of the flow's extraction with sign-off's on sign-off's worst setup path was not repeated. The figures of run 41 (about 29 ps) and run 30 (about 40 ps) are the latest.
 - No chip-level tool read the abstracts, and OpenROAD's LEF reader was not tried on them either.
 - The LVS netlist was not run through LVS, and the resolved constraints were not read in a flat chip-level run.
