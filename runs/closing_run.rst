@@ -492,3 +492,24 @@ The project's own checks on run 44, run by the same ``make signoff`` after the s
    check_floorplan: FAIL (1)
 
 The README's layout picture (runs/layout.png) is run 44's final database, drawn by ``make layout-image`` with ``VIEWS_RESULTS`` set to run 44's results, at commit 0861c93 with the title "jird_mvre, run 44".
+
+Release 1.0: the release run on run 44
+--------------------------------------
+
+Release 1.0 is the commit tagged ``jird-mvre-1.0`` (1f9c1fe). It differs from commit 57f46b7, whose flow built run 44, only in records, documents and pending rows, so run 44 is its layout. The release run was made in run 44's clone, brought to the release commit with a clean working tree (``flow/sync_inputs.sh``: no input changed, so every stage was taken as done). Two sign-off runs went side by side from 09:00 to 11:05, at eight jobs each:
+
+.. code-block:: text
+
+   make signoff NUM_CORES=12 SIGNOFF_ARGS=--record
+   SIGNOFF OPEN jird_mvre (not signed off): 25 passed; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   signoff run signoff/jird_mvre.toml --release -j 8 --out build/signoff/release
+   FAIL  electrical   7 of 13 items passed
+   FAIL  slack        41 of 42 items passed
+   FAIL  goals        2 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL jird_mvre (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run admits no open item, so the three pending items fail it: setup -6.9 ps at SS on one endpoint, 64 pins over the slew limit at SS, and the hypothesis rate and merge interval goals. Every other check passes, and the record check finds runs/signoff.csv equal to the run's figures. The figures of both runs are run 44's (setup -6.9 ps at SS, hold +3.6 ps at FF, 191.9 mW, IR drop 2.95%). Note that the build was run 44's and did not begin empty, because run 44 had begun from an empty build in the same clone and the flow's inputs at the release commit are those of run 44, while a whole flow from an empty build takes about seven hours.
+
+The project's own checks ran after the ``make signoff`` run and gave the same results as on run 44 before: scan shift, four-state reset, GDS layers and SLVT share (0.32%) pass; the clock tree (skew 137.2 ps and insertion 655.5 ps at SS, 287 tree pins over 60 ps) and utilization (60.0%) fail, so ``make signoff`` ended with an error, as it must while those misses stand. Both stand in signoff/pending.

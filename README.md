@@ -8,7 +8,7 @@ The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list 
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `jird-mvre-1.0`. Its hand-off views and every figure below come from run 44, one `make signoff` on a clean clone with an empty build folder, whose flow is that of commit 57f46b7 (runs/closing_run.rst, *Run 44*). The release commit changes only records, documents and pending rows against that flow, so `make` on it takes every stage of run 44 as done. The release run is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of the release commit, with run 44's build, and then `signoff run signoff/jird_mvre.toml --release`, which admits no open item.
+Release 1.0 is the commit tagged `jird-mvre-1.0`. Its hand-off views and every figure below come from run 44, one `make signoff` on a clean clone with an empty build folder, whose flow is that of commit 57f46b7 (runs/closing_run.rst, *Run 44*). The release commit changes only records, documents and pending rows against that flow, so `make` on it takes every stage of run 44 as done. The release run is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of the release commit, with run 44's build, and then `signoff run signoff/jird_mvre.toml --release`, which admits no open item. On release 1.0 they gave SIGNOFF OPEN and SIGNOFF FAIL (slack, electrical and goals failed, 26 checks passed) (runs/closing_run.rst, *Release 1.0: the release run on run 44*).
 
 The design is not signed off. Run 44's sign-off verdict is SIGNOFF OPEN: every check passes except the items below, and each of them stands in `signoff/pending` with its figure and cause.
 
