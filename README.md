@@ -27,7 +27,7 @@ The RTL is frozen at commit 7ca9828 with three later changes, each with its reas
 | Standard cells | planned about 50,000; the frozen RTL counts about 150,000 without buffers and ties, and the size setting is 300,000 | 161,333 after synthesis, 175,180 placed after routing (sign-off's counts); the size check passes | whole sign-off run, run 44 |
 | Cost lanes | 2 to 4, nearest 50,000 cells | 2 | first synthesis at 4 lanes gave 216,126 cells |
 | Die side S and die area | from 52% over the free area; die area (bounding box) at most 74,200 um2 | 272.16 um, 74,071 um2, L-shaped polygon | run 44 |
-| Utilization over the free rows | 52% at RTL freeze | 51.9% placed; 60.0% after routing and the ECO (the final check's bound is 5 points, miss) | `make check-floorplan` in `make ci`; `make check-utilization`, run 44 |
+| Utilization over the free rows | 52% at RTL freeze | 51.9% placed; 60.0% after routing and the ECO (the final check's bound is 5 points, miss) | `make check-floorplan` in `make ci` on commit e018341; `make check-utilization`, run 44 |
 | Placed setup WNS, SS, `func` | -47 ps or better | -14.9 ps, TNS -188 ps (estimate) | `make timing`, run 41, which run 44 repeats up to routing |
 | Global routing overflow | none | 0 at the stock track share | run 44 (as run 41) |
 | Detailed routing violations | none | 0 after iteration 14 of the stock count; the ECO's reroute 0 after iteration 13 | run 44 |
@@ -57,7 +57,7 @@ Figures that rest on the typical-only SRAM views are estimates. The run table is
 
     make ci
 
-`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 42 minutes (2,516 s) from a clean clone of commit 0861c93, with an empty HOME, while a detailed route ran beside it.
+`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 44 minutes (2,634 s) from a clean clone of commit e018341, with an empty HOME, while the two release sign-off runs ran beside it.
 
 Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make eco` (repair on the routed database with extracted parasitics, the whole design routed again from its guides, then threshold swaps on the new routes; `make do-eco` runs it alone on the routed database in build/), `make final` (the routed ECO, then fill, final report and GDS; `ECO=0` skips the ECO; `make` alone builds this far), `make views` (the hand-off views in build/handoff, with their checks: GDS, abstract LEF, a Liberty model of each corner written in a session of its own, both netlists, SPEF and the constraints of each mode, runs/handoff_views.rst), `make pin-tables` (the pin tables of *Jird-MVRE integration notes* from the final DEF), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`, `make drc-map` (where the detailed router's violations lie, in 20 um bins) and `make density-map` (cell area by 20 um bin, on the database given as `DENSITY_ODB`). The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. Run 44 is one such `make signoff` from a clean clone, and its result, item by item, is in runs/closing_run.rst. Give `SIGNOFF_ARGS=--record` to renew runs/signoff.csv from the run.
 
