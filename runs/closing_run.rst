@@ -474,6 +474,8 @@ Hold is met at every corner (+3.6 ps at FF in func and shift), and setup at TT a
 
 Every pin over the slew limit lies in the neighbor stores, and 30 of the 64 at SS are enables of the above-left store's slice gates 0 and 1. The worst is entry 54's enable. Its four slice gates stand at (30.5, 116.6), (30.7, 161.2), (92.7, 185.5) and (112.1, 243.3) um, because each slice gate sits with its slice's flops and the slices of one entry do not lie together. The ECO's repair left one BUFx16f (``wire30362``) at (99.9, 193.3), next to slice 2, driving slices 0, 1 and 2. Slices 0 and 1 lie about 145 um and 100 um away from it, so the 150 um repeater rule did not split the net, and the reroute gave it 652.9 ps of slew at slice 1 (run 43: 786.5 ps on the same net). On the failing path the wire from that buffer to slice 1 alone takes 216.0 ps (65.7 fF on the net), and the gate's setup time at that slew is 122.5 ps. The gate's clock also arrives 136 ps before the launching flop's (415.6 ps against 551.6 ps), because a clock gate sits above its own subtree, so the enable has that much less of the period than a path between flops. The threshold swaps took the flow's extraction from -145.2 ps on 47 endpoints to -38.7 ps on 3 in the resizer's estimate, and sign-off reads -6.9 ps on 1, so they did the part of the repair that needs no wire.
 
+Entry 54 is not an exception. A probe on run 44's final database (a script kept in the build folder) measured the half-perimeter of the four slice gates of each of the above-left store's 63 used entries: 185.7 um at the least, 201.4 um at the median and 214.6 um at the most. Every entry's enable therefore spans most of the store, and which of them fail depends on how the reroute lays each one out.
+
 The structural fix is to drive each slice gate's enable from a copy of the entry's write enable placed next to it, so that no enable net crosses the store. It has to be in the netlist before placement, either in the RTL or as a synthesis or floorplan step, because the ECO only buffers nets that the reroute then lays out anew. It has not been tried.
 
 The project's own checks on run 44, run by the same ``make signoff`` after the sign-off run:
