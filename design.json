@@ -21,6 +21,7 @@
     "rtl/rate_output.sv",
     "rtl/reciprocal_table.sv",
     "rtl/reset_sync.sv",
+    "rtl/signal_copy.sv",
     "rtl/ring_node.sv",
     "rtl/sram_128x128.sv",
     "rtl/sram_256x96.sv",

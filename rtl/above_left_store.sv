@@ -49,7 +49,7 @@ module above_left_store (
   payload_t               payload_inverted [64];
   corner_t                corner_next;
   logic [105:0]           corner_load;
-  logic [3:0][85:0]       diagonal_motion;
+  logic [3:0][3:0][85:0]  diagonal_motion;
   logic [5:0]             write_row_code;
   logic [5:0]             write_column_code;
   logic [63:0]            read_select;
@@ -57,15 +57,43 @@ module above_left_store (
   logic                   read_valid;
   payload_t               read_payload;
 
+  // Controls of one quarter of the payloads
+  typedef struct packed {
+    logic              write;
+    logic              ctu_start;
+    logic              load_valid;
+    logic [2:0]        load_group;
+    logic signed [6:0] diagonal_low;
+    logic signed [6:0] diagonal_high;
+  } slice_control_t;
+
+  slice_control_t         slice_control [4];
+
   // Update the entries
   // Entry d holds diagonal x - y = d of the CTU, and a write-back covers one position of each diagonal that its bottom row and right column cross.
   // Each entry's clock is gated by its own writes, so the payload needs no enable mux.
   // Every quarter of an entry's payload has its own gate with the same enable. The placer keeps each bit of all entries together, so a single gate per entry would clock flops spread over the whole store.
+  // Each quarter decodes that enable from its own copy of the write controls (g_control).
   // The payload is held inverted because the flops have only an inverted output, so the read needs no inverter per bit.
   // Share one write bus per bank between the load and write-backs for the entries of the above row.
   // A write-back therefore never takes effect in a cycle in which load data lands.
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bus
-    assign diagonal_motion[bank] = load_valid ? load_data[bank][85:0] : write_motion;
+  // Each quarter takes the bits of its own range from a bus selected by its own copy of the controls.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_bus
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      assign diagonal_motion[slice][bank] = slice_control[slice].load_valid ? load_data[bank][85:0] : write_motion;
+    end
+  end
+
+  // Give each quarter its own copy of the write controls
+  // The four gates of an entry lie with their quarters' flops, 186 to 215 um apart (half-perimeter) in run 44, so an enable
+  // decoded once per entry ran as a long net to four gates and missed setup and slew at the gates. Each quarter now decodes
+  // its entries' enables and payload selects from a copy of the controls of its own, which synthesis keeps apart, so each
+  // decode can lie beside its gate and the controls reach the quarters as buffered buses.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_control
+    signal_copy #(.WIDTH($bits(slice_control_t))) copy (
+      .a ({write, ctu_start, load_valid, load_group, diagonal_low, diagonal_high}),
+      .y (slice_control[slice])
+    );
   end
 
   // Code a position by its row or by its column
@@ -87,10 +115,9 @@ module above_left_store (
     end else begin : g_used
       logic       covered;
       logic       loading;
-      logic       entry_write;
       logic       column_coded;
-      payload_t   payload_next;
 
+      // The entry's valid bit decodes the controls as they come
       assign covered = (DIAGONAL >= diagonal_low) & (DIAGONAL <= diagonal_high);
       assign loading = load_valid & (index >= 1) & (index <= 31) & (load_group == 3'(COLUMN / 4));
 
@@ -114,34 +141,44 @@ module above_left_store (
 
       assign column_coded = (DIAGONAL > diagonal_corner);
 
-      if (index >= 1 && index <= 31) begin : g_above
-        assign entry_write = loading | (write & covered);
-
-        always_comb begin
-          if (loading) begin
-            payload_next = ~{1'b0, 6'd0, diagonal_motion[COLUMN % 4]};
-          end else begin
-            payload_next = ~{column_coded, column_coded ? write_column_code : write_row_code, diagonal_motion[COLUMN % 4]};
-          end
-        end
-      end else if (index == 0 || index >= 33) begin : g_copied
-        assign entry_write = ctu_start | (write & covered);
-
-        always_comb begin
-          if (ctu_start) begin
-            payload_next = ~{1'b0, (index == 0) ? 6'd0 : 6'(ROW + 1), (index == 0) ? corner_next.motion : ~left_motion_inverted[ROW]};
-          end else begin
-            payload_next = ~{column_coded, column_coded ? write_column_code : write_row_code, write_motion};
-          end
-        end
-      end
-
       // Gate the payload by quarters
+      // Each quarter decodes the entry's write and selects its next payload from its own copy of the controls.
       for (genvar slice = 0; slice < 4; slice++) begin : g_slice
         localparam int LOW = slice * $bits(payload_t) / 4;
         localparam int HIGH = (slice + 1) * $bits(payload_t) / 4 - 1;
 
-        logic slice_clk;
+        slice_control_t control;
+        logic           slice_covered;
+        logic           slice_loading;
+        logic           entry_write;
+        payload_t       payload_next;
+        logic           slice_clk;
+
+        assign control = slice_control[slice];
+        assign slice_covered = (DIAGONAL >= control.diagonal_low) & (DIAGONAL <= control.diagonal_high);
+        assign slice_loading = control.load_valid & (index >= 1) & (index <= 31) & (control.load_group == 3'(COLUMN / 4));
+
+        if (index >= 1 && index <= 31) begin : g_above
+          assign entry_write = slice_loading | (control.write & slice_covered);
+
+          always_comb begin
+            if (slice_loading) begin
+              payload_next = ~{1'b0, 6'd0, diagonal_motion[slice][COLUMN % 4]};
+            end else begin
+              payload_next = ~{column_coded, column_coded ? write_column_code : write_row_code, diagonal_motion[slice][COLUMN % 4]};
+            end
+          end
+        end else begin : g_copied
+          assign entry_write = control.ctu_start | (control.write & slice_covered);
+
+          always_comb begin
+            if (control.ctu_start) begin
+              payload_next = ~{1'b0, (index == 0) ? 6'd0 : 6'(ROW + 1), (index == 0) ? corner_next.motion : ~left_motion_inverted[ROW]};
+            end else begin
+              payload_next = ~{column_coded, column_coded ? write_column_code : write_row_code, write_motion};
+            end
+          end
+        end
 
         clock_gate gate (
           .clk         (clk),
