@@ -1825,6 +1825,68 @@ module jird_mvre_tb;
     end_case("R32", baseline);
   endtask
 
+  // Above-row valid bits: B2 of every top-row CU below an above row written in alternate columns
+  // Column c of CTU (0,0) ends at row 31 in a 4 x 64 CU of its own when c has an odd number of set bits, and otherwise
+  // keeps row 15 of the 128 x 64 CU above. Two columns whose numbers differ in one bit, of the bank or of the load group,
+  // then differ in whether the load of CTU (0,1) finds the above row, and a column left at row 15 still loads inter
+  // motion into its entry. B1 and B2 of every top-row CU have different motion, so B2 enters the list when available.
+  task automatic above_row_case();
+    picture_t p;
+    int baseline;
+    int base_cu;
+    int first_record;
+    int lower_record;
+    int reads;
+    int matched;
+    cu_record_t lower;
+
+    traffic.intra_pct = 0;
+
+    begin_case("B2 of every top-row CU below an above row written in alternate columns", baseline);
+    first_record = traffic.records.size();
+    p = traffic.random_picture(31, 128, 256, 1);
+    p.max_merge = 6;
+
+    // Write the above row of CTU (0,1)
+    matched = 0;
+    traffic.custom[0] = {counted(traffic.fixed_cu(0, 0, 32, 16, uni(-36, 44, 0)), 0)};
+    for (int c = 0; c < 32; c++)
+      if ($countones(c) % 2 == 1) begin
+        traffic.custom[0].push_back(counted(traffic.fixed_cu(c, 16, 1, 16, uni(20 + 8 * c, -12 - 4 * c, 0)), 0));
+        matched++;
+      end
+    lower_record = first_record + traffic.custom[0].size() + 2;
+
+    // Write an 8 x 8 CU on diagonals -9 to -7 behind the first two top-row CUs
+    // The second of them waits for the whole load, so the write lands after it. A write that covers only negative
+    // diagonals must then leave the valid bits of the above row as the load set them. The CU lies below columns 0 and 1
+    // only, whose above row no later request reads.
+    traffic.custom[1] = {};
+    for (int x = 0; x < 32; x++) begin
+      if (x == 2)
+        traffic.custom[1].push_back(counted(traffic.fixed_cu(0, 8, 2, 2, uni(72, 56, 0)), 1));
+      traffic.custom[1].push_back(counted(traffic.fixed_cu(x, 0, 1, 1, uni(-16 - 8 * x, 28 + 4 * x, 0)), 1));
+    end
+    run_queue(p);
+    traffic.custom.delete();
+
+    // Hold the later top-row requests until the lower CU's motion beat, and read whole lists
+    base_cu = traffic.cu_count - traffic.cu_queue.size();
+    lower = traffic.records[lower_record];
+    for (int x = 2; x < 32; x++)
+      traffic.cu_queue[traffic.records[lower_record + x - 1].first_request - base_cu].need_wb = lower.motion + 1;
+    reads = 0;
+    for (int i = 0; i < traffic.cu_queue.size(); i++)
+      if (traffic.cu_queue[i].data[63:60] == 4'd4) begin
+        traffic.cu_queue[i].data[12:5] = 8'hFF;
+        reads++;
+      end
+    wait_idle("above row in alternate columns");
+    $display("CASE above row: %0d columns end at row 31 and %0d at row 15, %0d whole-list reads", matched, 32 - matched,
+             reads);
+    end_case("above row in alternate columns", baseline);
+  endtask
+
   // R29: neighbors written before a core reset must read as unavailable after it
   // An 8 x 8 CU at (0,0) is written back, and after the reset the CUs at (2,0) and (2,2) ask for merge lists. The first
   // requests come before any CTU start, so only the reset can have cleared the left column and above-left entries.
@@ -2506,6 +2568,7 @@ module jird_mvre_tb;
         directed_cases();
         store_order_cases();
         line_queue_case();
+        above_row_case();
       end
       "ahead": ahead_cases();
       "random": run_random();
