@@ -344,7 +344,7 @@ The write-back stream carries every change of motion state. Bits [95:92] of a he
 
 A CU header is always followed by one motion beat, which is the whole 96-bit motion info of the CU. The write-back of a CU takes effect when its motion beat is accepted. A CU header alone changes nothing, and the motion beat is never read as a header.
 
-The CTU-start beat of a CTU is sent before the write-backs of its CUs and before the requests of its CUs that must see it. Every request of a CU is sent before the write-back of that CU and of any CU that overlaps it, because the neighbor stores keep only the latest motion of each row and column. It swaps the collocated buffers, loads the above-left store for the new CTU and, at the first CTU of a row, empties the history table. At the first CTU of a picture it also copies the pending configuration into the active set. It takes effect only once the next collocated buffer holds all 256 entries. Until then the block holds it, and the write-back beats behind it and every request accepted after it wait inside the block, so ``wb_ready`` never depends on the beat presented. A CTU-start beat can therefore be accepted before the collocated entries of its CTU have all arrived.
+The CTU-start beat of a CTU is sent before the write-backs of its CUs and before the requests of its CUs that must see it. Every request of a CU is sent before the write-back of that CU and of any CU that overlaps it, because the neighbor stores keep only the latest motion of each row and column. For the same reason, a request of a CU on the top row of a CTU is sent before the write-back of any CU of that CTU that reaches the CTU's bottom row in the column of its B1 or B0 neighbor (``x`` + ``w`` - 1 or ``x`` + ``w``), because that write-back replaces the above row of the column in the line buffer. Traffic in coding order, with the requests of each CU sent before its write-back, meets both rules. It swaps the collocated buffers, loads the above-left store for the new CTU and, at the first CTU of a row, empties the history table. At the first CTU of a picture it also copies the pending configuration into the active set. It takes effect only once the next collocated buffer holds all 256 entries. Until then the block holds it, and the write-back beats behind it and every request accepted after it wait inside the block, so ``wb_ready`` never depends on the beat presented. A CTU-start beat can therefore be accepted before the collocated entries of its CTU have all arrived.
 
 The block holds up to four write-back beats. ``wb_ready`` is registered from the number of beats held and the beat accepted, without the beat leaving. It is low in the cycle after the fourth beat is accepted and rises two cycles after a beat leaves a full queue, so a held CTU start and the three beats behind it stop the stream. A header and an illegal beat leave as soon as they reach the head of the queue. A motion beat or a CTU start leaves once every request accepted before it has been issued.
 

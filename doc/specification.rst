@@ -357,6 +357,8 @@ The payload flops of every entry, and those of the corner register, are clocked 
 
 The read AND-OR and the write bus run per bit across all entries, so the placer keeps each bit of all entries together, and the flops of one entry cover nearly the whole store. With one gate per entry the 96 gated branches overlapped over the same area and arrived late, and on global-route parasitics their subtree roots had 400 to 530 ps of slew and the payload flops of the above-left store missed hold by up to 174.1 ps at FF (run 36). A slice holds neighboring bits, which the placer puts near each other, so each gate drives a smaller and nearer group of flops (see `Clocking`_). The slices change neither the function nor the timing of a write, because every slice of a payload has the same enable and loads in the same cycle. The five lowest column bits of the corner register are constant and are removed by synthesis, so its last slice has 22 flops. The gate enables are decoded from the registered write command (``cu_pop`` and ``ctu_pop``) and from the registered load data valid, never from the issue decision of the same cycle. The valid bits are not gated. They are on ``core_clk`` with the synchronous core reset, so a core reset clears every entry, and the first CTU start of a CTU row clears the left column store and the copied diagonals as well. Diagonal -32 is never covered by a write-back and never read, so it has no entry.
 
+The four slices of an entry lie apart, 186 to 215 um (half-perimeter) for the above-left entries in run 44, so an enable decoded once per entry runs as one long net to four gates, and in run 44 it missed setup by 6.9 ps and the slew limit by up to 333 ps at SS. Each slice therefore decodes the enables of its gates, and in the above-left store also the selects of its next payload, from its own copy of the write controls (``g_control``, built from ``signal_copy``). The left column store also registers its read selects once per slice, from a copy of the read row, and reads the valid bits with the first slice's selects. Synthesis would merge logic decoded from one bus, so the copies are buffer cells that keep the decodes apart, and the placement flow removes the buffers afterwards. Every slice decodes the same registered controls in the same cycle, so the function is unchanged. The valid bit of an entry keeps a decode of its own.
+
 A write-back position on its bottom row is coded by its row plus one, and a position on its right column by its column plus one (code flag set). Both values are the same for the whole write-back. A read converts a column code into the row code by subtracting the entry's own diagonal, so ``neighbor_store`` sees the row code in both cases.
 
 Each store registers its read address as one-hot selects in the cycle in which a request is issued, and reads by AND-OR in the next cycle, as a RAM with a registered address would. The selects load in every cycle, and the read data is used only in the cycle after an issue. The library's flops have only an inverted output. The above-left store therefore holds its payload inverted, and the left column store reads and passes out its rows inverted, so no bit needs an inverter of its own.
