@@ -538,7 +538,7 @@ Each store gate now clocks one slice of a payload (see `Neighbor stores`_), and 
      - 114 um
      - 40 um
 
-The placer still puts a gate about 40 um from its flops, nearer the logic of its enable, so the root of each gated subtree has a wire of that length before its first buffer. On global-route parasitics no root of a store subtree is left over the stage's slew limit, and hold at FF misses by 29.5 ps instead of 174.1 ps (run 38). Each entry's enable now drives four gates, and those nets are the worst slews of that stage.
+The placer still puts a gate about 40 um from its flops, nearer the logic of its enable, so the root of each gated subtree has a wire of that length before its first buffer. On global-route parasitics no root of a store subtree is left over the stage's slew limit, and hold at FF misses by 29.5 ps instead of 174.1 ps (run 38). Each entry's enable then drove four gates, and those nets were the worst slews of that stage. Each slice now decodes its own enable (see `Neighbor stores`_), and in run 45 the driver of a slice-gate enable lies at most 8.7 um from its gate on the placed database.
 
 The memories' clock pins are taken off before CTS, because the builder would put them on the gates' tree, far ahead of the registers that feed them. After CTS each pin gets a buffer of the nearest free leaf's size, placed at the pin and driven from the net two levels above that leaf, so that the wire to the pin takes the place of the leaf buffer. The line-buffer pins lie up to 96 um from the nearest free leaf, because gated store flops fill the area around them.
 
