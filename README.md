@@ -53,11 +53,17 @@ The RTL is frozen at commit 7ca9828 with three later changes, each with its reas
 
 Figures that rest on the typical-only SRAM views are estimates. The run table is runs/runs.rst, and runs/signoff.csv holds the figures of run 44's `--record`.
 
+## Since release 1.0
+
+Main carries one RTL change after release 1.0, made for run 44's setup and slew misses (review row R43, runs/slice_controls.rst). Each quarter of a neighbor store payload now decodes its clock gate's enable, and in the above-left store its next-payload selects, from its own copy of the write controls, and the left column store registers its read selects once per quarter. The function at the stores' ports is unchanged, and `scripts/prove_store_copies` proves each store equivalent to its release 1.0 version. The bench passes with a new case for two mutants that the change exposed, coverage is 99.5% of lines and 98.9% of branches, the three mutant draws pass, and synthesis gives 163,517 cells (152,273 at the size check) and 28,604 registers. The interface now also states that a top-row request is sent before the write-back of a CU of its CTU that reaches the bottom row in its B1 or B0 column (review row R44).
+
+Run 45 takes this change through the flow from a clean clone. On its placed database each slice-gate enable's driver lies within 8.7 um of its gate (run 44: up to 140.8 um), placed setup is -7.1 ps, and global routing ends without overflow at -5.4 ps setup and +9.7 ps hold, with no path of the neighbor stores among the worst. `make check-floorplan` in `make ci` on commit daaa58c gives 52.2% placed utilization. The table above stays that of run 44 until run 45's sign-off is recorded.
+
 ## Test command
 
     make ci
 
-`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 44 minutes (2,634 s) from a clean clone of commit e018341, with an empty HOME, while the two release sign-off runs ran beside it.
+`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 35 minutes (2,076 s) from a clean clone of commit daaa58c, with an empty HOME, while run 45's detailed routing ran beside it.
 
 Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make eco` (repair on the routed database with extracted parasitics, the whole design routed again from its guides, then threshold swaps on the new routes; `make do-eco` runs it alone on the routed database in build/), `make final` (the routed ECO, then fill, final report and GDS; `ECO=0` skips the ECO; `make` alone builds this far), `make views` (the hand-off views in build/handoff, with their checks: GDS, abstract LEF, a Liberty model of each corner written in a session of its own, both netlists, SPEF and the constraints of each mode, runs/handoff_views.rst), `make pin-tables` (the pin tables of *Jird-MVRE integration notes* from the final DEF), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`, `make drc-map` (where the detailed router's violations lie, in 20 um bins) and `make density-map` (cell area by 20 um bin, on the database given as `DENSITY_ODB`). The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. Run 44 is one such `make signoff` from a clean clone, and its result, item by item, is in runs/closing_run.rst. Give `SIGNOFF_ARGS=--record` to renew runs/signoff.csv from the run.
 
@@ -67,7 +73,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- Setup and slew on the above-left store's slice-gate enables. Each store entry has four slice gates, and each gate sits with its slice's flops, so one entry's gates can spread far apart (82 um by 127 um in entry 54). The ECO buffers each enable once, and the reroute decides how long the net becomes (run 43: 372 um and 786.5 ps of slew, run 44: 652.9 ps). The fix is a copy of each entry's enable placed next to each of its gates, made before placement so that every stage sees it. It has not been tried.
+- Setup and slew on the above-left store's slice-gate enables (run 44: -6.9 ps and 652.9 ps). Each store entry has four slice gates, and each gate sits with its slice's flops, so one entry's gates spread far apart (82 um by 127 um in entry 54). The fix, a decode of each enable beside each gate, is in the RTL since release 1.0 (review row R43). Its sign-off is run 45's.
 - Clock tree skew and insertion delay. Every clock gate adds its own subtree below the point where the builder balances it, and the cost lanes' flops are clocked about 137 ps before the above-left store's payload.
 - Utilization after routing, 60.0% against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement.
 - Throughput, 99.4% and 3.01 cycles after three attempts. Every lost cycle lies at the CTU starts, in the neighbor store's CTU-start hold and the AMVP above-row wait (review row R37).
