@@ -69,11 +69,19 @@ route: grt
 # The ECO reads 5_2_route.odb and writes 5_4_eco.odb, whose copy replaces 5_route.odb as the finish stage's input. The finish stage still reads 5_route.sdc from the route stage.
 ECO_RESULT := $(RESULTS)/5_4_eco.odb
 
+ECO_LAST_RESULT := $(RESULTS)/5_6_eco_last.odb
+
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULT)
+	$(MAKE) --no-print-directory $(ECO_LAST_RESULT)
 
 $(ECO_RESULT): $(RESULTS)/5_2_route.odb
 	$(MAKE) --no-print-directory do-eco
+
+# Threshold swaps for the hold and slew misses that sign-off's extraction finds and the flow's does not (flow/eco_last.tcl). Their result replaces 5_route.odb.
+$(ECO_LAST_RESULT): $(ECO_RESULT) $(INPUTS)/flow/eco_last.tcl
+	$(ORFS) run RUN_SCRIPT=$(INPUTS)/flow/eco_last.tcl RUN_LOG_NAME_STEM=5_6_eco_last $(ECO_SETTINGS)
+	cp $(ECO_LAST_RESULT) $(RESULTS)/5_route.odb
 
 # ECO alone, on the routed database in build/
 # Three sessions: repair, the whole design routed again, and threshold swaps on the new routes (flow/eco_vt.tcl), which change no wire. The swaps leave alone every cell on a path with less than 20 ps of hold slack at FF, because without that guard run 43's trial broke hold on 8 endpoints (-15.7 ps).
@@ -82,15 +90,19 @@ $(ECO_RESULT): $(RESULTS)/5_2_route.odb
 ECO_REROUTE ?= all
 ECO_ROUTE_ITERATIONS ?= 12
 # The repair runs with a 20 ps setup margin and a 20% slew margin, because it times the changed nets on placement estimates and the reroute then moves them: in run 42 setup went from +0.3 ps estimated to -20.7 ps on the ECO's own extraction of the new routes, and slew violations from 34 to 80.
+# Sign-off read hold 10.8 ps worse than the flow on run 45's worst scan-input path, so the last swaps aim at 12 ps of hold slack in the flow's view.
+ECO_LAST_HOLD_PS ?= 12
 ECO_SETTINGS := JIRD_ECO_INPUT=5_2_route.odb JIRD_ECO_SETUP_ITERATIONS=100 JIRD_ECO_HOLD_PASSES=100 \
 	JIRD_ECO_GLOBAL_ITERATIONS=10 JIRD_ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) JIRD_ECO_REROUTE=$(ECO_REROUTE) \
-	SETUP_SLACK_MARGIN=20 SLEW_MARGIN=20 JIRD_ECO_VT_HOLD_GUARD_PS=20 JIRD_ECO_VT_ITERATIONS=200 JIRD_ECO_MAX_WIRE_UM=150
+	SETUP_SLACK_MARGIN=20 SLEW_MARGIN=20 JIRD_ECO_VT_HOLD_GUARD_PS=20 JIRD_ECO_VT_ITERATIONS=200 JIRD_ECO_MAX_WIRE_UM=150 \
+	JIRD_ECO_LAST_HOLD_PS=$(ECO_LAST_HOLD_PS) JIRD_ECO_LAST_SETUP_GUARD_PS=30
 
 do-eco: inputs
 	$(ORFS) run RUN_SCRIPT=$(INPUTS)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair JIRD_ECO_STEP=repair $(ECO_SETTINGS)
 	$(ORFS) run RUN_SCRIPT=$(INPUTS)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route JIRD_ECO_STEP=route $(ECO_SETTINGS)
 	$(ORFS) run RUN_SCRIPT=$(INPUTS)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt $(ECO_SETTINGS)
 	cp $(ECO_RESULT) $(RESULTS)/5_route.odb
+	rm -f $(ECO_LAST_RESULT)
 
 # Fill, final report and GDS
 # make final runs the routed ECO between route and finish, for the setup, hold and slew that only the routed parasitics show (run 41: setup -52.2 ps at SS after routing against -3.3 ps at global route). ECO=0 gives the finish stage the route stage's own layout, which is put back in place first, because an earlier ECO's copy would otherwise be taken as up to date. Routing only the changed nets grew past 27 GB a fifth of the way across the die on run 30's copy, so the ECO routes the whole design again.
