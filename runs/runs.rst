@@ -436,6 +436,16 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - 0 after iteration 14 (route stage), 0 after iteration 13 (ECO reroute)
      - 26,630 (sign-off)
      - *Run 41: SLVT in the database and a second repair round after global routing*, section *Run 44*
+   * - 45
+     - clean clone of commit 389651a (slice controls in the neighbor stores, review row R43) to global routing, then commit daaa58c (no flow input changed), routed ECO, finish, whole sign-off run
+     - sign-off (SIGNOFF FAIL: IR drop failed; slack, electrical and goals open)
+     - -7.1 (placed); -5.4 (global route); -34.8 (ECO's extraction, before repair); -4.1 (ECO's extraction, routed); +5.6 (after the threshold swaps, estimate); +25.0 (sign-off, SS)
+     - -22.7 (placed); -21.8 (global route); -708 (before repair); -6.7 (routed); 0 (sign-off)
+     - +9.7 (global route, FF); -2.4 (before repair, FF); +7.2 (routed, FF); -2.5 (sign-off, FF, 1 endpoint)
+     - 0 after 7 extra rounds
+     - 0 after iteration 9 (route stage), 0 after iteration 13 (ECO reroute)
+     - 26,606 (sign-off)
+     - *Slice controls in the neighbor stores*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 

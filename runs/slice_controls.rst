@@ -131,3 +131,85 @@ A short OpenROAD script in the build folder (not kept) followed the enable net o
      - 16, the loads and driver of one net in the above-left store (worst 326.0 ps)
 
 No path of the neighbor stores is among the worst five at placement or at global routing. The 16 slew pins of the global-route stage are one ``INVx1`` (``_26936_``) and its 15 loads, the next-payload muxes of one slice within a box of 15 x 16 um, which the routed ECO's repair covers. The stage logs give 11.8 minutes for global placement, 9.9 for the tree step and 46.6 for global routing with both repair rounds (peak 6.5 GB), at 8 threads.
+
+Run 45: detailed routing, the routed ECO and sign-off
+-----------------------------------------------------
+
+Detailed routing took 60 minutes at 12 threads (peak 25.8 GB) and ended without violations after iteration 9, where run 44 needed 14:
+
+.. code-block:: text
+
+   86365 19600 17674 1475 203 29 9 8 8 0     (route stage, iterations 0 to 9; run 44: 85091 ... 0 after 14)
+   eco: figure                                   before     repaired       routed
+   eco: setup WNS at SS (ps)                      -34.8         20.6         -4.1
+   eco: failing setup endpoints                    75.0          0.0          3.0
+   eco: hold WNS at FF (ps)                        -2.4         10.0          7.2
+   eco: slew violations                           184.0         16.0         16.0
+   87188 19791 17551 1275 184 72 36 22 21 21 4 4 1 0     (ECO reroute, iterations 0 to 13, 58 min, 26.3 GB)
+   eco_vt: setup WNS at SS (ps)                       -4.1          5.6
+   eco_vt: slew violations                            16.0         16.0
+
+The ECO's repair inserted 164 buffers in 133 nets for slew and long wires, 10 buffers and 383 resized cells (362 of them threshold swaps) for setup, and 178 hold buffers. Before the repair, the routed design missed setup by 34.8 ps, against 81.2 ps in run 44, and the worst path after the reroute ends at a read select of the left column store (``even_select[26]``, -4.1 ps), which the threshold swaps mended.
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` then ran the whole sign-off (78 minutes). The project's own checks were run at 2 threads on the same final results beside it, with the same make targets, and the run's own pass of them was stopped once their results were in.
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 4293 s
+           fail drop/VDD: 3.0294 % (at most 3), 21.2 mV at clkbuf_9_307__f_core_clk_regs (160.542, 66.69)
+   OPEN  electrical   11 of 13 items passed, 1761 s
+           fail slew/func/SS: 16 pins over; worst neighbor_store/above_left_store/_27192_/B2 0.3353 ns (at most 0.32)
+   OPEN  slack        40 of 42 items passed, 1766 s
+           fail hold/func/FF: -0.002462 ns (at least 0), scan_in[1] to merge_builder/build_odd_word[16]$_DFFE_PP_/SI; 1 of 58358 endpoints miss
+   SIGNOFF FAIL jird_mvre (not signed off): 24 passed; failed: ir; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 44
+     - Run 45
+   * - Setup at SS (sign-off)
+     - -6.9 ps on 1 endpoint (a slice-gate enable)
+     - +25.0 ps
+   * - Hold at FF (sign-off)
+     - +3.6 ps
+     - -2.5 ps on 1 endpoint (``scan_in[1]``)
+   * - Pins over the slew limit at SS, TT and FF
+     - 64, 43 and 44, worst 652.9 ps
+     - 16, 0 and 0, worst 335.3 ps
+   * - IR drop on VDD and VSS
+     - 2.95% and 2.90%
+     - 3.03% and 2.91%
+   * - Power on ``test=workload``
+     - 191.9 mW
+     - 192.6 mW
+   * - Cells placed after routing, cell area
+     - 175,180, 26,630 um2
+     - 175,159, 26,606 um2
+   * - Clock tree at SS: skew, insertion, tree pins over 60 ps (``check_clock_tree``)
+     - 137.2 ps, 655.5 ps, 287
+     - 113.3 ps, 620.0 ps, 222
+   * - Clock tree at TT and FF: skew and insertion
+     - 109.7 and 512.0 ps, 95.7 and 432.9 ps
+     - 95.7 and 490.2 ps, 87.0 and 418.7 ps
+   * - Utilization after routing (``check-utilization``)
+     - 60.0%
+     - 59.9%
+   * - Scan flops in 16 chains (``check_scan_shift``)
+     - 28,420, PASS
+     - 28,519, PASS
+   * - SLVT share (``check_vt_share``)
+     - 0.32%
+     - 0.34% (589 of 175,159 cells)
+
+DRC, LVS, the routing check, equivalence, gate-level simulation (20 of 20), structure, crossings, the clocks check, power and the bench pass, as do the four-state run and the GDS layer check. The goals stay open at 99.4% and 3.01 cycles.
+
+The slice controls removed every setup and slew miss of run 44's enables. The three misses left have other causes:
+
+- The slew misses are one ``INVx1`` (``neighbor_store/above_left_store/_26936_``, RVT) and its 15 loads, the next-payload muxes of one slice in a box of 15 x 16 um. The ECO's repair did not mend it in its own view (359 ps), and the pins were already the global-route stage's 16 slew pins.
+- The hold miss is a scan input port, through the port buffer and one ``BUFx6f`` (LVT) to a scan flop of the merge builder. The flow's extraction reads this path as +8.3 ps at FF, so no repair step saw it.
+- The VDD drop rose by 0.08 points over run 44 on the same grid and outline, with 0.7 mW more power and a different placement. The peak lies at a clock buffer in the lower leg. The grid was not changed.
+
+The first two are answered by ``flow/eco_last.tcl`` (commit 66a99db), a fourth ECO session that swaps thresholds only, so every route stays. On run 45's ECO database it slowed 39 data cells of paths under 12 ps of hold slack at FF (among them the ``BUFx6f`` above, from +8.3 to +11.9 ps in the flow's view) and moved the inverter to LVT, which left no slew violation in the flow's view. The session printed a setup WNS of -1,301.5 ps with no failing endpoint between its two passes, and +5.6 ps after them, as before. The first figure was not traced. The written database is timed again by the finish stage and by sign-off. The IR drop stands in signoff/pending.

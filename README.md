@@ -57,7 +57,13 @@ Figures that rest on the typical-only SRAM views are estimates. The run table is
 
 Main carries one RTL change after release 1.0, made for run 44's setup and slew misses (review row R43, runs/slice_controls.rst). Each quarter of a neighbor store payload now decodes its clock gate's enable, and in the above-left store its next-payload selects, from its own copy of the write controls, and the left column store registers its read selects once per quarter. The function at the stores' ports is unchanged, and `scripts/prove_store_copies` proves each store equivalent to its release 1.0 version. The bench passes with a new case for two mutants that the change exposed, coverage is 99.5% of lines and 98.9% of branches, the three mutant draws pass, and synthesis gives 163,517 cells (152,273 at the size check) and 28,604 registers. The interface now also states that a top-row request is sent before the write-back of a CU of its CTU that reaches the bottom row in its B1 or B0 column (review row R44).
 
-Run 45 takes this change through the flow from a clean clone. On its placed database each slice-gate enable's driver lies within 8.7 um of its gate (run 44: up to 140.8 um), placed setup is -7.1 ps, and global routing ends without overflow at -5.4 ps setup and +9.7 ps hold, with no path of the neighbor stores among the worst. `make check-floorplan` in `make ci` on commit daaa58c gives 52.2% placed utilization. The table above stays that of run 44 until run 45's sign-off is recorded.
+Run 45 takes this change through the flow from a clean clone, one `make signoff` with the flow of run 44 (runs/slice_controls.rst). Each slice-gate enable's driver now lies within 8.7 um of its gate on the placed database (run 44: up to 140.8 um), detailed routing ends clean after iteration 9, and setup at SS is met at sign-off (+25.0 ps, run 44: -6.9 ps). The slew misses fall from 64 pins to 16 at SS and none at TT and FF. Sign-off gives SIGNOFF FAIL, on three items:
+
+- The static IR drop on VDD is 3.03% against at most 3% (run 44: 2.95%), with 192.6 mW. The grid and outline are those of run 44. It stands in `signoff/pending`, since a grid change needs a whole run.
+- Hold misses by 2.5 ps at FF on one scan input port, which the flow's extraction reads as +8.3 ps.
+- The 16 slew pins are one RVT inverter of the above-left store and its loads, at up to 335.3 ps.
+
+The project's own checks on run 45: scan shift (28,519 flops), four-state, GDS layers and SLVT share (0.34%) pass; the clock tree (skew 113.3 ps, insertion 620.0 ps at SS, 222 pins over 60 ps) and utilization (59.9%) fail and are listed. The throughput goals are unchanged. For the hold and slew misses, the routed ECO has a fourth session, `flow/eco_last.tcl`, which swaps thresholds only. Its sign-off is not yet run. `make check-floorplan` in `make ci` on commit daaa58c gives 52.2% placed utilization. The table above stays that of run 44, the release.
 
 ## Test command
 
@@ -73,9 +79,9 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- Setup and slew on the above-left store's slice-gate enables (run 44: -6.9 ps and 652.9 ps). Each store entry has four slice gates, and each gate sits with its slice's flops, so one entry's gates spread far apart (82 um by 127 um in entry 54). The fix, a decode of each enable beside each gate, is in the RTL since release 1.0 (review row R43). Its sign-off is run 45's.
-- Clock tree skew and insertion delay. Every clock gate adds its own subtree below the point where the builder balances it, and the cost lanes' flops are clocked about 137 ps before the above-left store's payload.
-- Utilization after routing, 60.0% against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement.
+- The static IR drop on VDD, 3.03% on run 45 against 3%, and the last hold (-2.5 ps, one scan input) and slew (16 pins on one inverter) misses of run 45, which `flow/eco_last.tcl` answers by threshold swaps, not yet signed off.
+- Clock tree skew and insertion delay. Every clock gate adds its own subtree below the point where the builder balances it, and the cost lanes' flops are clocked about 113 ps before the above-left store's payload (run 45).
+- Utilization after routing, 59.9% on run 45 (run 44: 60.0%) against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement.
 - Throughput, 99.4% and 3.01 cycles after three attempts. Every lost cycle lies at the CTU starts, in the neighbor store's CTU-start hold and the AMVP above-row wait (review row R37).
 - The Liberty models keep only the latest clock-to-output of each arc, so they read hold at the outputs better than the routed block. The M7 supply straps of the west, east and notch-west edges stand inside the die edge, and the IR drop with the straps fed only at their ends has not been measured.
 - Gate-level simulation of run 32's netlists after its tree step (the older tree with `cts_balance.tcl`) fails, for a cause that is likely a simulation race and not shown (runs/first_layout.rst, *Runs 32 and 33*). The flow no longer builds that tree.
