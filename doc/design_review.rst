@@ -225,7 +225,7 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - R43
      - In run 44 the sign-off misses setup by 6.9 ps at SS on one endpoint, the enable of slice 1 of above-left entry 54, and 64 pins of the neighbor stores exceed the 320 ps slew limit, 29 of them slice-gate enables. Each entry's four slice gates lie 186 to 215 um apart (half-perimeter), so the enable decoded once per entry runs to all four as one long net. This change was made after the RTL freeze, for that sign-off report.
      - High
-     - Fixed at placement, sign-off not yet run. Each slice decodes its gates' enables, and in the above-left store its next-payload selects, from its own copy of the write controls (``signal_copy``, buffer cells that keep synthesis from merging the decodes and that the placement flow removes). The left column store registers its read selects once per slice. The function at the stores' ports is unchanged (*Jird-MVRE specification*, *Neighbor stores*). In run 45 the driver of a slice-gate enable lies 1.5 um from its gate on average and at most 8.7 um, against 53.2 and 140.8 um in run 44 (placed databases). Two new survivors of the seed-3 draw, in the valid-bit decodes that the slices no longer share, were answered by a new bench case (run record *Slice controls in the neighbor stores*).
+     - Fixed. Each slice decodes its gates' enables, and in the above-left store its next-payload selects, from its own copy of the write controls (``signal_copy``, buffer cells that keep synthesis from merging the decodes and that the placement flow removes). The left column store registers its read selects once per slice. The function at the stores' ports is unchanged (*Jird-MVRE specification*, *Neighbor stores*). In run 45 the driver of a slice-gate enable lies 1.5 um from its gate on average and at most 8.7 um, against 53.2 and 140.8 um in run 44 (placed databases), and sign-off meets setup at SS (+25.0 ps) with no store enable or read select over the slew limit. Two new survivors of the seed-3 draw, in the valid-bit decodes that the slices no longer share, were answered by a new bench case (run record *Slice controls in the neighbor stores*).
      - ``+test=directed``, case ``B2 of every top-row CU below an above row written in alternate columns``; three mutant draws; ``scripts/prove_store_copies`` (each store against commit 5911ece); run 45
    * - R44
      - A top-row request of a CTU is sent after the write-back of a CU of the same CTU that reaches the CTU's bottom row in the column of the request's B1 or B0. The interface allowed it, since the two CUs do not overlap, but the write-back replaces that column's above row in the line buffer, so the request loses B1 or B0 where the reference model, which keeps the whole picture, still finds them. A draft bench case with this order (a CU at (28, 30) written before the top-row requests at ``x`` = 27 and 28) failed on commit 389651a and was not kept, because the traffic is outside coding order.
