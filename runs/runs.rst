@@ -446,6 +446,16 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - 0 after iteration 9 (route stage), 0 after iteration 13 (ECO reroute)
      - 26,606 (sign-off)
      - *Slice controls in the neighbor stores*
+   * - 46
+     - run 45's clone at commit 66a99db: the routed ECO's fourth session (threshold swaps for the last hold and slew misses, 40 swaps), finish, whole sign-off run
+     - sign-off (SIGNOFF FAIL: IR drop failed, and slack and electrical on their pending rows alone, with nothing failing under them; goals open)
+     - +5.6 (flow's view, before and after the swaps); +25.0 (sign-off, SS)
+     - 0 (sign-off)
+     - +7.2 (flow's view, FF); +1.1 (sign-off, FF)
+     - as run 45
+     - as run 45
+     - 26,606 (as run 45, the swaps keep every cell's area)
+     - *Slice controls in the neighbor stores*, section *Run 46*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 

@@ -213,3 +213,52 @@ The slice controls removed every setup and slew miss of run 44's enables. The th
 - The VDD drop rose by 0.08 points over run 44 on the same grid and outline, with 0.7 mW more power and a different placement. The peak lies at a clock buffer in the lower leg. The grid was not changed.
 
 The first two are answered by ``flow/eco_last.tcl`` (commit 66a99db), a fourth ECO session that swaps thresholds only, so every route stays. On run 45's ECO database it slowed 39 data cells of paths under 12 ps of hold slack at FF (among them the ``BUFx6f`` above, from +8.3 to +11.9 ps in the flow's view) and moved the inverter to LVT, which left no slew violation in the flow's view. The session printed a setup WNS of -1,301.5 ps with no failing endpoint between its two passes, and +5.6 ps after them, as before. The first figure was not traced. The written database is timed again by the finish stage and by sign-off. The IR drop stands in signoff/pending.
+
+Run 46: the last threshold swaps
+--------------------------------
+
+Run 46 continues run 45's clone at commit 66a99db, which adds ``flow/eco_last.tcl`` as the routed ECO's fourth session and changes no other flow input. ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` took every stage up to the ECO's third session as done, ran the fourth session, the finish stage and the whole sign-off. The fourth session repeated the 40 swaps of its trial on run 45's database exactly:
+
+.. code-block:: text
+
+   eco_last: routed: setup WNS 5.6 ps on 0 endpoints at SS, hold WNS 7.2 ps on 0 endpoints at FF, 16 slew violations
+   [INFO FLW-1000] eco_last: 432 endpoints under 12 ps of hold slack at FF
+   [INFO FLW-1001] eco_last: hold at merge_builder/build_odd_word[16]$_DFFE_PP_/SI: merge_builder/wire28199 from BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_R, 11.9 ps
+   [INFO FLW-1006] eco_last: slew driver neighbor_store/above_left_store/_26936_ from INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_L
+   eco_last: after the slew swaps: setup WNS 5.6 ps on 0 endpoints at SS, hold WNS 7.2 ps on 0 endpoints at FF, 0 slew violations
+   [INFO FLW-1011] eco_last: 40 threshold swaps (39 for hold, 1 for slew) written to .../5_6_eco_last.odb in 4 min
+
+Sign-off now passes every slack and slew item. The slack and electrical checks failed only on their pending rows, under which nothing fails any more, and those rows are removed. The IR drop is unchanged, since the swaps keep every cell and wire:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1506 s
+           fail pending/*: nothing fails under the pending row jird_mvre:electrical: remove the row
+   FAIL  slack        42 of 43 items passed, 1508 s
+           fail pending/*: nothing fails under the pending row jird_mvre:slack: remove the row
+   FAIL  ir           1 of 2 items passed, 4095 s
+           fail drop/VDD: 3.0294 % (at most 3), 21.2 mV at clkbuf_9_307__f_core_clk_regs (160.542, 66.69)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - Run 45
+     - Run 46
+   * - Setup at SS, TT and FF (func)
+     - +25.0, +139.2 and +193.3 ps
+     - +25.0, +139.2 and +193.3 ps
+   * - Hold at SS, TT and FF (func and shift)
+     - +24.0, +8.5 and -2.5 ps
+     - +24.0, +14.9 and +1.1 ps (``scan_in[1]``)
+   * - Worst slew at SS
+     - 335.3 ps, 16 pins over 320 ps
+     - 303.9 ps, none over
+   * - IR drop on VDD
+     - 3.03%
+     - 3.03%
+
+The own checks give the same results as on run 45, because the swaps change neither the tree nor any cell's area: scan shift (28,519 flops), four-state, GDS layers and SLVT share (589 cells, 0.34%) pass, the clock tree (113.3 ps and 620.0 ps at SS, 222 pins over 60 ps) and utilization (59.9%) fail. ``make views`` on run 46 passes the GDS, both abstracts, the netlists, SPEF and both modes' constraints, and the three timing models fail their port check as on run 44. The hold at ``scan_in[1]`` rose by 3.6 ps, the gain that the flow's view predicted, and it is now the worst hold of the design at +1.1 ps, which leaves almost no margin against a change in extraction. The session's transient setup figure of -1,301.5 ps between its passes appeared again and was not traced.
+
+The sign-off verdict is not yet known under the new pending list. With the rows of the commit that it ran at, it reads SIGNOFF FAIL on IR drop and on the two rows with nothing under them, and the goals are open.
