@@ -261,4 +261,10 @@ Sign-off now passes every slack and slew item. The slack and electrical checks f
 
 The own checks give the same results as on run 45, because the swaps change neither the tree nor any cell's area: scan shift (28,519 flops), four-state, GDS layers and SLVT share (589 cells, 0.34%) pass, the clock tree (113.3 ps and 620.0 ps at SS, 222 pins over 60 ps) and utilization (59.9%) fail. ``make views`` on run 46 passes the GDS, both abstracts, the netlists, SPEF and both modes' constraints, and the three timing models fail their port check as on run 44. The hold at ``scan_in[1]`` rose by 3.6 ps, the gain that the flow's view predicted, and it is now the worst hold of the design at +1.1 ps, which leaves almost no margin against a change in extraction. The session's transient setup figure of -1,301.5 ps between its passes appeared again and was not traced.
 
-The sign-off verdict is not yet known under the new pending list. With the rows of the commit that it ran at, it reads SIGNOFF FAIL on IR drop and on the two rows with nothing under them, and the goals are open.
+With the pending rows of the commit that it ran at, which had no row for the IR drop, the whole run reads:
+
+.. code-block:: text
+
+   SIGNOFF FAIL jird_mvre (not signed off): 24 passed; failed: ir, slack, electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv is this run's ``--record``. The project's own checks were run beside the sign-off, as in run 45, and the run's own pass of them was stopped after the verdict.

@@ -51,7 +51,7 @@ The RTL is frozen at commit 7ca9828 with three later changes, each with its reas
 | Early sign-off on the placed database | PARTIAL is its best verdict | PARTIAL | `make early`; `make ci` |
 | Hand-off views | every view checked | GDS, abstract, netlists, SPEF and constraints pass their checks; the timing models fail their port check at every corner (listed) | `make views`, run 44 (runs/handoff_views.rst) |
 
-Figures that rest on the typical-only SRAM views are estimates. The run table is runs/runs.rst, and runs/signoff.csv holds the figures of run 44's `--record`.
+Figures that rest on the typical-only SRAM views are estimates. The run table is runs/runs.rst, and runs/signoff.csv holds the figures of run 46's `--record` (release 1.0 holds run 44's).
 
 ## Since release 1.0
 
