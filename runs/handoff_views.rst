@@ -1,7 +1,20 @@
 Hand-off views
 ==============
 
-The views have been built on three runs. Run 44 is the newest routed run at S = 272.16 um, the first built from a final database that has been through the routed ECO, and its figures are the current ones. Run 41, the same layout before the ECO, and run 30, at S = 270.54 um, are kept below as records. Run 30's section tells how ``make views`` came to be and what it found then.
+The views have been built on four runs. Run 44 gives the views of release 1.0, and run 46, with the slice controls of review row R43 and the routed ECO's fourth session, is the newest routed run. Run 41, the layout of run 44 before the ECO, and run 30, at S = 270.54 um, are kept below as records. Run 30's section tells how ``make views`` came to be and what it found then.
+
+Run 46
+------
+
+``make views NUM_CORES=2`` ran in run 46's clone (commit 66a99db) on its final database, beside the end of its sign-off run. The GDS layer check (0 shapes above M7), both abstracts (1,288 pins, notch free) and the constraints of both modes pass, and the netlists and SPEF are written. The three timing models fail their port check, for the cause given for run 44 below:
+
+.. code-block:: text
+
+   check_timing_model: slow: 1812 port checks compared, worst difference +210.34 ps at hyp_ready hold
+   check_timing_model: typical: 1812 port checks compared, worst difference +159.67 ps at cand_valid hold
+   check_timing_model: fast: 1812 port checks compared, worst difference +131.15 ps at cand_valid hold
+
+The mean clock arrival of the ``core_clk`` registers is 519.0, 400.4 and 334.9 ps at SS, TT and FF over 28,383 registers in func. *Jird-MVRE integration notes* still carry run 44's figures, the views of release 1.0, and were not rebuilt from run 46.
 
 Run 44
 ------
