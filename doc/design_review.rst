@@ -232,4 +232,5 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Medium
      - The interface is corrected (*Jird-MVRE interface*, *Motion write-back*). It states this second ordering rule beside the rule for overlapping CUs and says that traffic in coding order meets both. The design is unchanged. Neither the bench nor any assertion checks that traffic obeys the rule, and the traffic of the existing tests was not checked against it.
      - No test. The draft case was run once and removed.
+
 Of the changes, these were also worked through and found sound: a write-back and a request in the same cycle and a request between a header and its motion beat under the stamp rule, the registered issue with its two- and three-cycle spacing (every hold check sees the effect of the previous issue), a write-back one cycle before and after a request against the delayed store write and the history delay, a core reset with stamps in flight, and the one-cycle fall of ``col_ready`` around the 255th and 256th entries, with duplicates and with the next CTU's entries behind them.
