@@ -267,4 +267,16 @@ With the pending rows of the commit that it ran at, which had no row for the IR 
 
    SIGNOFF FAIL jird_mvre (not signed off): 24 passed; failed: ir, slack, electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The same clone was then given this commit's pending list (the slack and electrical rows removed, the IR row added) and ``signoff run signoff/jird_mvre.toml --only slack,electrical,ir,goals -j 4 --out build/signoff/verdict46`` was run on the same final database:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1315 s
+   PASS  slack        42 of 42 items passed, 1316 s
+   OPEN  ir           1 of 2 items passed, 1666 s
+   ERROR goals        0 of 4 items passed, 0 s
+   SIGNOFF FAIL jird_mvre (not signed off): 2 passed; failed: goals; open: ir; not run: lock, design, bench, ...
+
+The goals could not be judged in that partial run, because their figures come from the bench, size and placement checks, which it did not run. In the whole run they were open on their pending rows (99.4% and 3.01 cycles), and the die area and merge latency goals passed. A whole run with the new pending list was not made, so the verdict that it would give, SIGNOFF OPEN on the IR drop and the goals, is inferred from these two runs and not measured.
+
 runs/signoff.csv is this run's ``--record``. The project's own checks were run beside the sign-off, as in run 45, and the run's own pass of them was stopped after the verdict.
