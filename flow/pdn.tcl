@@ -12,12 +12,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap sets: layer, width, pitch of one VDD and VSS pair, first offset from the core's lower-left corner, last offset
-# The pitches give about 40% of M6 and M7 to the supplies in the left leg and about 30% in the lower leg, where the buses run.
+# The pitches give about 40% of M7 to the supplies in both legs, and about 40% of M6 in the left leg and 30% in the lower leg, where the buses run.
+# Up to run 46 the lower leg's M7 pitch was 3.648 um (30%). Its straps are fed only at the south edge and the notch's south edge, and the drop peaked halfway between: 3.03% on VDD on run 46.
+# The same database with the grid rebuilt at a 2.752 um pitch read 2.66% on VDD and 2.60% on VSS (runs/supply_grid.rst). Signal routing used 6.8% of M7 on run 46's global route.
 set m7_width 0.544
 set m6_width 0.288
 set strap_sets [list \
   [list M7 $m7_width 2.752 1.6 [expr {$core_half - 2.0}]] \
-  [list M7 $m7_width 3.648 [expr {$core_half + 1.6}] [expr {$core_end - 2.0}]] \
+  [list M7 $m7_width 2.752 [expr {$core_half + 1.6}] [expr {$core_end - 2.0}]] \
   [list M6 $m6_width 1.920 0.5 [expr {$core_half - 1.0}]] \
   [list M6 $m6_width 1.472 [expr {$core_half + 0.5}] [expr {$core_end - 0.5}]]]
 
