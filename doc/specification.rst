@@ -589,7 +589,7 @@ Power grid
 
 Power enters on M7 at the boundary from the chip's M7 ring. The supply pins are the ends of every M7 strap at the south edge, at the notch's south edge and at the north edge, and an M7 edge strap pair along the west edge, the east edge and the notch's west edge, which is tied to every M6 strap it crosses. No interior strap is a pin.
 
-The M6 and M7 shares follow the legs. The vertical M7 straps take about 40% for both nets west of x = S/2 (the left leg) and about 30% east of it (the lower leg), where the buses run. The horizontal M6 straps take about 40% north of y = S/2 (the upper part of the left leg) and about 30% south of it, where they cross the lower leg's bus channels.
+The vertical M7 straps take about 40% for both nets in both legs. The horizontal M6 straps take about 40% north of y = S/2 (the upper part of the left leg) and about 30% south of it, where they cross the lower leg's bus channels. Up to run 46 the M7 straps east of x = S/2 (the lower leg) took 30% too, to leave the buses room. On run 46 signal routing used 6.8% of M7 at global route, while the static drop peaked at 3.03% halfway between the south edge and the notch's south edge, where the lower leg's M7 straps are fed, so from run 47 the lower leg takes 40% of M7 as well.
 
 .. list-table::
    :header-rows: 1
@@ -601,8 +601,8 @@ The M6 and M7 shares follow the legs. The vertical M7 straps take about 40% for 
      - Share for both nets
    * - M7
      - Vertical
-     - 0.544 um, a pair every 2.752 um for x < S/2 and every 3.648 um for x > S/2. Edge pairs of 0.544 um with 0.256 um between them
-     - 40% and 30%
+     - 0.544 um, a pair every 2.752 um. Edge pairs of 0.544 um with 0.256 um between them
+     - 40%
    * - M6
      - Horizontal
      - 0.288 um, a pair every 1.472 um for y > S/2 and every 1.92 um for y < S/2
@@ -674,10 +674,17 @@ J is taken at the top of the 100 to 120 mW power estimate, spread over the core,
      - 15% and 2.2%
      - 2.39
      - 15.8
+   * - 40% for both nets, with the M5 straps
+     - M7 and M5
+     - 20% and 2.2%
+     - 1.84
+     - 12.2
 
 The rails and vias add about 1 mV. Each rail serves a band 0.54 um wide and carries 3.2 uA per um of its length. The M1 and M2 rails of one net together have 28 ohm/um, so they drop 0.3 mV between M5 straps 5.4 um apart. The via stack from M2 to M5 at each strap crossing adds about 0.8 mV.
 
-A grid of 30% for both nets drops about 18 mV in all, which leaves 3 mV for an estimate that rests on 3 mW a macro and an even current density. That is too little where the current crosses a leg on one layer, so the left leg takes 40% and drops about 14 mV in all, with 7 mV to spare. The lower leg keeps 30% to leave the bus channels open. Its M5 straps run in the same direction as M7 and carry part of the current, so it drops about 17 mV in all, with 4 mV to spare. The power estimate rests on the plan's 50,000 cells. If the logic power grows with the cell count, the second synthesis's 185,647 cells raise the total to roughly 240 to 320 mW, and every drop above grows by the same factor of 2 to 2.6, because a larger die does not lower it. The grid shares then do not meet 21 mV, so the cell count must come down before the grid is closed. The SW quadrant is fed only from the west and south edges and from the notch's corner, and a sheet model of the whole L puts the highest drop there, so look there first in the drop report. The SRAM power in every figure is the specification's 3 mW a macro. These are estimates. The judge is signoff's static drop check on the routed grid, with the supply pins at the boundary only.
+A grid of 30% for both nets drops about 18 mV in all, which leaves 3 mV for an estimate that rests on 3 mW a macro and an even current density. That is too little where the current crosses a leg on one layer, so the left leg takes 40% and drops about 14 mV in all, with 7 mV to spare. With 30% of M7 the lower leg, whose M5 straps run in the same direction as M7 and carry part of the current, drops about 17 mV in all, with 4 mV to spare; with 40%, as from run 47, about 13 mV. The power estimate rests on the plan's 50,000 cells. If the logic power grows with the cell count, the second synthesis's 185,647 cells raise the total to roughly 240 to 320 mW, and every drop above grows by the same factor of 2 to 2.6, because a larger die does not lower it. The grid shares then do not meet 21 mV, so the cell count must come down before the grid is closed. The SW quadrant is fed only from the west and south edges and from the notch's corner, and a sheet model of the whole L puts the highest drop there, so look there first in the drop report. The SRAM power in every figure is the specification's 3 mW a macro. These are estimates. The judge is signoff's static drop check on the routed grid, with the supply pins at the boundary only.
+
+That check read 2.95% on VDD on run 44 and 3.03% on runs 45 and 46, with 30% of M7 in the lower leg and 192 mW with the workload's activity, well above the estimate's 100 to 120 mW. The peak lay in the middle of the lower leg, about 65 um from both of its feeding edges, not in the SW quadrant.
 
 Threshold voltages
 ------------------

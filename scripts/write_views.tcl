@@ -53,7 +53,7 @@ set_propagated_clock [all_clocks]
 write_timing_model -scene $corner -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # Drop the supply pins from the model
-# Each M7 supply pin is a port of its own, and the model would list all 335 as inputs without arcs.
+# Each M7 supply pin is a port of its own, and the model would list every one as an input without arcs.
 set supplies {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
