@@ -456,6 +456,16 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - as run 45
      - 26,606 (as run 45, the swaps keep every cell's area)
      - *Slice controls in the neighbor stores*, section *Run 46*
+   * - 47
+     - clean clone of commit 97d947e (the lower leg's M7 straps at 2.752 um) with an empty build folder, one ``make signoff``
+     - sign-off (SIGNOFF FAIL: slack failed on three scan-input hold paths, IR drop passed but failed on its stale pending row; goals open)
+     - -6.4 (placed); -1.6 (global route); -30.6 (ECO's extraction, before repair); -3.1 (ECO's extraction, routed); +7.7 (after the threshold swaps, estimate); +23.2 (sign-off, SS)
+     - -15.7 (placed); -3.0 (global route); -505 (before repair); -4.7 (routed); 0 (sign-off)
+     - -7.1 (placed, FF, before repair); +2.9 (global route, FF); -5.4 (before repair, FF); +6.8 (routed, FF); -2.5 (sign-off, SS, 1 endpoint), -0.5 (TT), -0.3 (FF)
+     - 0 after 7 extra rounds
+     - 0 after iteration 9 (route stage), 0 after iteration 8 (ECO reroute)
+     - 26,585 (sign-off)
+     - *Supply grid of the lower leg*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 

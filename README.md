@@ -2,7 +2,7 @@
 
 Jird-MVRE builds the VVC merge and AMVP candidate lists for the inter mode decision of a 4K encoder core and gives it the rate, in 1/32 bit, of every motion hypothesis and merge index. It is one flat partition, `jird_mvre`, on ASAP7 with the metal stack cut to M7, to be closed at 943 ps (1.06 GHz) at SS, with 16 SRAM macros behind wrappers and two cost lanes.
 
-![Routed jird_mvre, run 46: the outline, the 16 macros, the cells shaded by unit and the pins by interface (made by `make layout-image` from run 46's final database)](runs/layout.png)
+![Routed jird_mvre, run 47: the outline, the 16 macros, the cells shaded by unit and the pins by interface (made by `make layout-image` from run 47's final database)](runs/layout.png)
 
 The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list rules, ordering, resets), *Jird-MVRE specification* (units, pipeline, floorplan, clocking, grid and the derivation of the main sizes), *Jird-MVRE integration notes* (views, pins, supplies, clocks, budgets and test for the chip) and *Jird-MVRE design review*.
 
@@ -59,13 +59,20 @@ Main carries one RTL change after release 1.0, made for run 44's setup and slew 
 
 Run 45 takes this change through the flow from a clean clone, one `make signoff` with the flow of run 44, and run 46 continues it with one more ECO session (runs/slice_controls.rst). Each slice-gate enable's driver now lies within 8.7 um of its gate on the placed database (run 44: up to 140.8 um), and detailed routing ends clean after iteration 9. On run 45, sign-off met setup (+25.0 ps at SS, run 44: -6.9 ps) and cut the slew misses from 64 pins to 16, and left hold -2.5 ps on one scan input. Those last misses lie where the flow's extraction reads better than sign-off's, so the routed ECO has a fourth session, `flow/eco_last.tcl`, which swaps thresholds only and keeps every route. On run 46 it made 40 swaps, and sign-off passes every slack and slew item: setup +25.0 ps at SS, hold +1.1 ps at FF, worst slew 303.9 ps at SS.
 
-Run 46 is not signed off. The static IR drop on VDD is 3.03% against at most 3% (run 44: 2.95% on the same grid), and it stands in `signoff/pending` with the throughput goals, since a grid change needs a whole run. The project's own checks on run 46: scan shift (28,519 flops), four-state, GDS layers and SLVT share (0.34%) pass. The clock tree (skew 113.3 ps, insertion 620.0 ps at SS, 222 pins over 60 ps) and utilization after routing (59.9%) fail and are listed. `make views` on run 46 gives the same verdicts as on run 44. `make check-floorplan` in `make ci` on commit daaa58c gives 52.2% placed utilization. The table above stays that of run 44, the release.
+On run 46 the static IR drop on VDD was 3.03% against at most 3% (run 44: 2.95% on the same grid). It peaked halfway between the two edges that feed the lower leg's M7 straps, which stood at a sparser pitch than the left leg's. The grid now gives the lower leg the left leg's pitch, 40% of M7 for both nets instead of 30% (runs/supply_grid.rst, specification section *Power grid*).
+
+Run 47 is one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 97d947e, which carries that grid, with an empty build folder (20:52 to 01:23 UTC at 12 threads, runs/supply_grid.rst, *Run 47*). The IR drop falls to 2.64% on VDD and 2.58% on VSS at 192.5 mW, and routing is no harder: no overflow at global route, detailed routing clean after iteration 9. Setup is met (+23.2 ps at SS), as are slew, DRC, LVS, equivalence, the 20 gate-level runs and every other sign-off check except two:
+
+- Hold misses by 2.5 ps at SS, 0.5 ps at TT and 0.3 ps at FF, each on one scan input port whose first chain flop is clocked late behind a clock gate. Only the port's buffer, already RVT, lies on the path, so the last ECO session had nothing to slow. It stands in `signoff/pending` (`jird_mvre:slack`).
+- The IR check failed only on its pending row, under which nothing failed any more, and the row is removed.
+
+With the pending list of the commit that it ran at, run 47 reads SIGNOFF FAIL (failed: ir, slack; open: goals). The project's own checks on run 47: scan shift (28,519 flops), four-state, GDS layers and SLVT share (0.35%) pass. The clock tree (skew 104.8 ps, insertion 626.5 ps at SS, 260 pins over 60 ps) and utilization after routing (59.9%) fail and are listed. `make views` on run 47 gives the same verdicts as on runs 44 and 46. `make check-floorplan` in `make ci` on commit daaa58c gives 52.2% placed utilization. The table above stays that of run 44, the release.
 
 ## Test command
 
     make ci
 
-`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 25 minutes (1,527 s) from a clean clone of commit 5b1eb5f, with an empty HOME, while run 46's sign-off ran beside it.
+`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 24 minutes (1,456 s) from a clean clone of commit 0b1ecf7, with an empty HOME, while run 47's placement and clock tree ran beside it.
 
 Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make eco` (repair on the routed database with extracted parasitics, the whole design routed again from its guides, threshold swaps on the new routes for setup, then threshold swaps for the last hold and slew misses, `flow/eco_last.tcl`; `make do-eco` runs the first three sessions alone on the routed database in build/), `make final` (the routed ECO, then fill, final report and GDS; `ECO=0` skips the ECO; `make` alone builds this far), `make views` (the hand-off views in build/handoff, with their checks: GDS, abstract LEF, a Liberty model of each corner written in a session of its own, both netlists, SPEF and the constraints of each mode, runs/handoff_views.rst), `make pin-tables` (the pin tables of *Jird-MVRE integration notes* from the final DEF), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`, `make drc-map` (where the detailed router's violations lie, in 20 um bins) and `make density-map` (cell area by 20 um bin, on the database given as `DENSITY_ODB`). The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. Run 44 is one such `make signoff` from a clean clone, and its result, item by item, is in runs/closing_run.rst. Give `SIGNOFF_ARGS=--record` to renew runs/signoff.csv from the run.
 
@@ -75,10 +82,9 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- The static IR drop on VDD, 3.03% on runs 45 and 46 against 3%. It peaks at a clock buffer in the lower leg, and a denser strap pitch there or more supply pins on the south edge is the fix, not tried.
-- Hold at `scan_in[1]` is met by 1.1 ps on run 46, the least margin of the design, because the flow's extraction reads that port path about 11 ps better than sign-off's.
-- Clock tree skew and insertion delay. Every clock gate adds its own subtree below the point where the builder balances it, and the cost lanes' flops are clocked about 113 ps before the above-left store's payload (run 45).
-- Utilization after routing, 59.9% on run 45 (run 44: 60.0%) against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement.
+- Hold on the scan input ports: -2.5 ps at SS on run 47 (run 46: +1.1 ps). A hold buffer at those ports in the routed ECO, or chains that begin on a flop of the free register tree, is the fix, not tried.
+- Clock tree skew and insertion delay, 104.8 ps and 626.5 ps at SS on run 47. The builder pads the free register tree and the store slices with delay buffers to meet its own figure for the AMVP builder's gated subtree, which the tree that it writes does not reach, so the padded branches arrive 30 to 45 ps late (a probe at the tree stage, not merged). Six line-buffer clock buffers hang on one long register-tree net and give the worst clock slews.
+- Utilization after routing, 59.9% on run 47 against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement.
 - Throughput, 99.4% and 3.01 cycles after three attempts. Every lost cycle lies at the CTU starts, in the neighbor store's CTU-start hold and the AMVP above-row wait (review row R37).
-- The Liberty models keep only the latest clock-to-output of each arc, so they read hold at the outputs better than the routed block. The M7 supply straps of the west, east and notch-west edges stand inside the die edge, and the IR drop with the straps fed only at their ends has not been measured.
+- The Liberty models keep only the latest clock-to-output of each arc, so they read hold at the outputs better than the routed block. The M7 supply straps of the west, east and notch-west edges stand inside the die edge, and the IR drop with the straps fed only at their ends has not been measured (run 47: 2.64% fed along their whole length).
 - Gate-level simulation of run 32's netlists after its tree step (the older tree with `cts_balance.tcl`) fails, for a cause that is likely a simulation race and not shown (runs/first_layout.rst, *Runs 32 and 33*). The flow no longer builds that tree.
