@@ -71,7 +71,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The L fed along its boundary at 100 mW, with 15% of M6 and M7 per net, drops 18.5 mV in the SW quadrant. A 60 um bus channel or 117 mW exceeds 21 mV.
      - High
      - M6 and M7 take about 40% for both nets in the left leg. In the lower leg M6 takes about 30%, and M7 took 30% up to run 46 and takes 40% from run 47.
-     - Sign-off's static drop check (ir) in each whole sign-off run: 3.03% on VDD on run 46 with 30% of M7 in the lower leg, over the limit (run record *Supply grid of the lower leg*)
+     - Sign-off's static drop check (ir) in each whole sign-off run: 3.03% on VDD on run 46 with 30% of M7 in the lower leg, over the limit, and 2.64% on VDD and 2.58% on VSS on run 47 with 40% (run record *Supply grid of the lower leg*)
    * - R13
      - With two predictor sets and up to 12 cycles a build, CUs of 8 hypotheses keep four lanes busy only 17% of the time.
      - Medium

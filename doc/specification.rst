@@ -684,7 +684,7 @@ The rails and vias add about 1 mV. Each rail serves a band 0.54 um wide and carr
 
 A grid of 30% for both nets drops about 18 mV in all, which leaves 3 mV for an estimate that rests on 3 mW a macro and an even current density. That is too little where the current crosses a leg on one layer, so the left leg takes 40% and drops about 14 mV in all, with 7 mV to spare. With 30% of M7 the lower leg, whose M5 straps run in the same direction as M7 and carry part of the current, drops about 17 mV in all, with 4 mV to spare; with 40%, as from run 47, about 13 mV. The power estimate rests on the plan's 50,000 cells. If the logic power grows with the cell count, the second synthesis's 185,647 cells raise the total to roughly 240 to 320 mW, and every drop above grows by the same factor of 2 to 2.6, because a larger die does not lower it. The grid shares then do not meet 21 mV, so the cell count must come down before the grid is closed. The SW quadrant is fed only from the west and south edges and from the notch's corner, and a sheet model of the whole L puts the highest drop there, so look there first in the drop report. The SRAM power in every figure is the specification's 3 mW a macro. These are estimates. The judge is signoff's static drop check on the routed grid, with the supply pins at the boundary only.
 
-That check read 2.95% on VDD on run 44 and 3.03% on runs 45 and 46, with 30% of M7 in the lower leg and 192 mW with the workload's activity, well above the estimate's 100 to 120 mW. The peak lay in the middle of the lower leg, about 65 um from both of its feeding edges, not in the SW quadrant.
+That check read 2.95% on VDD on run 44 and 3.03% on runs 45 and 46, with 30% of M7 in the lower leg and 192 mW with the workload's activity, well above the estimate's 100 to 120 mW. The peak lay in the middle of the lower leg, about 65 um from both of its feeding edges, not in the SW quadrant. With 40% of M7 in the lower leg, run 47 read 2.64% on VDD and 2.58% on VSS at 192.5 mW, with the peak still in the lower leg.
 
 Threshold voltages
 ------------------
