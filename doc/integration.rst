@@ -3,12 +3,14 @@ Jird-MVRE integration notes
 
 You place ``jird_mvre`` as a hard block twice in the SoC, once in each encoder core. It is an L-shaped partition on ASAP7 with the metal stack cut to M7. Inside its outline it uses every layer from M1 to M7, so nothing of the chip can be routed over it, and it takes its supplies on M7 at its boundary from the chip's M7 ring. The northeast quarter of its bounding box is the notch, where the motion-estimation search-window array is placed. The function, units and floorplan are described in *Jird-MVRE specification*, and the ports, beats, registers and resets in *Jird-MVRE interface*.
 
-The figures in these notes come from run 44, the newest routed run, at a die side of S = 272.16 um, unless a figure names another run. Run 44 is one ``make signoff`` from a clean clone, with the routed ECO, and the views built from it are the hand-off views of release 1.0. Its final netlist passes sign-off's equivalence check and all 20 gate-level runs. Run 44 is not signed off. Setup misses by 6.9 ps at SS on one endpoint, 64 pins are over the slew limit at SS, and the clock tree's skew and insertion, the utilization after routing, hold at the outputs of the timing models and the throughput goals miss their targets. Every miss is listed with its figure in signoff/pending. The figures that rest on the typical-only SRAM views are estimates.
+The hand-off views of release 1.0 are those of run 44, one ``make signoff`` from a clean clone with the routed ECO. Run 44 is not signed off, because setup misses by 6.9 ps at SS on one endpoint and 64 pins are over the slew limit at SS.
+
+The figures in these notes come from run 47, the newest routed run of main, at a die side of S = 272.16 um, unless a figure names another run. Run 47 is one ``make signoff`` from a clean clone of commit 97d947e. Its RTL is that of runs 45 and 46, with the slice controls of review row R43, and its power grid gives the lower leg's M7 straps the left leg's pitch of 2.752 um. The block therefore has 384 supply pins, where the views of release 1.0 have 338 (run record *Supply grid of the lower leg*). Run 47 is not signed off either. Setup and the electrical checks pass, and hold misses by 0.3 to 2.5 ps on one path at each corner, from a scan input port into a scan flop that is clocked late (``scan_in[10]`` at SS, ``scan_in[9]`` at TT, ``scan_in[4]`` at FF). Hold at the outputs of the timing models misses again on run 47. The clock tree's skew and insertion, the utilization after routing and the throughput goals missed their targets on the runs before, and signoff/pending lists those misses with their figures. The figures that rest on the typical-only SRAM views are estimates.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database into ``build/handoff/``. It never starts the flow. It reads ``6_final.*`` in the flow's results folder, or in the folder given as ``VIEWS_RESULTS``, and stops if one of them is missing. Give it ``NUM_CORES`` to set the threads of each OpenROAD session. On run 44 it took 37 minutes at two threads, beside run 44's sign-off.
+``make views`` builds every view from the final database into ``build/handoff/``. It never starts the flow. It reads ``6_final.*`` in the flow's results folder, or in the folder given as ``VIEWS_RESULTS``, and stops if one of them is missing. Give it ``NUM_CORES`` to set the threads of each OpenROAD session. On run 47 it took 23 minutes at two threads, beside run 47's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +47,7 @@ Hand-off views
      - ``pin_order.cfg``, ``reduced_stack.py``
      - Copies of ``flow/pin_order.cfg`` and ``flow/reduced_stack.py``
 
-The reports of the checks are written to ``build/handoff/checks/``. Every check runs even when an earlier one fails, and ``make views`` fails at the end if any of them did. Each check has a ``--self-test`` that shows it failing on a bad input. Each self-test was run on run 44's views and caught its fault (run record *Hand-off views* in runs/).
+The reports of the checks are written to ``build/handoff/checks/``. Every check runs even when an earlier one fails, and ``make views`` fails at the end if any of them did. Each check has a ``--self-test`` that shows it failing on a bad input. Each self-test was run on run 44's views and caught its fault, and the self-tests were not run again on run 47's views (run record *Hand-off views* in runs/).
 
 Reduced-stack setup
 ~~~~~~~~~~~~~~~~~~~
@@ -59,12 +61,12 @@ The block is built on a copy of the installed ASAP7 platform from which M8, M9, 
 
 ``--kit`` defaults to ``$FLOW_HOME/platforms/asap7``. The script links every file of the kit into ``DIR`` and writes edited copies of six of them. It removes V7, M8, V8, M9, V9 and Pad with their vias and via rules from the technology LEF, the via resistances of V7 and V8 from ``setRC.tcl`` (the kit gives M8 and M9 no layer RC), every extraction table of metals 8 to 10 and every table with a neighbour above M7 from ``rcx_patterns.rules``, the tracks of M8, M9 and Pad from ``make_tracks.tcl``, and the layer map entries, connections and display entries of those layers from the KLayout files. The flow's own routing-layer range stops at M7 (``MAX_ROUTING_LAYER``). The DRC and LVS decks are linked unchanged. A second run compares a digest of the kit files and the script and returns at once when nothing has changed. Use the same copy for the chip, so that the block's and the chip's layer tables agree.
 
-The setup is checked three times. The script stops if an edited file still names a removed layer. ``scripts/check_gds_layers`` counts the shapes above M7 in the final GDS against the stock platform's layer table and fails on any (0 in run 44). ``scripts/check_abstract`` fails on any layer above M7 in the abstract.
+The setup is checked three times. The script stops if an edited file still names a removed layer. ``scripts/check_gds_layers`` counts the shapes above M7 in the final GDS against the stock platform's layer table and fails on any (0 in run 47). ``scripts/check_abstract`` fails on any layer above M7 in the abstract.
 
 Parasitics and corners
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off times the block at SS, TT and FF. ASAP7 has one set of extraction rules, so one extraction serves all three corners, and ``jird_mvre.spef`` is that extraction. Note that sign-off extracts the layout again with the stock rules and its own via resistances. On run 41 the flow's extraction reads about 29 ps slower on sign-off's worst setup path at SS (-81.2 ps against sign-off's -52.2 ps, from ``neighbor_store/load_returning`` to the enable of a clock gate in the above-left store), so the views are pessimistic against sign-off by about that much. On run 30 the difference was about 40 ps. The comparison was not repeated on run 44. On run 44, as on run 41, 751 drivers have no parasitics in the SPEF. On run 30 there were 2,411, and they drove nothing (unread inputs, unused memory outputs and the tree's dummy loads). Run 44's were not listed.
+Sign-off times the block at SS, TT and FF. ASAP7 has one set of extraction rules, so one extraction serves all three corners, and ``jird_mvre.spef`` is that extraction. Note that sign-off extracts the layout again with the stock rules and its own via resistances. On run 41 the flow's extraction reads about 29 ps slower on sign-off's worst setup path at SS (-81.2 ps against sign-off's -52.2 ps, from ``neighbor_store/load_returning`` to the enable of a clock gate in the above-left store), so the views are pessimistic against sign-off by about that much. On run 30 the difference was about 40 ps. The comparison was not repeated on run 44 or run 47. On run 47, 817 drivers have no parasitics in the SPEF (runs 44 and 41: 751). On run 30 there were 2,411, and they drove nothing (unread inputs, unused memory outputs and the tree's dummy loads). Those of the later runs were not listed.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -74,13 +76,13 @@ Each model is written with one corner loaded, because with several corners in on
 - No port has a driving cell, because ``write_timing_model`` counts a port's driver into every arc of the port, and your own driver would be counted a second time.
 - No derate is set, because a model arc holds one delay for early and late paths alike. Apply your own derates to each ``jird_mvre`` instance (``-cell_delay`` for its clock-to-output arcs and ``-cell_check`` for its setup and hold arcs).
 
-The input and output delays count from the clock port while the model is written, since the model cannot see the registers' mean arrival, and the arcs do not depend on their values. The 338 supply pins are left out of the models. The clock tree paths of each model (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``core_clk`` and ``ring_clk``) give the insertion delay without the port driver.
+The input and output delays count from the clock port while the model is written, since the model cannot see the registers' mean arrival, and the arcs do not depend on their values. The 384 supply pins are left out of the models. The clock tree paths of each model (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``core_clk`` and ``ring_clk``) give the insertion delay without the port driver.
 
 The TT model uses the platform's TT libraries. The macros have one Liberty view, at typical, which the SS, TT and FF models all use, so every arc through a macro is an estimate. The block's own sign-off derates the macros by 10% each way, and the models carry no such derate.
 
-``scripts/check_timing_model`` places each model in a wrapper with the block's ports, times it with the same boundary constraints and the block's ``BUFx2_ASAP7_75t_R`` input drivers, and compares the worst slack of every port with the routed database's at the same corner. A positive difference means that the model reads better than the routed block. On run 44 no corner comes within the check's 5 ps:
+``scripts/check_timing_model`` places each model in a wrapper with the block's ports, times it with the same boundary constraints and the block's ``BUFx2_ASAP7_75t_R`` input drivers, and compares the worst slack of every port with the routed database's at the same corner. A positive difference means that the model reads better than the routed block. On run 47 no corner comes within the check's 5 ps:
 
-.. list-table:: Timing models against the routed timing, run 44
+.. list-table:: Timing models against the routed timing, run 47
    :header-rows: 1
    :widths: 16 16 12 16 12 16 12
 
@@ -92,35 +94,35 @@ The TT model uses the platform's TT libraries. The macros have one Liberty view,
      - FF (ps)
      - FF, over 5 ps
    * - Inputs, setup
-     - -10.4 to +24.3
-     - 146
-     - -11.2 to +11.4
-     - 47
-     - -7.7 to +6.0
+     - -4.2 to +21.3
+     - 163
+     - -10.8 to +9.2
      - 20
+     - -7.3 to +5.7
+     - 21
    * - Inputs, hold
-     - -18.8 to +5.2
-     - 172
-     - -10.8 to +7.5
-     - 71
-     - -6.1 to +8.8
-     - 17
+     - -16.4 to +4.5
+     - 182
+     - -10.6 to +7.0
+     - 38
+     - -4.8 to +7.4
+     - 8
    * - Outputs, setup
-     - -14.5 to -0.2
-     - 48
-     - -10.0 to -0.2
-     - 29
-     - -7.0 to -0.1
-     - 20
+     - -13.7 to -0.2
+     - 34
+     - -9.4 to -0.1
+     - 17
+     - -6.4 to -0.1
+     - 6
    * - Outputs, hold
-     - +12.1 to +250.1
+     - +10.3 to +242.9
      - 424
-     - +9.2 to +201.7
+     - +7.4 to +189.1
      - 424
-     - +7.4 to +170.3
+     - +5.6 to +157.8
      - 424
 
-The model is therefore not a sign-off view at the boundary. Its setup and hold arcs are single values taken with a sharp edge at the port, so they miss the slower edge that a driver gives on the long input nets (up to 24.3 ps of setup at SS on the write-back inputs and 17.4 ps on the hypothesis inputs). It keeps one clock-to-output an edge, the latest, and ``write_timing_model`` has no option for the earliest. Hold at the block's outputs therefore reads up to 250.1 ps too good at SS (170.3 ps at FF) on the valid and ready outputs (worst ``cu_ready``), whose earliest path is that much shorter than their latest. Time hold at the block's outputs, and setup at its inputs, with the netlist and the SPEF in a flat run, or leave that margin.
+The model is therefore not a sign-off view at the boundary. Its setup and hold arcs are single values taken with a sharp edge at the port, so they miss the slower edge that a driver gives on the long input nets (up to 21.3 ps of setup at SS on the hypothesis inputs, 13.8 ps on the CU request inputs and 13.7 ps on the write-back inputs). It keeps one clock-to-output an edge, the latest, and ``write_timing_model`` has no option for the earliest. Hold at the block's outputs therefore reads up to 242.9 ps too good at SS (157.8 ps at FF) on the valid and ready outputs (worst ``cand_valid``), whose earliest path is that much shorter than their latest. Time hold at the block's outputs, and setup at its inputs, with the netlist and the SPEF in a flat run, or leave that margin.
 
 Outline and notch
 -----------------
@@ -148,9 +150,9 @@ Supplies
 ``VDD`` and ``VSS`` enter on M7 at the boundary only, and no interior strap is a pin. There are two kinds of supply pin:
 
 - On the south, north and notch south edges every M7 strap ends in a pin of 0.544 x 1.0 um that touches the edge. Run an M7 stub from the ring to each.
-- On the west, east and notch west edges, M7 straps run the whole length of the edge, and each is a pin over that length. They stand 0.27 to 3.8 um inside the edge, and the net that stands outermost differs from edge to edge (``VSS`` on the west edge, ``VDD`` on the east and notch west edges).
+- On the west, east and notch west edges, M7 straps run the whole length of the edge, and each is a pin over that length. They stand 0.27 to 3.8 um inside the edge in run 47, and the net that stands outermost differs from edge to edge (``VSS`` on the west edge, ``VDD`` on the east and notch west edges).
 
-Every strap is a pin of its own, named ``VDD_1`` to ``VDD_169`` and ``VSS_170`` to ``VSS_338`` in run 44, in the abstract, the LVS netlist and the GDS labels, so connect them to the chip's supplies by name pattern. In ``jird_mvre_lvs.v`` each of them is joined to ``VDD`` or ``VSS`` by an ``assign``.
+Every strap is a pin of its own, named ``VDD_1`` to ``VDD_192`` and ``VSS_193`` to ``VSS_384`` in run 47, in the abstract, the LVS netlist and the GDS labels, so connect them to the chip's supplies by name pattern. In ``jird_mvre_lvs.v`` each of them is joined to ``VDD`` or ``VSS`` by an ``assign``. The views of release 1.0 have 338 supply pins, ``VDD_1`` to ``VDD_169`` and ``VSS_170`` to ``VSS_338``, because run 44 still had the lower leg's M7 straps at a pitch of 3.648 um.
 
 Note that the second kind does not touch the edge, so a ring along that edge cannot abut it. The obstructions cover the gap between each strap and its edge, because some of the block's own M7 wires run there. A strap of the second kind is therefore reached only at an end that lies on the south or north edge: the west edge straps at both ends, the east edge straps at the south edge, and the notch west straps at the north edge. Feed every pin.
 
@@ -177,11 +179,11 @@ Clocks
 
 Every path between the two clocks passes a synchronizer or is held until a synchronized request is seen, so the clocks may come from unrelated sources.
 
-The port budgets count from the clock's mean arrival at the block's registers, not from the clock pin. Balance the chip's clock to the mean insertion delay below, so that a neighbour's registers are clocked with the block's. The arrivals are measured at every register clock pin of the final database, with the functional constraints, the block's derates and the flow's extraction, one OpenROAD session with all three corners loaded. The figures below are the report of ``scripts/write_mode_sdc.tcl`` from ``make views`` on run 44.
+The port budgets count from the clock's mean arrival at the block's registers, not from the clock pin. Balance the chip's clock to the mean insertion delay below, so that a neighbour's registers are clocked with the block's. The arrivals are measured at every register clock pin of the final database, with the functional constraints, the block's derates and the flow's extraction, one OpenROAD session with all three corners loaded. The figures below are the report of ``scripts/write_mode_sdc.tcl`` from ``make views`` on run 47.
 
-A timing view written with several corners loaded can take the slow delays for the fast corner, which is why the Liberty models are written one corner a session. The arrival measurement does not suffer from this. On run 44 it was run again in functional mode with only the fast corner loaded and with only the slow one, and both clocks gave the same earliest, mean and latest arrivals as in the table below. Only the reference register chosen with the slow corner alone differed, which is expected, because the reference is chosen over every corner loaded.
+A timing view written with several corners loaded can take the slow delays for the fast corner, which is why the Liberty models are written one corner a session. The arrival measurement does not suffer from this. On run 44 it was run again in functional mode with only the fast corner loaded and with only the slow one, and both clocks gave the same earliest, mean and latest arrivals as with all three corners loaded. Only the reference register chosen with the slow corner alone differed, which is expected, because the reference is chosen over every corner loaded. This comparison was not repeated on run 47.
 
-.. list-table:: Clock arrival at the registers, functional mode, run 44
+.. list-table:: Clock arrival at the registers, functional mode, run 47
    :header-rows: 1
    :widths: 16 12 14 19 19 20
 
@@ -193,44 +195,44 @@ A timing view written with several corners loaded can take the slow delays for t
      - Latest (ps)
    * - ``core_clk``
      - SS
-     - 28,284
-     - 480.9
-     - 529.6
-     - 609.1
+     - 28,383
+     - 484.4
+     - 528.8
+     - 583.8
    * - ``core_clk``
      - TT
-     - 28,284
-     - 373.7
-     - 407.4
-     - 475.7
+     - 28,383
+     - 375.1
+     - 406.6
+     - 448.7
    * - ``core_clk``
      - FF
-     - 28,284
-     - 314.5
-     - 339.9
-     - 402.4
+     - 28,383
+     - 314.9
+     - 339.0
+     - 374.2
    * - ``ring_clk``
      - SS
      - 146
-     - 108.2
-     - 111.0
-     - 113.4
+     - 107.3
+     - 109.3
+     - 111.1
    * - ``ring_clk``
      - TT
      - 146
-     - 78.4
-     - 81.3
-     - 83.7
+     - 77.4
+     - 79.6
+     - 81.4
    * - ``ring_clk``
      - FF
      - 146
-     - 62.4
-     - 65.6
-     - 68.3
+     - 61.3
+     - 63.6
+     - 65.5
 
 Each register's arrival is the middle of its early and late arrival. The figures include the ``BUFx2_ASAP7_75t_R`` driver that the constraints put at the clock pin, and the memories and clock gates are not counted as registers. ``make views`` writes them to ``build/handoff/checks/clocks_func.tsv`` and ``clocks_shift.tsv``.
 
-The insertion delay misses the specification's limit of 300 ps at SS in run 44 (mean 529.6 ps), and the arrivals at the registers spread over 128.2 ps at SS. ``make check-clock-tree`` on run 44, which measures the tree by its own rules, gives an insertion of 655.5 ps and a skew of 137.2 ps at SS in functional mode (512.0 ps and 109.7 ps at TT, 432.9 ps and 95.7 ps at FF), against the specification's 300 ps and 40 ps. Plan the chip's tree for these figures, not for the limit.
+The insertion delay misses the specification's limit of 300 ps at SS in run 47 (mean 528.8 ps), and the arrivals at the registers spread over 99.4 ps at SS (run 44: 128.2 ps). ``make check-clock-tree`` on run 44, which measures the tree by its own rules, gives an insertion of 655.5 ps and a skew of 137.2 ps at SS in functional mode (512.0 ps and 109.7 ps at TT, 432.9 ps and 95.7 ps at FF), against the specification's 300 ps and 40 ps. It has not been run on run 47's database. Plan the chip's tree for these figures, not for the limit.
 
 Resets
 ------
@@ -312,9 +314,9 @@ In scan shift every data port of the core clock is held to 40% of the 10 ns peri
 Constraints for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The committed constraints take the reference of their port budgets from ``at_mean_arrival`` in a Tcl file of the sign-off installation, which finds the register nearest the mean arrival. ``jird_mvre_func.sdc`` and ``jird_mvre_shift.sdc`` are the same constraints with that reference spelled out as ``-reference_pin`` on one register's clock pin, chosen with the slow, typical and fast corners loaded together. Read them in a flat chip-level run without the sign-off installation. Run 44 gives these reference pins:
+The committed constraints take the reference of their port budgets from ``at_mean_arrival`` in a Tcl file of the sign-off installation, which finds the register nearest the mean arrival. ``jird_mvre_func.sdc`` and ``jird_mvre_shift.sdc`` are the same constraints with that reference spelled out as ``-reference_pin`` on one register's clock pin, chosen with the slow, typical and fast corners loaded together. Read them in a flat chip-level run without the sign-off installation. Run 47 gives these reference pins:
 
-.. list-table:: Reference pins of the resolved constraints, run 44
+.. list-table:: Reference pins of the resolved constraints, run 47
    :header-rows: 1
    :widths: 10 12 48 30
 
@@ -324,18 +326,18 @@ The committed constraints take the reference of their port budgets from ``at_mea
      - Its arrival at SS, TT and FF (ps)
    * - func
      - ``core_clk``
-     - ``amvp_builder/collocated_distance[60]$_DFFE_PP_/CLK``
-     - 529.7, 407.4, 339.9
+     - ``amvp_builder/picture[251]$_DFF_P_/CLK``
+     - 528.8, 406.6, 339.1
    * - func, shift
      - ``ring_clk``
-     - ``ring_node/answer_data[24]$_SDFFE_PP0P_/CLK``
-     - 110.7, 81.0, 65.3
+     - ``ring_node/ring_out_valid$_SDFF_PP0_/CLK``
+     - 109.4, 79.6, 63.5
    * - shift
      - ``core_clk``
-     - ``merge_builder/delay_motion[144]$_DFF_P_/CLK``
-     - 524.2, 401.6, 333.9
+     - ``candidate_store/entry[164]$_DFF_P_/CLK``
+     - 526.8, 403.9, 335.9
 
-In shift OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so only the 12,745 ungated registers of ``core_clk`` count there, and their mean arrival is 524.2 ps at SS (run 44).
+In shift OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so only the 12,844 ungated registers of ``core_clk`` count there, and their mean arrival is 526.8 ps at SS (run 47).
 
 A reference pin tracks the clock arrival at every corner, so the same file serves every corner. If the chip instead times the block through its timing model, the model's own arcs take the place of these constraints.
 
@@ -367,20 +369,20 @@ In functional operation tie ``scan_en`` and ``scan_mode`` low. In shift both clo
      - Clock
      - Flops each
      - ``scan_out`` after L shifts
-   * - 0 to 4
+   * - 0 to 13
      - ``core_clk``
-     - 1,886
+     - 1,892
      - True
-   * - 5 to 14
+   * - 14
      - ``core_clk``
-     - 1,885
+     - 1,891
      - Inverted
    * - 15
      - ``ring_clk``
      - 140
      - True
 
-The chains hold 28,420 scan flops in run 44, and the lengths change with every synthesis. In run 44 ``make check-scan-shift`` flushed all 16 chains of the final netlist with the lengths above, as in runs 43 and 42. The synchronizer flops of the two resets are on no chain. Reset the block once through ``core_rst_n`` and ``ring_rst_n``, then hold both high for the whole test, so that those flops stay released while the rest is shifted.
+The chains hold 28,519 scan flops in run 47, counted along each chain in its final netlist, and the lengths change with every synthesis. Run 44 had 28,420 (1,886 flops in chains 0 to 4, 1,885 in chains 5 to 14). In run 44 ``make check-scan-shift`` flushed all 16 chains of the final netlist, as in runs 43 and 42. It has not been run on run 47's netlist. The synchronizer flops of the two resets are on no chain. Reset the block once through ``core_rst_n`` and ``ring_rst_n``, then hold both high for the whole test, so that those flops stay released while the rest is shifted.
 
 Estimates on the typical SRAM views
 -----------------------------------

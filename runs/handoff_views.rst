@@ -1,7 +1,25 @@
 Hand-off views
 ==============
 
-The views have been built on four runs. Run 44 gives the views of release 1.0, and run 46, with the slice controls of review row R43 and the routed ECO's fourth session, is the newest routed run. Run 41, the layout of run 44 before the ECO, and run 30, at S = 270.54 um, are kept below as records. Run 30's section tells how ``make views`` came to be and what it found then.
+The views have been built on five runs. Run 44 gives the views of release 1.0, and run 47, with the lower leg's denser M7 grid, is the newest routed run. Run 46, with the slice controls of review row R43 and the routed ECO's fourth session, run 41, the layout of run 44 before the ECO, and run 30, at S = 270.54 um, are kept below as records. Run 30's section tells how ``make views`` came to be and what it found then.
+
+Run 47
+------
+
+``make views NUM_CORES=2`` ran in run 47's clone (commit 97d947e) on its final database, from 23:55 to 00:18 beside its sign-off run. Run 47 differs from run 46 only in the power grid, whose M7 straps in the lower leg now stand at the left leg's 2.752 um pitch (run record *Supply grid of the lower leg*). Both abstracts therefore have 1,334 pins, 950 signal and 384 supply, where run 46's had 1,288. The GDS layer check (0 shapes above M7), both abstracts (notch free) and the constraints of both modes pass, and the netlists and SPEF are written. The three timing models fail their port check, for the cause given for run 44 below, with 803 of 1,812 port checks over 5 ps at SS, 499 at TT and 459 at FF:
+
+.. code-block:: text
+
+   check_abstract: .../jird_mvre.lef: macro jird_mvre, 1334 pins; DEF 1334 pins, notch 18517.8 um2
+   check_abstract: M7: obstructions and 384 pin shapes cover the outline
+   check_timing_model: slow: 1812 port checks compared, worst difference +242.87 ps at cand_valid hold
+   check_timing_model: typical: 1812 port checks compared, worst difference +189.12 ps at cand_valid hold
+   check_timing_model: fast: 1812 port checks compared, worst difference +157.79 ps at cand_valid hold
+   views: failed checks: timing_model_slow timing_model_typical timing_model_fast
+
+The mean clock arrival of the ``core_clk`` registers is 528.8, 406.6 and 339.0 ps at SS, TT and FF over 28,383 registers in func. The supply pins are ``VDD_1`` to ``VDD_192`` and ``VSS_193`` to ``VSS_384``, and ``read_spef`` leaves 817 drivers without parasitics in each corner's model session (run 46: 830, run 44: 751). The final netlist holds 28,519 scan flops, in chains of 1,892 flops (0 to 13), 1,891 (14) and 140 (15). They were counted from each ``scan_out`` back along the scan inputs by a scratch script that is not in the repository, and that gives run 44's lengths on run 44's netlist.
+
+*Jird-MVRE integration notes* and their pin tables now carry run 47's figures, and the views of release 1.0 stay run 44's. The self-tests of the checks, the single-corner arrival sessions and ``make check-clock-tree`` were not run on run 47.
 
 Run 46
 ------
