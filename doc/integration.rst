@@ -5,7 +5,7 @@ You place ``jird_mvre`` as a hard block twice in the SoC, once in each encoder c
 
 The hand-off views of release 1.0 are those of run 44, one ``make signoff`` from a clean clone with the routed ECO. Run 44 is not signed off, because setup misses by 6.9 ps at SS on one endpoint and 64 pins are over the slew limit at SS.
 
-The figures in these notes come from run 47, the newest routed run of main, at a die side of S = 272.16 um, unless a figure names another run. Run 47 is one ``make signoff`` from a clean clone of commit 97d947e. Its RTL is that of runs 45 and 46, with the slice controls of review row R43, and its power grid gives the lower leg's M7 straps the left leg's pitch of 2.752 um. The block therefore has 384 supply pins, where the views of release 1.0 have 338 (run record *Supply grid of the lower leg*). Run 47 is not signed off either. Setup and the electrical checks pass, and hold misses by 0.3 to 2.5 ps on one path at each corner, from a scan input port into a scan flop that is clocked late (``scan_in[10]`` at SS, ``scan_in[9]`` at TT, ``scan_in[4]`` at FF). Hold at the outputs of the timing models misses again on run 47. The clock tree's skew and insertion, the utilization after routing and the throughput goals missed their targets on the runs before, and signoff/pending lists those misses with their figures. The figures that rest on the typical-only SRAM views are estimates.
+The figures in these notes come from run 47, the newest routed run of main, at a die side of S = 272.16 um, unless a figure names another run. Run 47 is one ``make signoff`` from a clean clone of commit 97d947e. Its RTL is that of runs 45 and 46, with the slice controls of review row R43, and its power grid gives the lower leg's M7 straps the left leg's pitch of 2.752 um. The block therefore has 384 supply pins, where the views of release 1.0 have 338 (run record *Supply grid of the lower leg*). Its final netlist passes sign-off's equivalence check and all 20 gate-level runs. Run 47 is not signed off either. Setup and the electrical checks pass, the static IR drop is within the specification's limit on both rails, and hold misses by 0.3 to 2.5 ps on one path at each corner, from a scan input port into a scan flop that is clocked late (``scan_in[10]`` at SS, ``scan_in[9]`` at TT, ``scan_in[4]`` at FF). Hold at the outputs of the timing models misses again on run 47, and so do the throughput goals (a hypothesis rate of 99.4% against 100%, and a merge list every 3.01 cycles against 3.0). The clock tree's skew and insertion and the utilization after routing missed their targets on the runs before, and signoff/pending lists those misses with their figures. The figures that rest on the typical-only SRAM views are estimates.
 
 Hand-off views
 --------------
@@ -156,9 +156,9 @@ Every strap is a pin of its own, named ``VDD_1`` to ``VDD_192`` and ``VSS_193`` 
 
 Note that the second kind does not touch the edge, so a ring along that edge cannot abut it. The obstructions cover the gap between each strap and its edge, because some of the block's own M7 wires run there. A strap of the second kind is therefore reached only at an end that lies on the south or north edge: the west edge straps at both ends, the east edge straps at the south edge, and the notch west straps at the north edge. Feed every pin.
 
-The static drop limit is 3% of 0.70 V, 21 mV, per rail, and it is the block's share alone. Drops add across the levels of the hierarchy, so the chip's ring, grid and package need their own share on top of the block's. Sign-off measured 2.95% (20.7 mV) on ``VDD`` and 2.90% (20.3 mV) on ``VSS`` on run 44, with the workload's activity, 3 mW assumed for each SRAM macro, and the supply pins as the only sources. That leaves about 0.3 mV of the block's share unused. Run 30, at S = 270.54 um, gave 2.63% (18.4 mV). The figure is an estimate, because the SRAM power is assumed. It also takes each edge strap as a source over its whole length, while the chip can feed those straps only at their ends, and the drop with that feed was not measured.
+The static drop limit is 3% of 0.70 V, 21 mV, per rail, and it is the block's share alone. Drops add across the levels of the hierarchy, so the chip's ring, grid and package need their own share on top of the block's. Sign-off measured 2.64% (18.5 mV) on ``VDD`` and 2.58% (18.1 mV) on ``VSS`` on run 47, with the workload's activity, 3 mW assumed for each SRAM macro, and the supply pins as the only sources. That leaves about 2.5 mV of the block's share unused. The worst nodes lie in the lower leg, about 66 um north of its south edge on ``VDD`` and 78 um on ``VSS``. Run 44, whose lower leg had the sparser M7 straps of the views of release 1.0, gave 2.95% (20.7 mV) on ``VDD`` and 2.90% (20.3 mV) on ``VSS``, and run 30, at S = 270.54 um, gave 2.63% (18.4 mV). The figure is an estimate, because the SRAM power is assumed. It also takes each edge strap as a source over its whole length, while the chip can feed those straps only at their ends, and the drop with that feed was not measured.
 
-The block draws 191.9 mW on the workload at TT (run 44, sign-off power check, with the typical SRAM views), which is an estimate too. Run 30 drew 165.0 mW at S = 270.54 um.
+The block draws 192.5 mW on the workload at TT (run 47, sign-off power check, with the typical SRAM views), which is an estimate too. Run 44 drew 191.9 mW, and run 30 drew 165.0 mW at S = 270.54 um.
 
 Clocks
 ------
@@ -392,7 +392,7 @@ The SRAM macros have a typical Liberty view only (218 ps clock to output, 50 ps 
 - setup and hold on every path into and out of the macros, which sign-off derates by 10% each way
 - every arc of the timing models that passes through a macro, and the clock tree paths that end at the macros' clock pins
 - the hold buffers on the macro inputs and the cell count that includes them
-- the block's power (191.9 mW) and the static drop (2.95%), both from run 44, which assume 3 mW for each macro
+- the block's power (192.5 mW) and the static drop (2.64%), both from run 47, which assume 3 mW for each macro
 
 Pin tables
 ----------

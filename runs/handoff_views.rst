@@ -19,7 +19,21 @@ Run 47
 
 The mean clock arrival of the ``core_clk`` registers is 528.8, 406.6 and 339.0 ps at SS, TT and FF over 28,383 registers in func. The supply pins are ``VDD_1`` to ``VDD_192`` and ``VSS_193`` to ``VSS_384``, and ``read_spef`` leaves 817 drivers without parasitics in each corner's model session (run 46: 830, run 44: 751). The final netlist holds 28,519 scan flops, in chains of 1,892 flops (0 to 13), 1,891 (14) and 140 (15). They were counted from each ``scan_out`` back along the scan inputs by a scratch script that is not in the repository, and that gives run 44's lengths on run 44's netlist.
 
-*Jird-MVRE integration notes* and their pin tables now carry run 47's figures, and the views of release 1.0 stay run 44's. The self-tests of the checks, the single-corner arrival sessions and ``make check-clock-tree`` were not run on run 47.
+Run 47's sign-off reads FAIL. Hold misses by 0.3 to 2.5 ps on one path from a scan input at each corner, and the throughput goals stay open. The IR-drop check fails only on its pending row, because both rails now meet the limit, at 2.64% on ``VDD`` and 2.58% on ``VSS`` (run 44: 2.95% and 2.90%). The power on the workload is 192.5 mW at TT (run 44: 191.9 mW). Its lines, with the drop items from ``report.json``:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1640 s
+   PASS  electrical   13 of 13 items passed, 2016 s
+   FAIL  slack        36 of 42 items passed, 2018 s
+           fail hold/func/SS: -0.002526 ns (at least 0), scan_in[10] to neighbor_store/above_left_store/payload_inverted[4952]$_DFF_P_/SI; 1 of 58358 endpoints miss, by 0.002526 ns in all
+   FAIL  ir           2 of 3 items passed, 2081 s
+           fail pending/*: nothing fails under the pending row jird_mvre:ir: remove the row
+   drop/VDD: 2.637 % (at most 3), 18.5 mV at clkbuf_9_283__f_core_clk_regs (145.206, 66.15)
+   drop/VSS: 2.5791 % (at most 3), 18.1 mV at clkbuf_leaf_1668_core_clk_regs (139.482, 77.76)
+   SIGNOFF FAIL jird_mvre (not signed off): 25 passed; failed: ir, slack; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+*Jird-MVRE integration notes* and their pin tables now carry run 47's figures, and the views of release 1.0 stay run 44's. The self-tests of the checks and the single-corner arrival sessions were not run on run 47.
 
 Run 46
 ------
