@@ -5,7 +5,9 @@ You place ``jird_mvre`` as a hard block twice in the SoC, once in each encoder c
 
 The hand-off views of release 1.0 are those of run 44, one ``make signoff`` from a clean clone with the routed ECO. Run 44 is not signed off, because setup misses by 6.9 ps at SS on one endpoint and 64 pins are over the slew limit at SS.
 
-The figures in these notes come from run 47, the newest routed run of main, at a die side of S = 272.16 um, unless a figure names another run. Run 47 is one ``make signoff`` from a clean clone of commit 97d947e. Its RTL is that of runs 45 and 46, with the slice controls of review row R43, and its power grid gives the lower leg's M7 straps the left leg's pitch of 2.752 um. The block therefore has 384 supply pins, where the views of release 1.0 have 338 (run record *Supply grid of the lower leg*). Its final netlist passes sign-off's equivalence check and all 20 gate-level runs. Run 47 is not signed off either. Setup and the electrical checks pass, the static IR drop is within the specification's limit on both rails, and hold misses by 0.3 to 2.5 ps on one path at each corner, from a scan input port into a scan flop that is clocked late (``scan_in[10]`` at SS, ``scan_in[9]`` at TT, ``scan_in[4]`` at FF). Hold at the outputs of the timing models misses again on run 47, and so do the throughput goals (a hypothesis rate of 99.4% against 100%, and a merge list every 3.01 cycles against 3.0). The clock tree's skew and insertion and the utilization after routing missed their targets on the runs before, and signoff/pending lists those misses with their figures. The figures that rest on the typical-only SRAM views are estimates.
+The figures in these notes come from run 47, the newest routed run of main, at a die side of S = 272.16 um, unless a figure names another run. Run 47 is one ``make signoff`` from a clean clone of commit 97d947e. Its RTL is that of runs 45 and 46, with the slice controls of review row R43, and its power grid gives the lower leg's M7 straps the left leg's pitch of 2.752 um. The block therefore has 384 supply pins, where the views of release 1.0 have 338 (run record *Supply grid of the lower leg*).
+
+Run 47's final netlist passes sign-off's equivalence check and all 20 gate-level runs. Run 47 is not signed off either. Setup and the electrical checks pass, the static IR drop is within the specification's limit on both rails, and hold misses by 0.3 to 2.5 ps on one path at each corner, from a scan input port into a scan flop that is clocked late (``scan_in[10]`` at SS, ``scan_in[9]`` at TT, ``scan_in[4]`` at FF). The clock tree's skew and insertion, the utilization after routing (59.9%), hold at the outputs of the timing models and the throughput goals (a hypothesis rate of 99.4% against 100%, and a merge list every 3.01 cycles against 3.0) miss their targets on run 47 as on the runs before, and signoff/pending lists these misses. The figures that rest on the typical-only SRAM views are estimates.
 
 Hand-off views
 --------------
@@ -232,7 +234,7 @@ A timing view written with several corners loaded can take the slow delays for t
 
 Each register's arrival is the middle of its early and late arrival. The figures include the ``BUFx2_ASAP7_75t_R`` driver that the constraints put at the clock pin, and the memories and clock gates are not counted as registers. ``make views`` writes them to ``build/handoff/checks/clocks_func.tsv`` and ``clocks_shift.tsv``.
 
-The insertion delay misses the specification's limit of 300 ps at SS in run 47 (mean 528.8 ps), and the arrivals at the registers spread over 99.4 ps at SS (run 44: 128.2 ps). ``make check-clock-tree`` on run 44, which measures the tree by its own rules, gives an insertion of 655.5 ps and a skew of 137.2 ps at SS in functional mode (512.0 ps and 109.7 ps at TT, 432.9 ps and 95.7 ps at FF), against the specification's 300 ps and 40 ps. It has not been run on run 47's database. Plan the chip's tree for these figures, not for the limit.
+The insertion delay misses the specification's limit of 300 ps at SS in run 47 (mean 528.8 ps), and the arrivals at the registers spread over 99.4 ps at SS (run 44: 128.2 ps). ``make check-clock-tree`` on run 47, which measures the tree by its own rules, gives an insertion of 626.5 ps and a skew of 104.8 ps at SS in functional mode (488.8 ps and 85.1 ps at TT, 415.6 ps and 77.2 ps at FF), against the specification's 300 ps and 40 ps. Run 44 gave 655.5 ps and 137.2 ps at SS. Plan the chip's tree for these figures, not for the limit.
 
 Resets
 ------
@@ -382,7 +384,7 @@ In functional operation tie ``scan_en`` and ``scan_mode`` low. In shift both clo
      - 140
      - True
 
-The chains hold 28,519 scan flops in run 47, counted along each chain in its final netlist, and the lengths change with every synthesis. Run 44 had 28,420 (1,886 flops in chains 0 to 4, 1,885 in chains 5 to 14). In run 44 ``make check-scan-shift`` flushed all 16 chains of the final netlist, as in runs 43 and 42. It has not been run on run 47's netlist. The synchronizer flops of the two resets are on no chain. Reset the block once through ``core_rst_n`` and ``ring_rst_n``, then hold both high for the whole test, so that those flops stay released while the rest is shifted.
+The chains hold 28,519 scan flops in run 47, and the lengths change with every synthesis. The netlist of release 1.0 (run 44) has 28,420, with 1,886 flops in chains 0 to 4 and 1,885 in chains 5 to 14. In run 47 ``make check-scan-shift`` flushed all 16 chains of the final netlist with the lengths above, as in runs 44, 43 and 42. The synchronizer flops of the two resets are on no chain. Reset the block once through ``core_rst_n`` and ``ring_rst_n``, then hold both high for the whole test, so that those flops stay released while the rest is shifted.
 
 Estimates on the typical SRAM views
 -----------------------------------

@@ -17,7 +17,7 @@ Run 47
    check_timing_model: fast: 1812 port checks compared, worst difference +157.79 ps at cand_valid hold
    views: failed checks: timing_model_slow timing_model_typical timing_model_fast
 
-The mean clock arrival of the ``core_clk`` registers is 528.8, 406.6 and 339.0 ps at SS, TT and FF over 28,383 registers in func. The supply pins are ``VDD_1`` to ``VDD_192`` and ``VSS_193`` to ``VSS_384``, and ``read_spef`` leaves 817 drivers without parasitics in each corner's model session (run 46: 830, run 44: 751). The final netlist holds 28,519 scan flops, in chains of 1,892 flops (0 to 13), 1,891 (14) and 140 (15). They were counted from each ``scan_out`` back along the scan inputs by a scratch script that is not in the repository, and that gives run 44's lengths on run 44's netlist.
+The mean clock arrival of the ``core_clk`` registers is 528.8, 406.6 and 339.0 ps at SS, TT and FF over 28,383 registers in func. The supply pins are ``VDD_1`` to ``VDD_192`` and ``VSS_193`` to ``VSS_384``, and ``read_spef`` leaves 817 drivers without parasitics in each corner's model session (run 46: 830, run 44: 751). The final netlist holds 28,519 scan flops, in chains of 1,892 flops (0 to 13), 1,891 (14) and 140 (15).
 
 Run 47's sign-off reads FAIL. Hold misses by 0.3 to 2.5 ps on one path from a scan input at each corner, and the throughput goals stay open. The IR-drop check fails only on its pending row, because both rails now meet the limit, at 2.64% on ``VDD`` and 2.58% on ``VSS`` (run 44: 2.95% and 2.90%). The power on the workload is 192.5 mW at TT (run 44: 191.9 mW). Its lines, with the drop items from ``report.json``:
 
@@ -32,6 +32,8 @@ Run 47's sign-off reads FAIL. Hold misses by 0.3 to 2.5 ps on one path from a sc
    drop/VDD: 2.637 % (at most 3), 18.5 mV at clkbuf_9_283__f_core_clk_regs (145.206, 66.15)
    drop/VSS: 2.5791 % (at most 3), 18.1 mV at clkbuf_leaf_1668_core_clk_regs (139.482, 77.76)
    SIGNOFF FAIL jird_mvre (not signed off): 25 passed; failed: ir, slack; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks after the sign-off pass on scan shift (all 16 chains flushed), the four-state simulation, the layers above M7 and the SLVT share (0.35%). The clock tree check fails with a skew of 104.8 ps and an insertion of 626.5 ps at SS in func (run 44: 137.2 ps and 655.5 ps), and the utilization after routing is 59.9%, as on runs 45 and 46.
 
 *Jird-MVRE integration notes* and their pin tables now carry run 47's figures, and the views of release 1.0 stay run 44's. The self-tests of the checks and the single-corner arrival sessions were not run on run 47.
 
