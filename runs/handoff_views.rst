@@ -1,7 +1,41 @@
 Hand-off views
 ==============
 
-The views have been built on four runs. Run 44 gives the views of release 1.0, and run 46, with the slice controls of review row R43 and the routed ECO's fourth session, is the newest routed run. Run 41, the layout of run 44 before the ECO, and run 30, at S = 270.54 um, are kept below as records. Run 30's section tells how ``make views`` came to be and what it found then.
+The views have been built on five runs. Run 44 gives the views of release 1.0, and run 47, with the lower leg's denser M7 grid, is the newest routed run. Run 46, with the slice controls of review row R43 and the routed ECO's fourth session, run 41, the layout of run 44 before the ECO, and run 30, at S = 270.54 um, are kept below as records. Run 30's section tells how ``make views`` came to be and what it found then.
+
+Run 47
+------
+
+``make views NUM_CORES=2`` ran in run 47's clone (commit 97d947e) on its final database, from 23:55 to 00:18 beside its sign-off run. Run 47 differs from run 46 only in the power grid, whose M7 straps in the lower leg now stand at the left leg's 2.752 um pitch (run record *Supply grid of the lower leg*). Both abstracts therefore have 1,334 pins, 950 signal and 384 supply, where run 46's had 1,288. The GDS layer check (0 shapes above M7), both abstracts (notch free) and the constraints of both modes pass, and the netlists and SPEF are written. The three timing models fail their port check, for the cause given for run 44 below, with 803 of 1,812 port checks over 5 ps at SS, 499 at TT and 459 at FF:
+
+.. code-block:: text
+
+   check_abstract: .../jird_mvre.lef: macro jird_mvre, 1334 pins; DEF 1334 pins, notch 18517.8 um2
+   check_abstract: M7: obstructions and 384 pin shapes cover the outline
+   check_timing_model: slow: 1812 port checks compared, worst difference +242.87 ps at cand_valid hold
+   check_timing_model: typical: 1812 port checks compared, worst difference +189.12 ps at cand_valid hold
+   check_timing_model: fast: 1812 port checks compared, worst difference +157.79 ps at cand_valid hold
+   views: failed checks: timing_model_slow timing_model_typical timing_model_fast
+
+The mean clock arrival of the ``core_clk`` registers is 528.8, 406.6 and 339.0 ps at SS, TT and FF over 28,383 registers in func. The supply pins are ``VDD_1`` to ``VDD_192`` and ``VSS_193`` to ``VSS_384``, and ``read_spef`` leaves 817 drivers without parasitics in each corner's model session (run 46: 830, run 44: 751). The final netlist holds 28,519 scan flops, in chains of 1,892 flops (0 to 13), 1,891 (14) and 140 (15).
+
+Run 47's sign-off reads FAIL. Hold misses by 0.3 to 2.5 ps on one path from a scan input at each corner, and the throughput goals stay open. The IR-drop check fails only on its pending row, because both rails now meet the limit, at 2.64% on ``VDD`` and 2.58% on ``VSS`` (run 44: 2.95% and 2.90%). The power on the workload is 192.5 mW at TT (run 44: 191.9 mW). Its lines, with the drop items from ``report.json``:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1640 s
+   PASS  electrical   13 of 13 items passed, 2016 s
+   FAIL  slack        36 of 42 items passed, 2018 s
+           fail hold/func/SS: -0.002526 ns (at least 0), scan_in[10] to neighbor_store/above_left_store/payload_inverted[4952]$_DFF_P_/SI; 1 of 58358 endpoints miss, by 0.002526 ns in all
+   FAIL  ir           2 of 3 items passed, 2081 s
+           fail pending/*: nothing fails under the pending row jird_mvre:ir: remove the row
+   drop/VDD: 2.637 % (at most 3), 18.5 mV at clkbuf_9_283__f_core_clk_regs (145.206, 66.15)
+   drop/VSS: 2.5791 % (at most 3), 18.1 mV at clkbuf_leaf_1668_core_clk_regs (139.482, 77.76)
+   SIGNOFF FAIL jird_mvre (not signed off): 25 passed; failed: ir, slack; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks after the sign-off pass on scan shift (all 16 chains flushed), the four-state simulation, the layers above M7 and the SLVT share (0.35%). The clock tree check fails with a skew of 104.8 ps and an insertion of 626.5 ps at SS in func (run 44: 137.2 ps and 655.5 ps), and the utilization after routing is 59.9%, as on runs 45 and 46.
+
+*Jird-MVRE integration notes* and their pin tables now carry run 47's figures, and the views of release 1.0 stay run 44's. The self-tests of the checks and the single-corner arrival sessions were not run on run 47.
 
 Run 46
 ------
