@@ -102,3 +102,13 @@ The IR check fails only on its pending row, under which nothing failed any more,
 The project's own checks ran in the same ``make signoff`` after the sign-off, from 01:09 to 01:23. Scan shift (28,519 flops in 16 chains), the four-state run, the GDS layer check (0 shapes above M7) and the SLVT share (604 of 174,885 cells, 0.35%) pass. The clock tree fails: skew 104.8 ps and insertion 626.5 ps at SS (runs 45 and 46: 113.3 ps and 620.0 ps), and 260 tree pins over 60 ps at SS, worst 152.4 ps at ``clkbuf_memory_13`` (run 46: 222). Utilization after routing is 59.9%, as on run 46. Both stay listed. ``make views NUM_CORES=2`` on run 47's final database took 23 minutes beside the sign-off. It passes the GDS, both abstracts (1,334 pins, 384 of them supply pins), the netlists, SPEF and both modes' constraints, and the three timing models fail their port check as on run 46 (worst +242.9 ps at SS, +189.1 ps at TT, +157.8 ps at FF, all on ``cand_valid`` hold).
 
 runs/signoff.csv is run 47's ``--record``.
+
+The IR row was then removed and the hold row added to signoff/pending (commit 9d22999), and ``signoff run signoff/jird_mvre.toml --only slack,ir -j 6 --out build/signoff/verdict47`` ran on run 47's final database with that list, in a clone of that commit (01:10 to 01:38):
+
+.. code-block:: text
+
+   OPEN  slack        36 of 42 items passed, 1333 s
+   PASS  ir           2 of 2 items passed, 1693 s
+   SIGNOFF PARTIAL jird_mvre (not signed off): 1 passed; open: slack; not run: lock, design, bench, ...
+
+Every other check of the whole run passed or was open on the goals, so a whole run with this list would read SIGNOFF OPEN. That verdict is inferred from the two runs and was not measured in one.

@@ -66,7 +66,7 @@ Run 47 is one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 
 - Hold misses by 2.5 ps at SS, 0.5 ps at TT and 0.3 ps at FF, each on one scan input port whose first chain flop is clocked late behind a clock gate. Only the port's buffer, already RVT, lies on the path, so the last ECO session had nothing to slow. It stands in `signoff/pending` (`jird_mvre:slack`).
 - The IR check failed only on its pending row, under which nothing failed any more, and the row is removed.
 
-With the pending list of the commit that it ran at, run 47 reads SIGNOFF FAIL (failed: ir, slack; open: goals). The project's own checks on run 47: scan shift (28,519 flops), four-state, GDS layers and SLVT share (0.35%) pass. The clock tree (skew 104.8 ps, insertion 626.5 ps at SS, 260 pins over 60 ps) and utilization after routing (59.9%) fail and are listed. `make views` on run 47 gives the same verdicts as on runs 44 and 46. `make check-floorplan` in `make ci` on commit daaa58c gives 52.2% placed utilization. The table above stays that of run 44, the release.
+With the pending list of the commit that it ran at, run 47 reads SIGNOFF FAIL (failed: ir, slack; open: goals). With the IR row removed and the hold row added, a partial run of the slack and IR checks on the same database reads slack OPEN and IR PASS, so a whole run would read SIGNOFF OPEN. That is inferred, not measured in one run. The project's own checks on run 47: scan shift (28,519 flops), four-state, GDS layers and SLVT share (0.35%) pass. The clock tree (skew 104.8 ps, insertion 626.5 ps at SS, 260 pins over 60 ps) and utilization after routing (59.9%) fail and are listed. `make views` on run 47 gives the same verdicts as on runs 44 and 46. `make check-floorplan` in `make ci` on commit daaa58c gives 52.2% placed utilization. The table above stays that of run 44, the release.
 
 ## Test command
 
