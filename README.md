@@ -61,12 +61,12 @@ Run 45 takes this change through the flow from a clean clone, one `make signoff`
 
 On run 46 the static IR drop on VDD was 3.03% against at most 3% (run 44: 2.95% on the same grid). It peaked halfway between the two edges that feed the lower leg's M7 straps, which stood at a sparser pitch than the left leg's. The grid now gives the lower leg the left leg's pitch, 40% of M7 for both nets instead of 30% (runs/supply_grid.rst, specification section *Power grid*).
 
-Run 47 is one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 97d947e, which carries that grid, with an empty build folder (20:52 to 01:23 UTC at 12 threads, runs/supply_grid.rst, *Run 47*). The IR drop falls to 2.64% on VDD and 2.58% on VSS at 192.5 mW, and routing is no harder: no overflow at global route, detailed routing clean after iteration 9. Setup is met (+23.2 ps at SS), as are slew, DRC, LVS, equivalence, the 20 gate-level runs and every other sign-off check except two:
+Run 47 is one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 97d947e, which carries that grid, with an empty build folder (20:52 to 01:23 UTC at 12 threads, runs/supply_grid.rst, *Run 47*). The IR drop falls to 2.64% on VDD and 2.58% on VSS at 192.5 mW, and routing is no harder: no overflow at global route, detailed routing clean after iteration 9. Setup is met (+23.2 ps at SS), as are slew, DRC, LVS, equivalence, the 20 gate-level runs and every other sign-off check except the throughput goals, which stay open, and two more:
 
 - Hold misses by 2.5 ps at SS, 0.5 ps at TT and 0.3 ps at FF, each on one scan input port whose first chain flop is clocked late behind a clock gate. Only the port's buffer, already RVT, lies on the path, so the last ECO session had nothing to slow. It stands in `signoff/pending` (`jird_mvre:slack`).
 - The IR check failed only on its pending row, under which nothing failed any more, and the row is removed.
 
-With the pending list of the commit that it ran at, run 47 reads SIGNOFF FAIL (failed: ir, slack; open: goals). With the IR row removed and the hold row added, a partial run of the slack and IR checks on the same database reads slack OPEN and IR PASS, so a whole run would read SIGNOFF OPEN. That is inferred, not measured in one run. The project's own checks on run 47: scan shift (28,519 flops), four-state, GDS layers and SLVT share (0.35%) pass. The clock tree (skew 104.8 ps, insertion 626.5 ps at SS, 260 pins over 60 ps) and utilization after routing (59.9%) fail and are listed. `make views` on run 47 gives the same verdicts as on runs 44 and 46. `make check-floorplan` in `make ci` on commit daaa58c gives 52.2% placed utilization. The table above stays that of run 44, the release.
+With the pending list of the commit that it ran at, run 47 reads SIGNOFF FAIL (failed: ir, slack; open: goals). With the IR row removed and the hold row added, a partial run of the slack and IR checks on the same database reads slack OPEN and IR PASS, so a whole run would read SIGNOFF OPEN. That is inferred, not measured in one run. The commits after 97d947e change records, documents, pending rows and one comment in `scripts/write_views.tcl`, and no flow input, so `make` on main takes every stage of run 47 as done. The project's own checks on run 47: scan shift (28,519 flops), four-state, GDS layers and SLVT share (0.35%) pass. The clock tree (skew 104.8 ps, insertion 626.5 ps at SS, 260 pins over 60 ps) and utilization after routing (59.9%) fail and are listed. `make views` on run 47 gives the same verdicts as on runs 44 and 46. `make check-floorplan` in `make ci` on commit daaa58c gives 52.2% placed utilization. The table above stays that of run 44, the release.
 
 ## Test command
 
