@@ -28,7 +28,7 @@ if {![info exists ::env(JIRD_TEST_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
 } else {
-  # scan_en also reaches the ring node's scan flops. It changes only while both clocks are stopped, so the flow does not time it into ring_clk.
+  # scan_en also reaches the ring node's scan flops. The flow leaves that path to sign-off, which times it in shift mode against both shift clocks.
   set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 

@@ -23,8 +23,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_max_transition -clock_path 60 [all_clocks]
 
 # Test controls
-# Hold shift: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that its network to the scan flops' SE pins and the clock gates' test enables is timed
+# against the shift clocks. The functional paths are timed with it at the shift period.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port drivers and loads
@@ -67,6 +67,10 @@ set_input_delay {*}$core_edge -min 0 $core_scan_in
 set_output_delay {*}$core_edge -max $core_budget $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
 
+# Scan enable on core_clk
+set_input_delay {*}$core_edge -max $core_budget [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+
 # Ring interfaces
 set ring_edge [at_mean_arrival ring_clk]
 set ring_budget [expr {0.4 * $ring_period}]
@@ -82,6 +86,10 @@ set_input_delay {*}$ring_edge -max $ring_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_edge -max $ring_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
+
+# Scan enable on ring_clk
+set_input_delay {*}$ring_edge -max $ring_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 
 # Resets
 # Both resets are asserted asynchronously and reach only the clear pins of their synchronizers, so they get a bound of one period of their own clock and no hold check.

@@ -75,8 +75,8 @@ module jird_mvre
 
   // Hold the handshakes at the ports during reset
   // No beat is offered or taken while a domain is held, whatever state its flops started in (*Jird-MVRE interface*,
-  // *Resets*). This is the only reset mask at the ports. It is taken from the synchronizer output and a copy of the last
-  // reset stage, never from the reset tree.
+  // *Resets*). This is the only reset mask at the ports. It is taken from register copies of the reset stages, never
+  // from the reset tree, so it changes only at a clock edge.
   logic hyp_ready_unit;
   logic cu_ready_unit;
   logic rate_valid_unit;

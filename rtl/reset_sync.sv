@@ -26,21 +26,26 @@ module reset_sync (
 
   assign reset = stage[1];
 
-  // Copy the last stage for the ports
-  // The copy drives only the port mask, so the mask does not pass through the buffer tree of the domain's reset.
-  // Both registers carry keep, because synthesis would otherwise merge them into one.
-  logic hold_stage;
+  // Copy the first and last stages for the ports
+  // The copies drive only the port mask, so the mask does not pass through the buffer tree of the domain's reset.
+  // Every register here carries keep, because synthesis would otherwise merge the copies with the stages.
+  logic hold_first;
+  logic hold_last;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    hold_stage <= stage[0];
+    hold_first <= ~released;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    hold_last <= stage[0];
   end
 
   // Hold the ports while the domain is in reset
-  // The plain stages and the copy start at any value, so reset may stay low for the first two edges after power-up
-  // while the logic holds arbitrary state. The synchronizer's own output is cleared at once by reset_n, so the ports
-  // are held from the assertion of reset_n until the domain's reset falls. From the first edge on, the copy equals
-  // stage[1].
-  assign hold = ~released | hold_stage;
+  // The mask is taken from registers alone, so the handshakes change only at an edge of the domain's clock, also when
+  // reset_n falls between edges. It rises at the first edge after reset_n falls, one edge before the domain's reset, and
+  // falls with it. From power-up the copies start at any value until that first edge.
+  assign hold = hold_first | hold_last;
 
 endmodule

@@ -149,7 +149,16 @@ module ring_node #(
   logic        answer_error;
   logic [31:0] answer_data;
 
-  assign core_in_reset = ~core_running;
+  // Retime the core-in-reset level
+  // core_reset_n clears the synchronizer output at once, between ring_clk edges. Two plain stages pass the level on at
+  // an edge, so the state, the request and the answer registers all see it change at the same edge.
+  logic [1:0] core_running_stage;
+
+  always_ff @(posedge clk) begin
+    core_running_stage <= {core_running_stage[0], core_running};
+  end
+
+  assign core_in_reset = ~core_running_stage[1];
 
   always_ff @(posedge clk) begin
     if (reset) begin
