@@ -25,13 +25,46 @@ module collocated_store (
   output logic [85:0]  collocated_motion
 );
 
-  localparam int DEPTH = 2;
+  localparam int DEPTH = 3;
+
+  // Round one MV component to a 6-bit mantissa and a 4-bit exponent
+  // Values from 130048 to 131071 round to 131072, which the 18-bit field cannot hold, so they are clipped to 131071.
+  function automatic logic [17:0] compress_component(input logic [17:0] value);
+    logic [16:0] magnitude;
+    logic [17:0] clear;
+    logic [17:0] half;
+    logic [17:0] sum;
+    magnitude = value[16:0] ^ {17{value[17]}};
+    clear = '0;
+    for (int position = 0; position < 11; position++) begin
+      clear[position] = |(magnitude >> (position + 6));
+    end
+    half = clear & ~(clear >> 1);
+    sum = value + half;
+    if (!value[17] && sum[17]) begin
+      return 18'h1ffff;
+    end
+    return sum & ~clear;
+  endfunction
+
+  function automatic logic [95:0] compress_motion(input logic [95:0] motion);
+    logic [95:0] result;
+    result = motion;
+    for (int component = 0; component < 4; component++) begin
+      result[18*component +: 18] = compress_component(motion[18*component +: 18]);
+    end
+    return result;
+  endfunction
 
   logic [DEPTH-1:0][103:0] pending;
   logic [1:0]              count;
   logic [1:0]              count_next;
-  logic                    write_pointer;
-  logic                    read_pointer;
+  logic [DEPTH-1:0]        write_select;
+  logic [DEPTH-1:0]        read_select;
+  logic [DEPTH-1:0]        newest;
+  logic [95:0]             newest_motion;
+  logic [95:0]             rounded;
+  logic                    head_fresh;
   logic                    accept;
   logic                    drain;
   logic [103:0]            head;
@@ -120,14 +153,37 @@ module collocated_store (
     end
   end
 
-  // Queue fetched entries
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      pending[write_pointer] <= col_data[103:0];
+  // Queue fetched entries and round the newest in place
+  // Entries are stored as the compressed motion buffer of H.266 holds them, so every reader gets rounded vectors. An
+  // entry is rounded in the cycle after it arrives, off the input and memory write paths, and is not written to memory
+  // before then. The one-hot selects keep the head one AND-OR level from the memory write data.
+  always_comb begin
+    head = '0;
+    newest_motion = '0;
+    for (int position = 0; position < DEPTH; position++) begin
+      head = head | ({104{read_select[position]}} & pending[position]);
+      newest_motion = newest_motion | ({96{newest[position]}} & pending[position][95:0]);
     end
   end
 
-  assign head = pending[read_pointer];
+  assign rounded = compress_motion(newest_motion);
+  assign head_fresh = index_valid & (count == 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      newest <= write_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < DEPTH; position++) begin
+      if (accept && write_select[position]) begin
+        pending[position] <= col_data[103:0];
+      end else if (index_valid && newest[position]) begin
+        pending[position][95:0] <= rounded;
+      end
+    end
+  end
 
   // Schedule the two reads of a request
   // C1 is read one cycle after C0, from the buffer chosen at lookup.
@@ -150,7 +206,7 @@ module collocated_store (
   end
 
   // Write the next buffer when no read needs it
-  assign drain = (count != 2'd0) & ~(c0_read & (c0_buffer == ~current)) & ~(c1_pending & (c1_buffer == ~current));
+  assign drain = (count != 2'd0) & ~head_fresh & ~(c0_read & (c0_buffer == ~current)) & ~(c1_pending & (c1_buffer == ~current));
 
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
@@ -210,15 +266,15 @@ module collocated_store (
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= '0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
     end else begin
       count <= count_next;
       if (accept) begin
-        write_pointer <= ~write_pointer;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (drain) begin
-        read_pointer <= ~read_pointer;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end
