@@ -408,8 +408,6 @@ module amvp_builder
   logic             source_b_valid;
   logic [35:0]      history_first;
   logic [35:0]      history_second;
-  logic             history_first_valid;
-  logic             history_second_valid;
   logic [35:0]      fill_0;
   logic [35:0]      fill_1;
 
@@ -443,12 +441,11 @@ module amvp_builder
     return '0;
   endfunction
 
-  // Qualify the neighbors and history entries one stage ahead
-  // The list bit selects between the two vectors of ten sources, so it is taken from stage 5 and the results are registered.
+  // Qualify the neighbors one stage ahead
+  // The list bit selects between the two vectors of five sources, so it is taken from stage 5 and the results are registered.
   request_t                   early_request;
   logic [7:0]                 same;
   logic [NEIGHBORS-1:0][36:0] neighbor;
-  logic [4:0][36:0]           entry;
 
   assign early_request = stage[5].buffer ? buffer[1] : buffer[0];
   assign same = same_picture[stage[5].reference_index];
@@ -457,8 +454,46 @@ module amvp_builder
     for (int index = 0; index < NEIGHBORS; index++) begin
       neighbor[index] <= qualify(early_request.spatial[index], early_request.spatial_available[index], stage[5].reference_index[2], same);
     end
+  end
+
+  // Pick the first two history vectors one stage ahead
+  // The table is taken from its oldest entry, at most four entries, and each entry gives its target-list vector and
+  // then its other-list vector where it refers to the target picture. Entry 0 is the newest, so a full table leaves it
+  // out. Only the one-hot picks are registered, and the vectors are read from the request buffer in the next stage.
+  logic [4:0]      history_considered;
+  logic [4:0][1:0] history_match;
+  logic [9:0]      history_order;
+  logic [9:0]      order_first;
+  logic [9:0]      order_rest;
+  logic [9:0]      order_second;
+  logic [4:0][1:0] history_first_pick;
+  logic [4:0][1:0] history_second_pick;
+
+  always_comb begin
     for (int index = 0; index < 5; index++) begin
-      entry[index] <= qualify(early_request.history[index], 3'(index) < early_request.history_count, stage[5].reference_index[2], same);
+      history_considered[index] = (3'(index) < early_request.history_count) & ((index != 0) | (early_request.history_count != 3'd5));
+      history_match[index][0] = history_considered[index] & early_request.history[index].use0 & same[{1'b0, early_request.history[index].ref0}];
+      history_match[index][1] = history_considered[index] & early_request.history[index].use1 & same[{1'b1, early_request.history[index].ref1}];
+      history_order[2*(4 - index)] = history_match[index][stage[5].reference_index[2]];
+      history_order[2*(4 - index) + 1] = history_match[index][~stage[5].reference_index[2]];
+    end
+  end
+
+  assign order_first = history_order & (~history_order + 10'd1);
+  assign order_rest = history_order & ~order_first;
+  assign order_second = order_rest & (~order_rest + 10'd1);
+
+  always_ff @(posedge pipe_clk) begin
+    for (int index = 0; index < 5; index++) begin
+      for (int list = 0; list < 2; list++) begin
+        if (1'(list) == stage[5].reference_index[2]) begin
+          history_first_pick[index][list] <= order_first[2*(4 - index)];
+          history_second_pick[index][list] <= order_second[2*(4 - index)];
+        end else begin
+          history_first_pick[index][list] <= order_first[2*(4 - index) + 1];
+          history_second_pick[index][list] <= order_second[2*(4 - index) + 1];
+        end
+      end
     end
   end
 
@@ -469,16 +504,9 @@ module amvp_builder
     source_b = neighbor[NEIGHBOR_B0][36] ? neighbor[NEIGHBOR_B0][35:0] : neighbor[NEIGHBOR_B1][36] ? neighbor[NEIGHBOR_B1][35:0] : neighbor[NEIGHBOR_B2][35:0];
     history_first = '0;
     history_second = '0;
-    history_first_valid = 1'b0;
-    history_second_valid = 1'b0;
     for (int index = 0; index < 5; index++) begin
-      if (entry[index][36] && !history_first_valid) begin
-        history_first = entry[index][35:0];
-        history_first_valid = 1'b1;
-      end else if (entry[index][36] && !history_second_valid) begin
-        history_second = entry[index][35:0];
-        history_second_valid = 1'b1;
-      end
+      history_first = history_first | ({36{history_first_pick[index][0]}} & final_request.history[index].mv0) | ({36{history_first_pick[index][1]}} & final_request.history[index].mv1);
+      history_second = history_second | ({36{history_second_pick[index][0]}} & final_request.history[index].mv0) | ({36{history_second_pick[index][1]}} & final_request.history[index].mv1);
     end
     if (stage[6].temporal) begin
       fill_0 = scaled;
