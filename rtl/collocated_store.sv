@@ -14,6 +14,7 @@ module collocated_store (
   input  logic         lookup_valid,
   input  logic         lookup_read,
   input  logic         lookup_entry,
+  input  logic         lookup_small,
   input  logic         lookup_c0_valid,
   input  logic         lookup_c0_next,
   input  logic [7:0]   lookup_c0_index,
@@ -94,6 +95,9 @@ module collocated_store (
   logic                    c0_entry;
   logic                    c1_entry;
   logic                    result_entry;
+  logic                    c0_small;
+  logic                    c1_small;
+  logic                    result_small;
   logic [1:0]              result_available;
   logic [1:0][77:0]        result_motion;
   logic [77:0]             return_motion;
@@ -312,6 +316,9 @@ module collocated_store (
     c0_entry <= lookup_entry;
     c1_entry <= c0_entry;
     result_entry <= c1_entry;
+    c0_small <= lookup_small;
+    c1_small <= c0_small;
+    result_small <= c1_small;
   end
 
   assign return_buffer = c1_returning ? c1_return_buffer : c0_return_buffer;
@@ -345,7 +352,9 @@ module collocated_store (
   end
 
   // Present the result of the request in its builder stage
-  assign collocated_available = result_available[result_entry];
+  // A CU of at most 32 luma samples sees its result as unavailable. The result itself is still held for the requests
+  // that share its lookup.
+  assign collocated_available = result_available[result_entry] & ~result_small;
   assign held_motion = result_motion[result_entry];
   assign collocated_motion = {4'd0, held_motion[77:76], 2'd0, held_motion[75:74], 2'd0, held_motion[73:0]};
 

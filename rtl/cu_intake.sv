@@ -18,6 +18,7 @@ module cu_intake
   output logic        request_issued,
   output logic        request_amvp,
   output logic        issued_amvp,
+  output logic        issued_small,
   output logic [4:0]  request_tag,
   output logic [9:0]  request_x,
   output logic [9:0]  request_y,
@@ -216,6 +217,9 @@ module cu_intake
   // In the cycle after its issue the request is still at the head.
   assign request_tag = head.data[4:0];
   assign issued_amvp = head.amvp;
+
+  // Flag a CU of at most 32 luma samples, which has no temporal candidate
+  assign issued_small = (head.data[29:26] == 4'd0) & (head.data[34:31] == 4'd0) & ~(head.data[25] & head.data[30]);
 
   // Send a read from behind a leaving request
   // The read then leaves in the same cycle as it would have without the late pop of the request.

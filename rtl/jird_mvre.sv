@@ -111,6 +111,7 @@ module jird_mvre
   logic        request_issued;
   logic        request_amvp;
   logic        issued_amvp;
+  logic        issued_small;
   logic [4:0]  request_tag;
   logic [9:0]  request_x;
   logic [9:0]  request_y;
@@ -159,6 +160,7 @@ module jird_mvre
     .request_issued       (request_issued),
     .request_amvp         (request_amvp),
     .issued_amvp          (issued_amvp),
+    .issued_small         (issued_small),
     .request_tag          (request_tag),
     .request_x            (request_x),
     .request_y            (request_y),
@@ -268,6 +270,7 @@ module jird_mvre
     .lookup_valid         (lookup_valid),
     .lookup_read          (lookup_read),
     .lookup_entry         (lookup_entry),
+    .lookup_small         (issued_small),
     .lookup_c0_valid      (lookup_c0_valid),
     .lookup_c0_next       (lookup_c0_next),
     .lookup_c0_index      (lookup_c0_index),
