@@ -607,9 +607,11 @@ module merge_builder
     end
   end
 
+  // Keep the filter index only where both candidates have it, and clear the weight
   always_ff @(posedge merge_clk) begin
     if (streaming && phase == 2'd0) begin
-      pairwise_held[85:82] <= '0;
+      pairwise_held[85] <= leading[0][85] & leading[1][85];
+      pairwise_held[84:82] <= '0;
     end
   end
 
