@@ -117,6 +117,20 @@ package jird_model_pkg;
     return sum << shift;
   endfunction
 
+  // Round a collocated MV component to the motion storage format, H.266 8.5.2.15
+  // The largest positive class rounds to 131072, which the 18-bit field cannot hold, so it is clipped to 131071.
+  function automatic longint stored_mv(longint value);
+    longint sign;
+    int scale;
+    longint result;
+    sign = value < 0 ? -1 : 0;
+    scale = floor_log2((value ^ sign) | 31) - 5;
+    if (scale < 0)
+      return value;
+    result = ((value + ((longint'(1) << scale) >>> 1)) >>> scale) <<< scale;
+    return result > 131071 ? 131071 : result;
+  endfunction
+
   // Scale a collocated MV by the POC distances
   function automatic longint scale_mv(longint mv, int td, int tb);
     longint tx;
@@ -167,6 +181,14 @@ package jird_model_pkg;
     int ctu_column = 0;
     int ctu_row = 0;
     int pictures = 0;
+
+    // Uses of the list rules, for the random runs' report
+    int rounded_temporal = 0;
+    int clipped_temporal = 0;
+    int small_temporal = 0;
+    int history_fills = 0;
+    int history_pairs = 0;
+    int pairwise_hpel [3] = '{0, 0, 0};
 
     // Write-back parser
     bit wb_motion_next = 0;
@@ -476,8 +498,13 @@ package jird_model_pkg;
         source = int'(active[1][5]);
       td = int'(clip3(-128, 127, active_col_poc() - collocated_ref_poc(source, ref_index(collocated, source))));
       tb = int'(clip3(-128, 127, current_poc() - target_poc));
-      x = scale_mv(mv_x(collocated, source), td, tb);
-      y = scale_mv(mv_y(collocated, source), td, tb);
+      x = scale_mv(stored_mv(mv_x(collocated, source)), td, tb);
+      y = scale_mv(stored_mv(mv_y(collocated, source)), td, tb);
+      if (stored_mv(mv_x(collocated, source)) != mv_x(collocated, source) ||
+          stored_mv(mv_y(collocated, source)) != mv_y(collocated, source))
+        rounded_temporal++;
+      if (mv_x(collocated, source) >= 130048 || mv_y(collocated, source) >= 130048)
+        clipped_temporal++;
       temporal_note = $sformatf("%s list %0d from %0d td %0d tb %0d", temporal_note, list, source, td, tb);
     endfunction
 
@@ -493,6 +520,7 @@ package jird_model_pkg;
       int spatial;
       int zero_index;
       int zero_references;
+      bit temporal;
       candidate_t candidate;
       list = {};
       limit = max_merge();
@@ -529,8 +557,11 @@ package jird_model_pkg;
         void'(list.pop_back());
       spatial = list.size();
 
-      // Temporal candidate
-      if (list.size() < limit && temporal_enable() && collocated_block(x, y, w, h, collocated)) begin
+      // Temporal candidate, none for CUs of 32 luma samples or fewer
+      temporal = list.size() < limit && temporal_enable() && collocated_block(x, y, w, h, collocated);
+      if (temporal && w * h <= 2)
+        small_temporal++;
+      if (temporal && w * h > 2) begin
         longint x0, y0, x1, y1;
         temporal_mv(collocated, 0, reference_poc(0, 0), x0, y0);
         x1 = 0;
@@ -583,6 +614,10 @@ package jird_model_pkg;
         end
         candidate.kind = KIND_PAIRWISE;
         candidate.motion = make_motion(used[0], used[1], refs[0], refs[1], sum_x[0], sum_y[0], sum_x[1], sum_y[1]);
+
+        // Keep the half-sample filter index when both candidates have it, weight index 0
+        candidate.motion[85] = first[85] & second[85];
+        pairwise_hpel[int'(first[85]) + int'(second[85])]++;
         list.push_back(candidate);
       end
 
@@ -610,6 +645,10 @@ package jird_model_pkg;
         text = $sformatf("%s L1 r%0d (%0d,%0d)", text, ref_index(motion, 1), mv_x(motion, 1), mv_y(motion, 1));
       if (!inter(motion))
         text = {text, " intra"};
+      if (motion[85] === 1'b1)
+        text = {text, " hpel"};
+      if (motion[84:82] != 0)
+        text = $sformatf("%s bcw %0d", text, motion[84:82]);
       return {text, ";"};
     endfunction
 
@@ -637,6 +676,7 @@ package jird_model_pkg;
       int other;
       motion_t motion, collocated;
       longint fill_x [$], fill_y [$];
+      int first_fill;
       int ax [2], ay [2], bx [3], by [3];
       bit below_left [2];
       target = reference_poc(list, index);
@@ -662,19 +702,32 @@ package jird_model_pkg;
           sources.b_valid = matching_mv(motion, list, target, sources.b_x, sources.b_y);
 
       // Temporal, history and zero fill
-      if (temporal_enable() && collocated_block(x, y, w, h, collocated)) begin
+      if (temporal_enable() && w * h > 2 && collocated_block(x, y, w, h, collocated)) begin
         longint tx, ty;
         temporal_mv(collocated, list, target, tx, ty);
         fill_x.push_back(tx);
         fill_y.push_back(ty);
       end
-      for (int i = history.size() - 1; i >= 0 && fill_x.size() < 2; i--) begin
-        longint hx, hy;
-        if (matching_mv(history[i], list, target, hx, hy)) begin
-          fill_x.push_back(hx);
-          fill_y.push_back(hy);
+
+      // Take the four oldest history entries, oldest first, each with its target list and then its other list
+      first_fill = fill_x.size();
+      for (int i = 0; i < history.size() && i < 4; i++) begin
+        int taken;
+        taken = 0;
+        for (int l = 0; l < 2 && fill_x.size() < 2; l++) begin
+          int source;
+          source = l == 0 ? list : 1 - list;
+          if (uses(history[i], source) && reference_poc(source, ref_index(history[i], source)) == target) begin
+            fill_x.push_back(mv_x(history[i], source));
+            fill_y.push_back(mv_y(history[i], source));
+            taken++;
+          end
         end
+        if (taken == 2)
+          history_pairs++;
       end
+      if (history.size() >= 2 && fill_x.size() > first_fill)
+        history_fills++;
       while (fill_x.size() < 2) begin
         fill_x.push_back(0);
         fill_y.push_back(0);
