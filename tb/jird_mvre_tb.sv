@@ -1887,6 +1887,266 @@ module jird_mvre_tb;
     end_case("above row in alternate columns", baseline);
   endtask
 
+  // Candidate beats and hypothesis results of the list cases
+  bit list_watch = 0;
+  logic [127:0] list_candidates [$];
+  logic [31:0] list_results [$];
+  string list_failure = "";
+
+  always @(posedge core_clk)
+    if (list_watch && core_rst_n) begin
+      if (cand_valid === 1'b1 && cand_ready)
+        list_candidates.push_back(cand_data);
+      if (rate_valid === 1'b1 && rate_ready)
+        for (int n = 0; n < 4; n++)
+          if (rate_data[32 * n + 31])
+            list_results.push_back(rate_data[32 * n +: 32]);
+    end
+
+  // P-picture settings of the list cases, with one list 0 reference and every POC distance 2
+  function automatic picture_t list_settings(bit temporal, int width, int height);
+    picture_t p;
+    p.width = width;
+    p.height = height;
+    p.amvr = 0;
+    p.max_merge = 6;
+    p.temporal = temporal;
+    p.collocated_from_l0 = 0;
+    p.refs = '{1, 0};
+    p.poc = 10;
+    p.ref_poc = '{'{8, 8, 8, 8}, '{8, 8, 8, 8}};
+    p.col_poc = 20;
+    p.col_ref_poc = '{'{18, 18, 18, 18}, '{18, 18, 18, 18}};
+    p.collocated_intra = 0;
+    return p;
+  endfunction
+
+  // Core reset, then the settings, the 256 collocated entries of CTU (0,0) and its first-CTU-of-picture start
+  // No snapshot follows the reset, so every bin of the case costs 32. The next CTU's entries follow the start, all
+  // intra, because a request whose C0 lies in that CTU waits for its entry even with temporal candidates off.
+  task automatic list_picture(picture_t p, motion_t entries [256], output int start);
+    real core_min_ns;
+    item_t beat;
+    core_min_ns = 16 * period_ns > 50.0 ? 16 * period_ns : 50.0;
+    core_reset(core_min_ns, 0.3);
+    #(200.0);
+    traffic.picture = p;
+    traffic.write_configuration(p, 0);
+    for (int i = 0; i < 256; i++) begin
+      beat = traffic.item('0);
+      beat.data[95:0] = entries[i];
+      beat.data[103:96] = i;
+      traffic.push_col(beat);
+    end
+    beat = picture_start_beat();
+    beat.need_ring = traffic.ring_requests;
+    start = traffic.push_wb(beat);
+    for (int i = 0; i < 256; i++) begin
+      beat = traffic.item('0);
+      beat.data[103:96] = i;
+      traffic.push_col(beat);
+    end
+    list_candidates.delete();
+    list_results.delete();
+    list_failure = "";
+    list_watch = 1;
+  endtask
+
+  // Header and motion beat of one CU, returning the motion beat's place in the stream
+  function automatic int list_write(int x, int y, int w, int h, motion_t motion, int need_cu = 0);
+    item_t beat;
+    beat = traffic.item('0);
+    beat.need_cu = need_cu;
+    beat.data[95:92] = 4'd2;
+    beat.data[9:0] = x;
+    beat.data[19:10] = y;
+    beat.data[24:20] = w - 1;
+    beat.data[29:25] = h - 1;
+    void'(traffic.push_wb(beat));
+    beat = traffic.item({96'b0, motion});
+    beat.need_cu = need_cu;
+    return traffic.push_wb(beat);
+  endfunction
+
+  function automatic int list_request(logic [63:0] data, int need_wb);
+    item_t beat;
+    beat = traffic.item({128'b0, data});
+    beat.need_wb = need_wb;
+    return traffic.push_cu(beat);
+  endfunction
+
+  function automatic void list_fail(string message);
+    if (list_failure == "")
+      list_failure = message;
+    fail(message);
+  endfunction
+
+  function automatic bit list_candidate(int slot, int index, output logic [127:0] beat);
+    beat = '0;
+    foreach (list_candidates[i])
+      if (list_candidates[i][103:99] == slot && list_candidates[i][98:96] == index) begin
+        beat = list_candidates[i];
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // Compare one candidate with its kind, list 0 MV and filter indices
+  function automatic void expect_candidate(string name, int slot, int index, int kind, longint x, longint y, int hpel,
+                                           int bcw);
+    logic [127:0] beat;
+    string seen;
+    if (!list_candidate(slot, index, beat)) begin
+      list_fail($sformatf("%s: no candidate %0d of slot %0d", name, index, slot));
+      return;
+    end
+    seen = $sformatf("kind %0d MV (%0d,%0d) hpel %0d bcw %0d", beat[106:104], sign18(beat[17:0]), sign18(beat[35:18]),
+                     beat[85], beat[84:82]);
+    $display("CASE %s: slot %0d index %0d is %s", name, slot, index, seen);
+    if (beat[106:104] != 3'(kind) || sign18(beat[17:0]) != x || sign18(beat[35:18]) != y || beat[85] != 1'(hpel) ||
+        beat[84:82] != 3'(bcw))
+      list_fail($sformatf("%s: candidate %0d of slot %0d is %s, expected kind %0d MV (%0d,%0d) hpel %0d bcw %0d", name,
+                          index, slot, seen, kind, x, y, hpel, bcw));
+  endfunction
+
+  task automatic list_case_end(string name, int baseline);
+    list_watch = 0;
+    end_case(name, baseline);
+    if (errors > baseline)
+      $display("BENCH FAIL: case %s", list_failure != "" ? list_failure :
+               $sformatf("%s: %0d mismatches against the model", name, errors - baseline));
+  endtask
+
+  // How often the random traffic met the list rules
+  task automatic report_list_rules();
+    $display("CASE list rules met: %0d collocated MVs changed by storage rounding, %0d clipped at 131071",
+             model.rounded_temporal, model.clipped_temporal);
+    $display("CASE list rules met: %0d temporal candidates dropped for CUs of 32 samples or fewer", model.small_temporal);
+    $display("CASE list rules met: %0d AMVP fills from two or more history entries, %0d with both lists of one entry",
+             model.history_fills, model.history_pairs);
+    $display("CASE list rules met: pairwise candidates with hpel on none, one and both averaged candidates: %0d %0d %0d",
+             model.pairwise_hpel[0], model.pairwise_hpel[1], model.pairwise_hpel[2]);
+  endtask
+
+  // Candidate lists against H.266, one CTU each, every case after a core reset
+  task automatic list_cases();
+    motion_t entries [256];
+    motion_t motion;
+    logic [191:0] data;
+    logic [127:0] control;
+    item_t beat;
+    int baseline;
+    int start;
+    int last;
+    int amvp;
+    int read;
+    string name;
+
+    // Collocated MV (1000,-1000) at equal POC distances, stored as (1008,-992)
+    name = "temporal candidate from the stored collocated MV";
+    begin_case(name, baseline);
+    foreach (entries[i])
+      entries[i] = '0;
+    entries[68] = uni(1000, -1000, 0);
+    list_picture(list_settings(1, 128, 128), entries, start);
+    void'(list_request(traffic.cu_request(2, 1, 0, 0, 8, 8), start + 1));
+    void'(list_request(traffic.read_request(1, 8'hFF), start + 1));
+    wait_idle(name);
+    expect_candidate(name, 1, 0, KIND_TEMPORAL, 1008, -992, 0, 0);
+    list_case_end(name, baseline);
+
+    // History entries, oldest (100,0), then (200,0) and (300,0), and no spatial source at (16,0)
+    // The four oldest entries are taken oldest first, so the predictors are (100,0) and (200,0).
+    name = "AMVP history sources oldest first";
+    begin_case(name, baseline);
+    foreach (entries[i])
+      entries[i] = '0;
+    list_picture(list_settings(0, 256, 256), entries, start);
+    void'(list_write(0, 0, 8, 8, uni(100, 0, 0)));
+    void'(list_write(8, 0, 8, 8, uni(200, 0, 0)));
+    void'(list_write(0, 8, 8, 8, uni(300, 0, 0)));
+    last = list_write(8, 8, 8, 8, '0);
+    amvp = list_request(traffic.cu_request(3, 6, 16, 0, 16, 16), last + 1);
+    data = '0;
+    data[17:0] = 18'd300;
+    data[43:39] = 5'd6;
+    data[44] = 1'b1;
+    data[47] = 1'b1;
+    beat = traffic.item(data);
+    beat.need_cu = amvp + 1;
+    void'(traffic.push_hyp(beat));
+    wait_idle(name);
+    if (list_results.size() != 1)
+      list_fail($sformatf("%s: %0d hypothesis results, expected 1", name, list_results.size()));
+    else begin
+      $display("CASE %s: rate %0d, mvp %0d, precision %0d", name, list_results[0][15:0], list_results[0][16],
+               list_results[0][18:17]);
+      if (list_results[0][15:0] != 16'd448 || list_results[0][16] != 1'b1 || list_results[0][18:17] != 2'd0 ||
+          list_results[0][30] != 1'b0)
+        list_fail($sformatf("%s: rate %0d mvp %0d precision %0d error %0d, expected rate 448 mvp 1 precision 0", name,
+                            list_results[0][15:0], list_results[0][16], list_results[0][18:17], list_results[0][30]));
+    end
+    list_case_end(name, baseline);
+
+    // With every collocated entry inter, 4 x 8 and 8 x 4 CUs get no temporal candidate and an 8 x 8 CU gets one
+    name = "no temporal candidate for 4x8 and 8x4 CUs";
+    begin_case(name, baseline);
+    foreach (entries[i])
+      entries[i] = uni(40 + 4 * i, -24 - 2 * i, 0);
+    list_picture(list_settings(1, 128, 128), entries, start);
+    void'(list_request(traffic.cu_request(2, 2, 0, 0, 1, 2), start + 1));
+    void'(list_request(traffic.read_request(2, 8'hFF), start + 1));
+    void'(list_request(traffic.cu_request(2, 3, 0, 0, 2, 1), start + 1));
+    void'(list_request(traffic.read_request(3, 8'hFF), start + 1));
+    void'(list_request(traffic.cu_request(2, 4, 0, 0, 2, 2), start + 1));
+    void'(list_request(traffic.read_request(4, 8'hFF), start + 1));
+    wait_idle(name);
+    expect_candidate(name, 2, 0, KIND_ZERO, 0, 0, 0, 0);
+    expect_candidate(name, 3, 0, KIND_ZERO, 0, 0, 0, 0);
+    foreach (list_candidates[i])
+      if (list_candidates[i][103:99] != 5'd4 && list_candidates[i][106:104] == 3'(KIND_TEMPORAL))
+        list_fail($sformatf("%s: slot %0d index %0d is a temporal candidate", name, list_candidates[i][103:99],
+                            list_candidates[i][98:96]));
+    if (!list_candidate(4, 0, control) || control[106:104] != 3'(KIND_TEMPORAL))
+      list_fail($sformatf("%s: the 8x8 CU's index 0 is not a temporal candidate", name));
+    list_case_end(name, baseline);
+
+    // Pairwise average of B1 (40,8) and A1 (-24,16), both with hpel 1, then again with hpel 1 on B1 alone
+    // The second pair has weight index 2 on both, which the average must not keep.
+    name = "pairwise candidate keeps a shared half-sample filter index";
+    begin_case(name, baseline);
+    foreach (entries[i])
+      entries[i] = '0;
+    list_picture(list_settings(0, 128, 128), entries, start);
+    void'(list_write(0, 0, 8, 8, '0));
+    motion = uni(40, 8, 0);
+    motion[85] = 1'b1;
+    void'(list_write(8, 0, 8, 8, motion));
+    motion = uni(-24, 16, 0);
+    motion[85] = 1'b1;
+    last = list_write(0, 8, 8, 8, motion);
+    void'(list_request(traffic.cu_request(2, 9, 8, 8, 8, 8), last + 1));
+    read = list_request(traffic.read_request(9, 8'hFF), last + 1);
+    void'(list_write(16, 0, 8, 8, '0, read + 1));
+    motion = uni(40, 8, 0);
+    motion[85:82] = 4'b1010;
+    void'(list_write(24, 0, 8, 8, motion));
+    motion = uni(-24, 16, 0);
+    motion[85:82] = 4'b0010;
+    last = list_write(16, 8, 8, 8, motion);
+    void'(list_request(traffic.cu_request(2, 10, 24, 8, 8, 8), last + 1));
+    void'(list_request(traffic.read_request(10, 8'hFF), last + 1));
+    wait_idle(name);
+    expect_candidate(name, 9, 2, KIND_PAIRWISE, 8, 12, 1, 0);
+    expect_candidate(name, 10, 0, KIND_SPATIAL, 40, 8, 1, 2);
+    expect_candidate(name, 10, 2, KIND_PAIRWISE, 8, 12, 0, 0);
+    list_case_end(name, baseline);
+
+    // Leave no full collocated buffer behind for the traffic that follows
+    core_reset(16 * period_ns > 50.0 ? 16 * period_ns : 50.0, 0.3);
+    #(200.0);
+  endtask
+
   // R29: neighbors written before a core reset must read as unavailable after it
   // An 8 x 8 CU at (0,0) is written back, and after the reset the CUs at (2,0) and (2,2) ask for merge lists. The first
   // requests come before any CTU start, so only the reset can have cleared the left column and above-left entries.
@@ -2164,10 +2424,14 @@ module jird_mvre_tb;
     traffic.config_readback = 1;
     traffic.illegal_pct = 3;
     traffic.skip_snapshot = seed % 2;
+    traffic.collocated_step_pct = 30;
+    traffic.small_cu_pct = 40;
+    traffic.low_delay_pct = 50;
     for (int i = 0; i < 6; i++)
       traffic.ring_write(3 + i, i, $urandom, 0);
     random_traffic(3);
     wait_idle("random");
+    report_list_rules();
   endtask
 
   // Resets in traffic
@@ -2569,6 +2833,7 @@ module jird_mvre_tb;
         store_order_cases();
         line_queue_case();
         above_row_case();
+        list_cases();
       end
       "ahead": ahead_cases();
       "random": run_random();

@@ -97,6 +97,10 @@ package jird_traffic_pkg;
     int collocated_slow_pct = 0;
     int collocated_intra_pct = 20;
     bit collocated_bi = 0;
+    int collocated_step_pct = 0;
+    int small_cu_pct = 0;
+    // Share of low-delay B pictures in percent, where -1 keeps the one-in-four draw of the other runs
+    int low_delay_pct = -1;
     int tag_limit = 28;
     int wb_lag = 0;
     int unknown_pct = 0;
@@ -239,6 +243,8 @@ package jird_traffic_pkg;
       int step;
       bit low_delay;
       low_delay = $urandom_range(0, 3) == 0;
+      if (low_delay_pct >= 0)
+        low_delay = $urandom_range(0, 99) < low_delay_pct;
       p.width = width;
       p.height = height;
       p.amvr = $urandom_range(0, 3) != 0;
@@ -293,6 +299,27 @@ package jird_traffic_pkg;
       if (choice < 70)
         return base / 16 - 256;
       return base - 4096;
+    endfunction
+
+    // Collocated MV within one of a rounding boundary of the motion storage
+    // Scale 11 with mantissa 64 gives 130048, the first value that rounds beyond the 18-bit field.
+    function longint storage_step_mv();
+      int scale;
+      longint step;
+      longint value;
+      scale = $urandom_range(1, 11);
+      step = longint'(1) << scale;
+      value = longint'($urandom_range(32, 64)) * step - step / 2 + $urandom_range(0, 2) - 1;
+      if ($urandom_range(0, 1) == 1)
+        value = -value;
+      return clip3(-131072, 131071, value);
+    endfunction
+
+    function longint collocated_mv();
+      if (collocated_step_pct > 0)
+        if ($urandom_range(0, 99) < collocated_step_pct)
+          return storage_step_mv();
+      return random_mv();
     endfunction
 
     function motion_t random_motion(bit allow_intra);
@@ -392,8 +419,8 @@ package jird_traffic_pkg;
         used = '{1, 1};
       for (int l = 0; l < 2; l++) begin
         refs[l] = used[l] ? $urandom_range(0, 3) : 0;
-        x[l] = used[l] ? random_mv() : 0;
-        y[l] = used[l] ? random_mv() : 0;
+        x[l] = used[l] ? collocated_mv() : 0;
+        y[l] = used[l] ? collocated_mv() : 0;
       end
       return make_motion(used[0], used[1], refs[0], refs[1], x[0], y[0], x[1], y[1]);
     endfunction
@@ -424,6 +451,11 @@ package jird_traffic_pkg;
         return;
       end
       if ($urandom_range(0, 99) >= split_pct[size == 32 ? 0 : size == 16 ? 1 : size == 8 ? 2 : size == 4 ? 3 : 5] || (w <= 2 && h <= 2)) begin
+        if (w == 2 && h == 2 && small_cu_pct > 0)
+          if ($urandom_range(0, 99) < small_cu_pct) begin
+            split_small(x, y, cus);
+            return;
+          end
         cus.push_back(plain_cu(x, y, w, h));
         return;
       end
@@ -450,6 +482,17 @@ package jird_traffic_pkg;
       end else begin
         partition(x, y, w, h / 2, depth + 1, cus);
         partition(x, y + h / 2, w, h / 2, depth + 1, cus);
+      end
+    endfunction
+
+    // Split an 8 x 8 leaf into two 4 x 8 or two 8 x 4 CUs
+    function void split_small(int x, int y, ref cu_t cus [$]);
+      if ($urandom_range(0, 1) == 1) begin
+        cus.push_back(plain_cu(x, y, 1, 2));
+        cus.push_back(plain_cu(x + 1, y, 1, 2));
+      end else begin
+        cus.push_back(plain_cu(x, y, 2, 1));
+        cus.push_back(plain_cu(x, y + 1, 2, 1));
       end
     endfunction
 
