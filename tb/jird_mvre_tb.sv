@@ -2009,6 +2009,20 @@ module jird_mvre_tb;
                           index, slot, seen, kind, x, y, hpel, bcw));
   endfunction
 
+  // Compare the case's one hypothesis result with its rate and predictor at quarter precision
+  function automatic void expect_result(string name, int rate, int mvp);
+    logic [31:0] result;
+    if (list_results.size() != 1) begin
+      list_fail($sformatf("%s: %0d hypothesis results, expected 1", name, list_results.size()));
+      return;
+    end
+    result = list_results[0];
+    $display("CASE %s: rate %0d, mvp %0d, precision %0d", name, result[15:0], result[16], result[18:17]);
+    if (result[15:0] != 16'(rate) || result[16] != 1'(mvp) || result[18:17] != 2'd0 || result[30] != 1'b0)
+      list_fail($sformatf("%s: rate %0d mvp %0d precision %0d error %0d, expected rate %0d mvp %0d precision 0", name,
+                          result[15:0], result[16], result[18:17], result[30], rate, mvp));
+  endfunction
+
   task automatic list_case_end(string name, int baseline);
     list_watch = 0;
     end_case(name, baseline);
@@ -2076,19 +2090,11 @@ module jird_mvre_tb;
     beat.need_cu = amvp + 1;
     void'(traffic.push_hyp(beat));
     wait_idle(name);
-    if (list_results.size() != 1)
-      list_fail($sformatf("%s: %0d hypothesis results, expected 1", name, list_results.size()));
-    else begin
-      $display("CASE %s: rate %0d, mvp %0d, precision %0d", name, list_results[0][15:0], list_results[0][16],
-               list_results[0][18:17]);
-      if (list_results[0][15:0] != 16'd448 || list_results[0][16] != 1'b1 || list_results[0][18:17] != 2'd0 ||
-          list_results[0][30] != 1'b0)
-        list_fail($sformatf("%s: rate %0d mvp %0d precision %0d error %0d, expected rate 448 mvp 1 precision 0", name,
-                            list_results[0][15:0], list_results[0][16], list_results[0][18:17], list_results[0][30]));
-    end
+    expect_result(name, 448, 1);
     list_case_end(name, baseline);
 
     // With every collocated entry inter, 4 x 8 and 8 x 4 CUs get no temporal candidate and an 8 x 8 CU gets one
+    // A zero MV on the 4 x 8 CU's AMVP sources then costs the same with both zero predictors, so it takes predictor 0.
     name = "no temporal candidate for 4x8 and 8x4 CUs";
     begin_case(name, baseline);
     foreach (entries[i])
@@ -2100,6 +2106,14 @@ module jird_mvre_tb;
     void'(list_request(traffic.read_request(3, 8'hFF), start + 1));
     void'(list_request(traffic.cu_request(2, 4, 0, 0, 2, 2), start + 1));
     void'(list_request(traffic.read_request(4, 8'hFF), start + 1));
+    amvp = list_request(traffic.cu_request(3, 5, 0, 0, 1, 2), start + 1);
+    data = '0;
+    data[43:39] = 5'd5;
+    data[44] = 1'b1;
+    data[47] = 1'b1;
+    beat = traffic.item(data);
+    beat.need_cu = amvp + 1;
+    void'(traffic.push_hyp(beat));
     wait_idle(name);
     expect_candidate(name, 2, 0, KIND_ZERO, 0, 0, 0, 0);
     expect_candidate(name, 3, 0, KIND_ZERO, 0, 0, 0, 0);
@@ -2109,6 +2123,7 @@ module jird_mvre_tb;
                             list_candidates[i][98:96]));
     if (!list_candidate(4, 0, control) || control[106:104] != 3'(KIND_TEMPORAL))
       list_fail($sformatf("%s: the 8x8 CU's index 0 is not a temporal candidate", name));
+    expect_result(name, 128, 0);
     list_case_end(name, baseline);
 
     // Pairwise average of B1 (40,8) and A1 (-24,16), both with hpel 1, then again with hpel 1 on B1 alone
