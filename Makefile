@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	JIRD_TEST_FREE=1 \
 	PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl
 
-.PHONY: all platform inputs synth floorplan place cts grt route eco do-eco final gds signoff views pin-tables cells check-floorplan early ci-flow ci timing routed-timing image layout-image drc-map density-map clean-flow
+.PHONY: all platform inputs synth floorplan place cts grt route eco do-eco final gds signoff views pin-tables cells check-floorplan early ci-flow ci timing routed-timing image layout-image drc-map density-map clean-flow check-reset-crossings
 
 all: final
 
@@ -132,6 +132,10 @@ check-scan-shift:
 
 check-four-state:
 	$(PYTHON) scripts/check_four_state
+
+# Core reset into the ring node, on the RTL
+check-reset-crossings:
+	$(PYTHON) scripts/check_reset_crossings
 
 check-gds-layers:
 	$${PYTHON_EXE:?PYTHON_EXE must name a Python with the klayout module} scripts/check_gds_layers $(FINAL).gds
@@ -268,7 +272,8 @@ layout-image:
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/layout_image.tcl
 	klayout -b -r scripts/layout_image.py -rd shapes=$(REPORTS)/layout_shapes.txt -rd png=runs/layout.png -rd "title=$(LAYOUT_TITLE)"
 
-# Continuous integration: sources, bench, coverage and mutants, then the flow through placement
+# Continuous integration: sources, bench, coverage and mutants, the reset crossing check, then the flow through placement
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
+	$(MAKE) --no-print-directory check-reset-crossings
 	$(MAKE) --no-print-directory ci-flow

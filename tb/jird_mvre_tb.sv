@@ -392,10 +392,10 @@ module jird_mvre_tb;
     if (core_rst_n && core_high_edges > 3)
       core_cleared = 0;
 
-    // Check the ports from the fall of the reset pin
-    // The synchronizer output is cleared at once, so the ports are low from the first edge after the fall, before the
-    // domain's reset has reached any unit.
-    if (!core_rst_n && core_pin_fell && core_low_edges < 4 &&
+    // Check the ports from the second edge after the fall of the reset pin
+    // The port mask is registered at the first edge after the fall, so a beat can still move at that edge and is then
+    // lost in the reset. From the second edge on the ports are low, before the domain's reset has reached any unit.
+    if (!core_rst_n && core_pin_fell && core_low_edges >= 2 && core_low_edges <= 4 &&
         (hyp_ready !== 1'b0 || cu_ready !== 1'b0 || wb_ready !== 1'b0 || col_ready !== 1'b0 ||
          rate_valid !== 1'b0 || cand_valid !== 1'b0))
       fail($sformatf("core port active at edge %0d after the reset pin fell: ready hyp %b cu %b wb %b col %b, valid rate %b cand %b",
@@ -730,8 +730,9 @@ module jird_mvre_tb;
     quiet = (!ring_rst_n && ring_low_edges >= 4) || (ring_rst_n && ring_cleared && ring_high_edges <= 3);
     if (ring_rst_n && ring_high_edges > 3)
       ring_cleared = 0;
-    // Check the ring ports from the fall of the reset pin
-    if (!ring_rst_n && ring_pin_fell && ring_low_edges < 4 && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
+    // Check the ring ports from the second edge after the fall of the reset pin
+    if (!ring_rst_n && ring_pin_fell && ring_low_edges >= 2 && ring_low_edges <= 4 &&
+        (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
       fail($sformatf("ring port active at edge %0d after the reset pin fell: ring_in_ready %b ring_out_valid %b",
                      ring_low_edges, ring_in_ready, ring_out_valid));
     in_fire = ring_in_valid && ring_in_ready === 1'b1;
@@ -2546,6 +2547,166 @@ module jird_mvre_tb;
     wait_idle("active set after the write");
   endtask
 
+  // Port handshakes against their clocks
+  // The neighbor samples each valid and ready on the port's own clock, so a change between edges, as when a reset pin
+  // falls, can be seen by part of its flops and missed by the rest. Every change must fall on a rising edge.
+  realtime core_rise_at = -1.0;
+  realtime core_fall_at = -1.0;
+  realtime ring_rise_at = -1.0;
+  realtime ring_fall_at = -1.0;
+  bit port_edges_watched = 0;
+  int core_port_moves = 0;
+  int ring_port_moves = 0;
+
+  always @(posedge core_clk)
+    core_rise_at = $realtime;
+
+  always @(negedge core_clk)
+    core_fall_at = $realtime;
+
+  always @(posedge ring_clk)
+    ring_rise_at = $realtime;
+
+  always @(negedge ring_clk)
+    ring_fall_at = $realtime;
+
+  // Accept a change in the time step of a rising edge, also before that edge has been recorded
+  function automatic bit at_rising_edge(logic clock, realtime rise_at, realtime fall_at);
+    return clock === 1'b1 && (rise_at == $realtime || rise_at < fall_at);
+  endfunction
+
+  // Watch from the second ring_clk edge, when both clocks have loaded the port masks
+  initial begin
+    repeat (2) @(posedge ring_clk);
+    port_edges_watched = 1;
+  end
+
+  // Last values seen, for the report
+  logic [5:0] core_ports_seen = '0;
+  logic [1:0] ring_ports_seen = '0;
+
+  always @(hyp_ready or cu_ready or wb_ready or col_ready or rate_valid or cand_valid) begin
+    logic [5:0] now;
+    now = {hyp_ready, cu_ready, wb_ready, col_ready, rate_valid, cand_valid};
+    if (port_edges_watched) begin
+      core_port_moves++;
+      if (!at_rising_edge(core_clk, core_rise_at, core_fall_at))
+        fail($sformatf("core port handshake changed %0.3f ns after a core_clk edge (core_rst_n %b): ready hyp cu wb col, valid rate cand from %b to %b",
+                       $realtime - core_rise_at, core_rst_n, core_ports_seen, now));
+    end
+    core_ports_seen = now;
+  end
+
+  always @(ring_in_ready or ring_out_valid) begin
+    logic [1:0] now;
+    now = {ring_in_ready, ring_out_valid};
+    if (port_edges_watched) begin
+      ring_port_moves++;
+      if (!at_rising_edge(ring_clk, ring_rise_at, ring_fall_at))
+        fail($sformatf("ring port handshake changed %0.3f ns after a ring_clk edge (ring_rst_n %b): ring_in_ready, ring_out_valid from %b to %b",
+                       $realtime - ring_rise_at, ring_rst_n, ring_ports_seen, now));
+    end
+    ring_ports_seen = now;
+  end
+
+  // Assert core_rst_n at a random phase while a rate record is moving
+  task automatic core_reset_in_flight(real low_ns);
+    real phase_ns;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      @(posedge core_clk);
+      phase_ns = $urandom_range(1, int'(period_ns * 1000.0) - 1) / 1000.0;
+      #(phase_ns);
+      if (rate_valid === 1'b1 && rate_ready === 1'b1) begin
+        $display("[%0d] CASE core_rst_n falls %0.3f ns after a core_clk edge with rate_valid and rate_ready high, low for %0.3f ns",
+                 cycle, phase_ns, low_ns);
+        core_rst_n = 0;
+        #(low_ns);
+        core_rst_n = 1;
+        wait_cycles(6);
+        return;
+      end
+    end
+    fail("no rate record moved in 2000 cycles, core reset not applied");
+  endtask
+
+  // Assert ring_rst_n at a random phase while a flit is moving
+  task automatic ring_reset_in_flight(real low_ns, output bit applied);
+    real phase_ns;
+    applied = 0;
+    for (int attempt = 0; attempt < 500; attempt++) begin
+      @(posedge ring_clk);
+      phase_ns = $urandom_range(1, 9999) / 1000.0;
+      #(phase_ns);
+      if ((ring_out_valid === 1'b1 && ring_out_ready === 1'b1) || (ring_in_valid === 1'b1 && ring_in_ready === 1'b1)) begin
+        $display("[%0d] CASE ring_rst_n falls %0.3f ns after a ring_clk edge with ring_in %b%b and ring_out %b%b, low for %0.3f ns",
+                 cycle, phase_ns, ring_in_valid, ring_in_ready, ring_out_valid, ring_out_ready, low_ns);
+        ring_rst_n = 0;
+        #(low_ns);
+        ring_rst_n = 1;
+        repeat (5) @(posedge ring_clk);
+        applied = 1;
+        return;
+      end
+    end
+    fail("no ring flit moved in 500 ring cycles, ring reset not applied");
+  endtask
+
+  // Each reset alone at random phases in traffic
+  task automatic reset_phase_cases();
+    int baseline;
+    real core_min_ns;
+    core_min_ns = 16 * period_ns > 50.0 ? 16 * period_ns : 50.0;
+
+    // Core reset alone, with ring reads in flight
+    begin_case("core reset alone at random phases, handshakes in flight", baseline);
+    for (int trial = 0; trial < 3; trial++) begin
+      random_traffic(1);
+      for (int i = 0; i < 6; i++)
+        traffic.ring_read(i % 3 == 0 ? 7 : 0, 8'h00 + i, 0);
+      wait_cycles($urandom_range(200, 700));
+      core_reset_in_flight(core_min_ns + $urandom_range(0, 2000) / 1000.0);
+      wait_cycles(20);
+      wait_idle("after core reset at a random phase");
+      rewrite_configuration();
+    end
+    end_case("core reset at random phases", baseline);
+
+    // Ring reset alone, with core traffic in flight
+    begin_case("ring reset alone at random phases, handshakes in flight", baseline);
+    for (int trial = 0; trial < 3; trial++) begin
+      bit applied;
+      bit given_up;
+      given_up = 0;
+      random_traffic(1);
+
+      // Let the picture's settings land first, because a write cut by the ring reset may or may not take effect
+      while (ring_responses < traffic.ring_requests)
+        @(posedge core_clk);
+      for (int i = 0; i < 12; i++)
+        traffic.ring_read(i % 3 == 0 ? 7 : 0, 8'h00 + i, 0);
+      wait_cycles($urandom_range(20, 120));
+      fork
+        begin
+          ring_reset_in_flight(50.0 + $urandom_range(0, 10000) / 1000.0, applied);
+          given_up = !applied;
+        end
+        begin
+          while (!ring_cleared && !given_up)
+            @(posedge ring_clk);
+          if (!given_up) begin
+            drop_ring_queue();
+            traffic.ring_read(0, 8'h00, 0);
+          end
+        end
+      join
+      wait_idle("after ring reset at a random phase");
+    end
+    rewrite_configuration();
+    end_case("ring reset at random phases", baseline);
+    $display("[%0d] CASE port handshakes so far: %0d changes on core_clk ports, %0d on ring_clk ports", cycle,
+             core_port_moves, ring_port_moves);
+  endtask
+
   // Watchdog of the whole run
   initial begin
     #(2_000_000.0);
@@ -2574,6 +2735,7 @@ module jird_mvre_tb;
       "random": run_random();
       "reset": begin
         run_reset();
+        reset_phase_cases();
         stale_store_case();
         reset_context_case();
       end
