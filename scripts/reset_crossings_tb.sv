@@ -199,10 +199,10 @@ module reset_crossings_tb;
     if (responses.size() == 0) begin
       report_error($sformatf("%s: no response in %0d ring_clk cycles (ring_in_ready %b, own_state %0d, request %b)",
                              what, ANSWER_CYCLES, ring_in_ready, node.own_state, request), 1'b0);
-      return;
+    end else begin
+      {header, data} = responses.pop_front();
+      answered = 1'b1;
     end
-    {header, data} = responses.pop_front();
-    answered = 1'b1;
   endtask
 
   // Check one response header
@@ -218,9 +218,7 @@ module reset_crossings_tb;
     logic [31:0] data;
     send(write, address, value, last_flit);
     receive(what, header, data, answered);
-    if (!answered)
-      return;
-    if (!header_matches(header, write, address) || header[13] !== 1'b0 || data !== (write ? 32'h0 : value))
+    if (answered && (!header_matches(header, write, address) || header[13] !== 1'b0 || data !== (write ? 32'h0 : value)))
       report_error($sformatf("%s: response %h %h, expected %h %h", what, header, data,
                              {1'b1, write, 1'b0, 5'd0, address}, write ? 32'h0 : value), 1'b0);
   endtask
@@ -287,35 +285,35 @@ module reset_crossings_tb;
     receive(what, header, data, answered);
     if (!answered) begin
       stopped++;
-      return;
-    end
-    origin = from_request ? "request" : "last flit";
-    if (met)
-      origin = {origin, ", met"};
-    $display("reset_crossings: %s, reset %0.3f ns after its %s (state %s, request %b, acknowledge %b): response %h %h",
-             what, offset_ns, origin, state_name(state), waiting, acknowledged, header, data);
-    if (!header_matches(header, write, address))
-      report_error($sformatf("%s: response header %h, expected kind %0d for address %h", what, header, 2 + write, address),
-                   1'b0);
-    else if (met && header[13] !== 1'b1)
-      report_error($sformatf("%s: access met by the core reset in state %s answered without error (%h %h)",
-                             what, state_name(state), header, data), 1'b0);
-    else if (header[13] === 1'b1 && data !== 32'h0)
-      report_error($sformatf("%s: error response with data %h", what, data), 1'b0);
-    else if (header[13] === 1'b0 && data !== (write ? 32'h0 : value))
-      report_error($sformatf("%s: response data %h, expected %h", what, data, write ? 32'h0 : value), 1'b0);
+    end else begin
+      origin = from_request ? "request" : "last flit";
+      if (met)
+        origin = {origin, ", met"};
+      $display("reset_crossings: %s, reset %0.3f ns after its %s (state %s, request %b, acknowledge %b): response %h %h",
+               what, offset_ns, origin, state_name(state), waiting, acknowledged, header, data);
+      if (!header_matches(header, write, address))
+        report_error($sformatf("%s: response header %h, expected kind %0d for address %h", what, header, 2 + write, address),
+                     1'b0);
+      else if (met && header[13] !== 1'b1)
+        report_error($sformatf("%s: access met by the core reset in state %s answered without error (%h %h)",
+                               what, state_name(state), header, data), 1'b0);
+      else if (header[13] === 1'b1 && data !== 32'h0)
+        report_error($sformatf("%s: error response with data %h", what, data), 1'b0);
+      else if (header[13] === 1'b0 && data !== (write ? 32'h0 : value))
+        report_error($sformatf("%s: response data %h, expected %h", what, data, write ? 32'h0 : value), 1'b0);
 
-    // Check that the reset left the registers at their reset values and the ring answers again
-    repeat (10) @(posedge ring_clk);
-    access_running({what, ", POC read after the reset"}, 1'b0, ADDRESS_POC, 32'h0, answered);
-    if (answered)
-      access_running({what, ", CONTROL read after the reset"}, 1'b0, ADDRESS_CONTROL, CONTROL_RESET, answered);
-    if (answered)
-      access_running({what, ", POC write after the reset"}, 1'b1, ADDRESS_POC, 32'h0000_5A00 + number, answered);
-    if (answered)
-      access_running({what, ", POC read back"}, 1'b0, ADDRESS_POC, 32'h0000_5A00 + number, answered);
-    if (!answered)
-      stopped++;
+      // Check that the reset left the registers at their reset values and the ring answers again
+      repeat (10) @(posedge ring_clk);
+      access_running({what, ", POC read after the reset"}, 1'b0, ADDRESS_POC, 32'h0, answered);
+      if (answered)
+        access_running({what, ", CONTROL read after the reset"}, 1'b0, ADDRESS_CONTROL, CONTROL_RESET, answered);
+      if (answered)
+        access_running({what, ", POC write after the reset"}, 1'b1, ADDRESS_POC, 32'h0000_5A00 + number, answered);
+      if (answered)
+        access_running({what, ", POC read back"}, 1'b0, ADDRESS_POC, 32'h0000_5A00 + number, answered);
+      if (!answered)
+        stopped++;
+    end
   endtask
 
   initial begin
