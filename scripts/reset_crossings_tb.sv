@@ -235,6 +235,7 @@ module reset_crossings_tb;
     endcase
   endfunction
 
+  int met_collect = 0;
   int met_issue = 0;
   int met_wait = 0;
   int performed = 0;
@@ -270,7 +271,9 @@ module reset_crossings_tb;
     state = node.own_state;
     acknowledged = acknowledge;
     waiting = request;
-    met = state == 2 || (state == 3 && !acknowledged);
+    met = state == 1 || state == 2 || (state == 3 && !acknowledged);
+    if (state == 1)
+      met_collect++;
     if (state == 2)
       met_issue++;
     if (state == 3 && waiting && !acknowledged)
@@ -281,7 +284,8 @@ module reset_crossings_tb;
     #(CORE_RESET_NS);
     core_rst_n = 1'b1;
 
-    // Judge the answer: an error with zero data if the reset met the access, else the access or an error
+    // Judge the answer: an error with zero data if the reset met the access before the core acknowledged it, else the
+    // access or an error
     receive(what, header, data, answered);
     if (!answered) begin
       stopped++;
@@ -340,10 +344,10 @@ module reset_crossings_tb;
       trial(2 * TRIALS + number, number % 2 == 0, 1'b1, 0.05 + REQUEST_STEP_NS * (number / 2));
 
     // Judge the coverage of the sweep
-    $display("reset_crossings: %0d changes of core_in_reset, reset met %0d accesses in ISSUE and %0d in WAIT with the request high, %0d after the core acknowledged",
-             level_changes, met_issue, met_wait, performed);
-    if (stopped == 0 && (met_wait == 0 || met_issue == 0 || performed == 0))
-      report_error("the sweep did not reach ISSUE, WAIT with the request high and an acknowledged access", 1'b0);
+    $display("reset_crossings: %0d changes of core_in_reset, reset met %0d accesses in COLLECT, %0d in ISSUE and %0d in WAIT with the request high, %0d after the core acknowledged",
+             level_changes, met_collect, met_issue, met_wait, performed);
+    if (stopped == 0 && (met_collect == 0 || met_issue == 0 || met_wait == 0 || performed == 0))
+      report_error("the sweep did not reach COLLECT, ISSUE, WAIT with the request high and an acknowledged access", 1'b0);
     if (level_changes == 0)
       report_error("core_in_reset never changed", 1'b1);
     if (errors == 0)
