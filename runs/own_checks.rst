@@ -1,7 +1,7 @@
 Project checks: failure demonstrations
 ======================================
 
-The project checks what ``signoff`` does not judge itself: the scan chains, the control outputs after reset, the layers above M7, the SLVT share and the clock tree's skew, insertion and slew. Each script exits non-zero on a failure, and also when it cannot run (a missing file, tool or report line). Each one was seen to fail once on a bad input that the script builds itself with ``--self-test``. In that mode the script exits 0 only if the bad input was caught.
+The project checks what ``signoff`` does not judge itself: the scan chains, the control outputs after reset, the core reset's crossing into the ring node, the layers above M7, the SLVT share and the clock tree's skew, insertion and slew. Each script exits non-zero on a failure, and also when it cannot run (a missing file, tool or report line). Each one was seen to fail once on a bad input that the script builds itself with ``--self-test``. In that mode the script exits 0 only if the bad input was caught.
 
 When these runs were made, the block had no routed database. The layout checks were therefore run on two small designs placed and routed with the stock ASAP7 platform under ``build/own`` and not committed: a two-clock test block with the block's scan and clock ports (387 scan flops, one clock gate, three synchronizers, chains stitched by ``flow/scan_stitch.tcl``), and the flow's example design ``gcd``. The four-state check was run on the block's RTL.
 
@@ -20,6 +20,9 @@ Commands
    * - Four-state reset
      - ``python3 scripts/check_four_state``
      - RTL listed in ``design.json``
+   * - Core reset crossing
+     - ``python3 scripts/check_reset_crossings``
+     - ``ring_node``, ``config_regs``, ``reset_sync`` and ``sync_cell`` under ``rtl/``, or under ``--rtl FOLDER``
    * - Layers above M7
      - ``$PYTHON_EXE scripts/check_gds_layers GDS``
      - final GDS
@@ -64,6 +67,40 @@ The bad input is the block's elaborated RTL, every file under ``rtl/`` included,
    check_four_state: self-test PASS, the missing reset was caught
 
 The intact RTL passes when every file under ``rtl/`` is given. With the file list in ``design.json`` as it stood, elaboration fails, because 17 units (``reset_sync``, ``cu_intake`` and others) are not listed. That failure stands until ``design.json`` lists them.
+
+Core reset crossing
+-------------------
+
+The check simulates ``ring_node``, ``config_regs``, both ``reset_sync`` instances and their ``sync_cell`` flops with Icarus, wired as in the top, around ``scripts/reset_crossings_tb.sv``. Each trial sends one access through the ring, a write of ``POC`` and a read of ``CONTROL`` in turn, and holds ``core_rst_n`` low for 50 ns, the specification's minimum, from an offset after the access. The offsets run from 0.1 ns to 34.4 ns in 0.7 ns steps after the last flit is taken, and from 0.05 ns to 1.95 ns in 0.1 ns steps after the ring node's request rises, so the fall lands at many phases of ``ring_clk`` and ``core_clk``. The 180 trials take about 1.5 s, and ``make ci`` runs the check (``make check-reset-crossings``). It fails when:
+
+- the core-in-reset level that the ring node's logic reads (``core_in_reset``) changes outside the time step of a ``ring_clk`` rising edge,
+- an access that the reset meets in ``OWN_COLLECT``, in ``OWN_ISSUE`` or in ``OWN_WAIT`` before the core acknowledges it is answered without the error flag, or an error response carries data,
+- after the reset, ``POC`` and ``CONTROL`` do not read their reset values, a new write of ``POC`` is not read back, or any response takes more than 100 ``ring_clk`` cycles,
+- the sweep misses one of those three states or an access that the core had acknowledged before the reset.
+
+Note that an RTL simulation gives every flop one value at an edge, so it cannot show the ring node's state, request and answer registers taking the level at different edges. The first condition catches the cause instead, a level that changes between edges and reaches those flops over paths of unequal delay.
+
+The self-test breaks ``ring_node`` in two copies. In the first, ``core_in_reset`` is taken straight from the synchronizer output again. In the second, the answer registers ignore the core reset in the wait state and keep the previous answer, which is how the late answer registers show at the ring. Both copies must fail, the first on the level and the second on the answers:
+
+.. code-block:: text
+
+   check_reset_crossings: self-test, core_in_reset taken from core_running: assign core_in_reset = ~core_running;
+   reset_crossings: 360 changes of core_in_reset, reset met 30 accesses in COLLECT, 28 in ISSUE and 55 in WAIT with the request high, 67 after the core acknowledged
+   reset_crossings: FAIL, 180 errors (180 on the core-in-reset level, 0 on the answers)
+   check_reset_crossings: self-test, the answer registers ignore the core reset in the wait state: if (acknowledge_sync) begin
+   reset_crossings: 428.300 ns trial 0, write of POC: access met by the core reset in state COLLECT answered without error (c003 4a4d5652)
+   reset_crossings: FAIL, 165 errors (0 on the core-in-reset level, 165 on the answers)
+   check_reset_crossings: self-test PASS, the level between edges and the stale answer were caught
+
+These lines come from the self-test on a scratch copy of commit 771a9f1 with the ``rtl/`` folder of commit f8ce5ed, which passes the level through two plain ``ring_clk`` stages. On 2026-12-28 the check itself passed on that copy (1.5 s) and failed on the RTL of commit 771a9f1, whose ``core_in_reset`` is the synchronizer output. Every trial there gave the level change, and no answer was wrong:
+
+.. code-block:: text
+
+   reset_crossings: 358.400 ns core_in_reset changed to 1 between ring_clk edges, 0.100 ns after the last rising edge
+   reset_crossings: FAIL, 180 errors (180 on the core-in-reset level, 0 on the answers)
+   check_reset_crossings: FAIL
+
+The self-test passed on both.
 
 Layers above M7
 ---------------
@@ -137,6 +174,9 @@ Results
    * - Four-state reset
      - PASS on the block's RTL
      - FAIL, ``cand_valid`` unknown from 60 ns on
+   * - Core reset crossing
+     - PASS with the RTL of commit f8ce5ed, FAIL on the RTL of commit 771a9f1 (180 level changes between edges)
+     - FAIL on both copies
    * - Layers above M7
      - PASS, 0 shapes
      - FAIL, 1 shape on M8
@@ -151,6 +191,8 @@ Not checked
 -----------
 
 The demonstrations above were made on the test block and ``gcd``. The checks first ran on the block's own final layout in run 27, with the results in runs/first_layout.rst. The stitch script was also run on an early placed database of the flow, built before the RTL was complete, and the shift check then passed with 15 chains of 58 or 59 flops and a ring chain of 17.
+
+The reset crossing check covers the one synchronizer whose clear comes from the other domain's reset, ``core_reset_synchronizer`` in ``ring_node``. The request and acknowledge synchronizers and the release synchronizers in ``reset_sync`` are cleared by their own domain's reset pin. The same reset clears the logic that reads them a few edges later, so a split at the first edge after the pin falls does not last. The port masks that ``reset_sync`` drives are judged at the ports by the testbench, which fails any valid or ready that changes between rising edges of its own clock. The check drives no ring reset and no pass-through traffic.
 
 In ``shift`` mode the clock gates' test enable is held at 1 by case analysis, and OpenSTA then passes no rising edge through them. The registers behind the gates are left out of that mode's skew figures, and the count is printed. Their slew is still read.
 
