@@ -66,6 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=short_cu",
+      "+test=shapes",
       "+test=directed",
       "+test=ahead",
       "+test=random +seed=1",

@@ -974,6 +974,51 @@ module jird_mvre_tb;
     $display("FIGURE merge_latency_cycles %0d", latency);
   endtask
 
+  // Shape traffic of mode decision, without and with a repeated merge request behind each AMVP request
+  task automatic run_shapes();
+    int columns;
+    columns = 6;
+    void'($value$plusargs("shape_ctus=%d", columns));
+    traffic.early_header = 1;
+    traffic.early_snapshot = 1;
+    traffic.intra_pct = 0;
+    for (int order = 0; order < 2; order++) begin
+      picture_t p;
+      real hyp_pct;
+      real merge_interval;
+      int window;
+      int first;
+      int last;
+      string label;
+      string behind;
+      label = order == 0 ? "shapes" : "shapes_repeat";
+      behind = order == 0 ? "another shape" : "its own shape";
+      p = traffic.random_picture(order + 1, 128 * columns, 128, 1);
+      p.amvr = 1;
+      p.max_merge = 6;
+      p.temporal = 1;
+      p.refs[0] = 2;
+      p.refs[1] = 2;
+      $display("[%0d] %s: %0d CTUs, merge request of %s behind each AMVP request, %0d hypotheses a request", cycle, label,
+               columns, behind, 12 * lanes);
+      traffic.push_shape_row(p, 12 * lanes, order == 1);
+      wait_idle(label);
+      report_progress(label);
+
+      // Measure over the CTUs between the first and the last
+      if (columns < 3) begin
+        fail($sformatf("%s: %0d CTUs leave none between the first and the last", label, columns));
+        continue;
+      end
+      first = traffic.shape_ctu_beats[1];
+      last = traffic.shape_ctu_beats[columns - 1] - 1;
+      window = window_figures(first, last, hyp_pct, merge_interval);
+      $display("%s window: %0d cycles, hypothesis beats %0d to %0d", label, window, first, last);
+      $display("FIGURE %s_hypothesis_rate_pct %0.1f", label, hyp_pct);
+      $display("FIGURE %s_merge_interval_cycles %0.2f", label, merge_interval);
+    end
+  endtask
+
   // Cases run one after another; each must leave the model and the design in step
   task automatic begin_case(string name, output int errors_at_start);
     errors_at_start = errors;
@@ -2564,6 +2609,7 @@ module jird_mvre_tb;
     case (test_name)
       "workload": run_workload(0);
       "short_cu": run_workload(1);
+      "shapes": run_shapes();
       "directed": begin
         directed_cases();
         store_order_cases();

@@ -873,6 +873,118 @@ package jird_traffic_pkg;
       end
     endfunction
 
+    // Shape traffic of mode decision
+    int shape_ctu_beats [$];
+
+    // Merge and read requests of one shape
+    function void push_shape_merge(int tag, int x, int y, int w, int h, int need_wb, ref cu_record_t record);
+      item_t beat;
+      int index;
+      beat = item({128'b0, cu_request(2, tag, x, y, w, h)});
+      beat.need_wb = need_wb;
+      index = push_cu(beat);
+      if (record.first_request < 0)
+        record.first_request = index;
+      beat = item({128'b0, read_request(tag, read_mask(picture.max_merge))});
+      beat.need_wb = need_wb;
+      record.last_request = push_cu(beat);
+    endfunction
+
+    // One 32 x 32 CU with the shapes evaluated inside it
+    // Shapes: 0 is 32 x 32, 1 and 2 the 32 x 16 halves, 3 and 4 the 16 x 32 halves, 5 to 8 the 16 x 16 quarters. Shapes 0
+    // to 2 also get AMVP requests, each sent right after a merge request of its shape and followed by a second one of it,
+    // either right behind the AMVP request or after two other shapes.
+    function void push_shape_cu(int x, int y, int hypotheses, bit repeat_behind, int need_wb);
+      int shape_x [9];
+      int shape_y [9];
+      int shape_w [9];
+      int shape_h [9];
+      int tags [9];
+      int others [3][2];
+      int amvp_index [3];
+      motion_t motion;
+      item_t beat;
+      cu_record_t record;
+      shape_x = '{x, x, x, x, x + 4, x, x + 4, x, x + 4};
+      shape_y = '{y, y, y + 4, y, y, y, y, y + 4, y + 4};
+      shape_w = '{8, 8, 8, 4, 4, 4, 4, 4, 4};
+      shape_h = '{8, 4, 4, 8, 8, 4, 4, 4, 4};
+      others = '{'{3, 4}, '{5, 6}, '{7, 8}};
+      foreach (tags[s])
+        tags[s] = new_tag();
+      motion = cu_motion(x, y, 8, 8);
+      record.tag = tags[0];
+      record.first_request = -1;
+      record.last_request = -1;
+      record.written = motion;
+
+      // Four merge requests and one AMVP request for each AMVP shape
+      for (int a = 0; a < 3; a++) begin
+        push_shape_merge(tags[a], shape_x[a], shape_y[a], shape_w[a], shape_h[a], need_wb, record);
+        beat = item({128'b0, cu_request(3, tags[a], shape_x[a], shape_y[a], shape_w[a], shape_h[a])});
+        beat.need_wb = need_wb;
+        amvp_index[a] = push_cu(beat);
+        if (repeat_behind)
+          push_shape_merge(tags[a], shape_x[a], shape_y[a], shape_w[a], shape_h[a], need_wb, record);
+        foreach (others[a][k])
+          push_shape_merge(tags[others[a][k]], shape_x[others[a][k]], shape_y[others[a][k]], shape_w[others[a][k]],
+                           shape_h[others[a][k]], need_wb, record);
+        if (!repeat_behind)
+          push_shape_merge(tags[a], shape_x[a], shape_y[a], shape_w[a], shape_h[a], need_wb, record);
+      end
+
+      // Hypotheses of the AMVP shapes, each after its request
+      for (int a = 0; a < 3; a++)
+        push_hypotheses(tags[a], hypotheses, motion, amvp_index[a] + 1);
+      record.amvp = amvp_index[0];
+
+      // Write-back of the 32 x 32 CU
+      beat = item('0);
+      beat.data[95:92] = 4'd2;
+      beat.data[9:0] = x;
+      beat.data[19:10] = y;
+      beat.data[24:20] = 5'd7;
+      beat.data[29:25] = 5'd7;
+      beat.need_cu = record.first_request + 1;
+      record.header = push_wb(beat);
+      beat = item({96'b0, motion});
+      beat.need_cu = record.last_request + 1;
+      record.motion = push_wb(beat);
+      records.push_back(record);
+      for (int j = y; j < y + 8; j++)
+        for (int i = x; i < x + 8; i++)
+          written[j * 1024 + i] = motion;
+      recent.push_back(motion);
+      if (recent.size() > 6)
+        void'(recent.pop_front());
+    endfunction
+
+    // One picture of one CTU row, each CTU coded as sixteen 32 x 32 CUs in z-order
+    function void push_shape_row(picture_t p, int hypotheses, bit repeat_behind);
+      int columns;
+      columns = (p.width + 127) / 128;
+      picture = p;
+      if (cu_count == 0 && wb_count == 0)
+        write_configuration(picture, 0);
+      else
+        write_configuration(picture, last_picture_start + 1, last_picture_cols);
+      if (!have_collocated_next)
+        push_collocated(0, 0, picture);
+      written.delete();
+      recent.delete();
+      shape_ctu_beats.delete();
+      for (int c = 0; c < columns; c++) begin
+        int start;
+        start = push_ctu_start(c, 0, c == 0, picture, c + 1 < columns, c + 1, 0, 0);
+        shape_ctu_beats.push_back(hyp_count);
+        for (int n = 0; n < 16; n++)
+          push_shape_cu(c * 32 + 8 * ((n & 1) | ((n >> 1) & 2)), 8 * (((n >> 1) & 1) | ((n >> 2) & 2)), hypotheses,
+                        repeat_behind, start + 1);
+      end
+      shape_ctu_beats.push_back(hyp_count);
+      have_collocated_next = 0;
+    endfunction
+
   endclass
 
 endpackage
