@@ -268,7 +268,36 @@ Throughput
 
 An AMVP build issues one reference a cycle, so the 8 references of a CU (4 in each list) take 8 cycles, and the set is complete about 20 cycles after the AMVP request is accepted. There are two predictor sets and two request buffers, so the build of the next CU runs while the current CU's hypotheses are costed. A CU of 12 x ``LANES`` hypotheses keeps the lanes busy for 12 cycles, which hides the 8 cycles of the build. To keep the lanes busy, send the AMVP request of the next CU well ahead of its first hypothesis, for example as soon as the current CU's hypotheses start. Shorter CUs lower the hypothesis rate, and the testbench reports that rate in a second run.
 
-A CTU start still costs the merge issue a few cycles, and the workload has no spare merge slot to make them up. In the sustained workload the requests of a new CTU follow its CTU-start beat, which follows the motion beat of the last CU of the CTU before. The first request is held for one cycle after the CTU start leaves the write-back queue (see `Merge path`_). The AMVP requests of the first two CUs are issued two cycles apart, and one on the CTU's top row, away from its left edge, waits for the above-row load. The workload sends the first CU's AMVP request after the CTU start and not a CU ahead, so its hypotheses wait for its build once the merge issue has lost its lead over the hypotheses. The run record *Context costs ahead of the requests* in runs/ gives the cycles that each CTU start cost.
+The figures depend on the request that follows each AMVP request on the CU stream. A merge request can be issued in the cycle after an AMVP request only when it takes a held collocated result, and otherwise it waits one more cycle (see `Merge path`_). The table gives the testbench figures of three request orders at ``LANES`` = 2. The sustained window of the shape traffic covers the CTUs between the first and the last of each picture. In every order merge requests are sent at full rate, two candidates are read from every list, no output is stalled and every collocated entry is written ahead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 22 12 12
+
+   * - Run
+     - Traffic
+     - Merge request right behind each AMVP request
+     - Hypothesis rate
+     - Merge interval (cycles)
+   * - ``+test=workload``
+     - Sustained workload. CUs of 48 or 60 hypotheses, each with 8 to 10 identical merge requests (the same ``x``, ``y``, ``w`` and ``h``), with the AMVP request of each CU sent one CU ahead, between the merge requests of the CU before.
+     - A merge request of the CU whose AMVP request came before, whose result is still held
+     - 99.4%
+     - 3.01
+   * - ``+test=shapes``, first picture
+     - Shape traffic. A picture of one CTU row, each CTU coded as sixteen 32 x 32 CUs in z-order. Each CU has AMVP requests for itself and for its two 32 x 16 halves, with 12 x ``LANES`` hypotheses each, and twelve merge requests: one for each 16 x 32 and 16 x 16 shape and two for each AMVP shape. Each AMVP request is sent right after a merge request of its own shape, and the requests of each CTU follow its CTU-start beat and snapshot.
+     - A merge request of another CU shape
+     - 91.9%
+     - 3.27
+   * - ``+test=shapes``, second picture
+     - The same traffic, with the second merge request of each AMVP shape sent right behind its AMVP request.
+     - A merge request identical to the one before the AMVP request
+     - 99.5%
+     - 3.02
+
+In the shape traffic the AMVP request takes the collocated result of the merge request just ahead of it, and the merge request of another shape behind it must read. Every AMVP request therefore costs the merge issue one cycle, so four merge requests and one AMVP request take 13 cycles in place of 12. The AMVP requests then come no faster than the merges, and the 12 cycles of hypotheses of each AMVP request take 13, because the hypotheses wait for their predictor sets. The figures of the sustained workload therefore hold only where the merge request right behind each AMVP request takes a held collocated result, as in the sustained workload and in the second picture. *Jird-MVRE interface*, section *CU requests*, states this order. The testbench prints the figures of the shape traffic as ``shapes_hypothesis_rate_pct``, ``shapes_merge_interval_cycles``, ``shapes_repeat_hypothesis_rate_pct`` and ``shapes_repeat_merge_interval_cycles``. The testbench cannot set ``LANES``, so a build of it at ``LANES`` = 4 was made outside the sign-off runs. It gives 91.9% and 3.26 cycles for the first picture and 99.5% and 3.02 cycles for the second.
+
+In the sustained workload a CTU start still costs the merge issue a few cycles, and the workload has no spare merge slot to make them up. The requests of a new CTU follow its CTU-start beat, which follows the motion beat of the last CU of the CTU before. The first request is held for one cycle after the CTU start leaves the write-back queue (see `Merge path`_). The AMVP requests of the first two CUs are issued two cycles apart, and one on the CTU's top row, away from its left edge, waits for the above-row load. The workload sends the first CU's AMVP request after the CTU start and not a CU ahead, so its hypotheses wait for its build once the merge issue has lost its lead over the hypotheses. The run record *Context costs ahead of the requests* in runs/ gives the cycles that each CTU start cost.
 
 A merge list of up to six candidates takes three cycles of the candidate store's write port, which writes two candidates a cycle. Each merge takes a free list buffer of the candidate store when it is issued (42 buffers of three pairs for 32 slots), and the slot then points to it. A read keeps the buffer that its slot pointed to when the read was queued, so a later merge of the same slot never waits for the read and never changes what it sends. A read may start while its list is still being written and takes each candidate once its pair is written.
 
