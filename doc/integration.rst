@@ -247,13 +247,13 @@ Both resets are active low and asserted asynchronously. Each is released through
 
    * - Reset
      - Minimum low time
-     - First beat accepted
+     - First beat taken, at the earliest
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles and 5 ``ring_clk`` cycles, whichever is longer
-     - Four ``core_clk`` edges after release, at the earliest
+     - ``hyp_data`` at the fifth ``core_clk`` edge after the pin rises, and ``cu_data``, ``wb_data`` and ``col_data`` at the sixth
    * - ``ring_rst_n``
      - 5 ``ring_clk`` cycles and 8 ``core_clk`` cycles, whichever is longer
-     - Four ``ring_clk`` edges after release, at the earliest
+     - ``ring_in_data`` at the fifth ``ring_clk`` edge after the pin rises
 
 While the core domain is in reset every valid and ready of the core interfaces is low, and the ring node answers every request with an error. *Jird-MVRE interface*, section *Resets*, gives what each reset clears. Both reset pins reach only the clear pins of their synchronizers. They are bounded to one period of their own clock and have no hold check, and the timing models give them setup arcs only.
 

@@ -170,7 +170,7 @@ A hypothesis beat carries four slots. Slot ``n`` is ``hyp_data[48*n+47:48*n]`` a
      - ``valid``
      - The slot holds a hypothesis
 
-Each valid slot is costed against the predictor set of its tag and gives one result in a rate record. A beat with no valid slot is accepted and gives no record. The AMVP request of a CU must be accepted before its first hypothesis is sent. A hypothesis whose tag matches a predictor set that is complete is costed at once. One whose tag matches a set that is being built, or an AMVP request that has been accepted but not yet started, waits with its beat until the set is complete. One whose tag matches neither is not held: it gets a result with the error flag set, and the error count in the status register is raised. The ``last`` flag releases the predictor set after the hypothesis has been costed. A beat is accepted whole, so a beat that has to wait for one slot holds back all four.
+Each valid slot is costed against the predictor set of its tag and gives one result in a rate record. A beat with no valid slot is accepted and gives no record. The AMVP request of a CU must be accepted before its first hypothesis is sent. A new AMVP request may reuse a tag before the last hypothesis of the tag's previous CU has been sent, and the hypotheses of that tag then take the sets in the order of their AMVP requests. A hypothesis whose tag matches a predictor set that is complete is costed at once. One whose tag matches a set that is being built, or an AMVP request that has been accepted but not yet started, waits with its beat until the set is complete. One whose tag matches neither is not held: it gets a result with the error flag set, and the error count in the status register is raised. The ``last`` flag releases the predictor set after the hypothesis has been costed. A hypothesis of that tag in a later beat, with no new AMVP request of the tag, gets an error result. A beat is accepted whole, so a beat that has to wait for one slot holds back all four.
 
 The block holds two predictor sets, so mode decision must keep to three rules, or both streams can stop. Hypotheses of CUs are sent in the order of their AMVP requests. A beat carries hypotheses of at most two CUs. Every AMVP request is followed by at least one hypothesis of its CU, the last of them with ``last`` set.
 
@@ -179,7 +179,7 @@ The rate of a hypothesis is the cost in 1/32 bit of ``general_merge_flag`` = 0, 
 CU requests
 -----------
 
-Bits [63:60] of a CU beat give its kind. Positions and sizes are in units of 4 luma samples, so ``x`` runs from 0 to 959 and ``y`` from 0 to 539 in a 3840 x 2160 picture. A CU lies inside one 128 x 128 CTU.
+Bits [63:60] of a CU beat give its kind. Positions and sizes are in units of 4 luma samples, so ``x`` runs from 0 to 959 and ``y`` from 0 to 539 in a 3840 x 2160 picture. A CU lies inside one 128 x 128 CTU, and any ``w`` and ``h`` that keep it inside its CTU are accepted.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ A context snapshot holds the CABAC state of eight contexts at the start of a CTU
 
 Every request is served with the snapshot completed most recently before it on the CU stream, and with the active configuration left by the write-backs accepted before it. A hypothesis is costed with the costs and the AMVR enable that its AMVP request was served with. Until the first snapshot after a core reset every bin costs 32 (one bit). A context bin of value ``b`` with probability ``p`` of a 1 costs ``T[min(q >> 9, 63)]``, where ``q`` is ``p`` for ``b`` = 1 and ``32768 - p`` for ``b`` = 0, and ``T[i] = round(-32 log2((i + 0.5) / 64))``. A bypass bin costs 32.
 
-A merge request builds the regular merge list of the CU, writes it to candidate-store slot ``tag`` and returns the cost of each merge index in a rate record. An AMVP request builds the predictor sources for all four references of both lists, one reference a cycle, with the POCs of the active set. The hypotheses of the CU with that tag are costed against them. The reference counts of ``CONTROL`` bound only the temporal and zero merge candidates. A read request sends, in index order, one candidate beat for each bit set in ``mask`` whose index is below the size of the list in ``slot``. A slot that has held no list since core reset has size 0.
+A merge request builds the regular merge list of the CU, writes it to candidate-store slot ``tag`` and returns the cost of each merge index in a rate record. An AMVP request builds the predictor sources for all four references of both lists, one reference a cycle, with the POCs of the active set. The hypotheses of the CU with that tag are costed against them. The reference counts of ``CONTROL`` bound only the temporal and zero merge candidates. A read request sends, in index order, one candidate beat for each bit set in ``mask`` whose index is below the size of the list in ``slot``. A slot that has held no list since core reset has size 0. Reads are answered in the order in which they are accepted, and the beats of two reads never interleave.
 
 The CU queue holds three beats. ``cu_ready`` also falls while four accepted AMVP requests are waiting for a predictor set. Up to eight read requests can wait inside the block for their lists or for ``cand_ready``, and three candidate beats wait at the port.
 
@@ -344,7 +344,9 @@ The write-back stream carries every change of motion state. Bits [95:92] of a he
 
 A CU header is always followed by one motion beat, which is the whole 96-bit motion info of the CU. The write-back of a CU takes effect when its motion beat is accepted. A CU header alone changes nothing, and the motion beat is never read as a header.
 
-The CTU-start beat of a CTU is sent before the write-backs of its CUs and before the requests of its CUs that must see it. Every request of a CU is sent before the write-back of that CU and of any CU that overlaps it, because the neighbor stores keep only the latest motion of each row and column. For the same reason, a request of a CU on the top row of a CTU is sent before the write-back of any CU of that CTU that reaches the CTU's bottom row in the column of its B1 or B0 neighbor (``x`` + ``w`` - 1 or ``x`` + ``w``), because that write-back replaces the above row of the column in the line buffer. Traffic in coding order, with the requests of each CU sent before its write-back, meets both rules. It swaps the collocated buffers, loads the above-left store for the new CTU and, at the first CTU of a row, empties the history table. At the first CTU of a picture it also copies the pending configuration into the active set. It takes effect only once the next collocated buffer holds all 256 entries. Until then the block holds it, and the write-back beats behind it and every request accepted after it wait inside the block, so ``wb_ready`` never depends on the beat presented. A CTU-start beat can therefore be accepted before the collocated entries of its CTU have all arrived.
+The write-backs of the CUs of a CTU are sent in coding order. Every request of a CU is sent before the write-back of that CU and of any CU that overlaps it, because the neighbor stores keep only the latest motion of each row and column. For the same reason, a request of a CU on the top row of a CTU is sent before the write-back of any CU of that CTU that reaches the CTU's bottom row in the column of its B1 or B0 neighbor (``x`` + ``w`` - 1 or ``x`` + ``w``), because that write-back replaces the above row of the column in the line buffer. Traffic in coding order, with the requests of each CU sent before its write-back, meets these rules.
+
+The CTU-start beat of a CTU is sent before the write-backs and the requests of its CUs. It swaps the collocated buffers, loads the above-left store for the new CTU and, at the first CTU of a row, empties the history table. At the first CTU of a picture it also copies the pending configuration into the active set. It takes effect only once the next collocated buffer holds all 256 entries. Until then the block holds it, and the write-back beats behind it and every request accepted after it wait inside the block, so ``wb_ready`` never depends on the beat presented. A CTU-start beat can therefore be accepted before the collocated entries of its CTU have all arrived.
 
 The block holds up to four write-back beats. ``wb_ready`` is registered from the number of beats held and the beat accepted, without the beat leaving. It is low in the cycle after the fourth beat is accepted and rises two cycles after a beat leaves a full queue, so a held CTU start and the three beats behind it stop the stream. A header and an illegal beat leave as soon as they reach the head of the queue. A motion beat or a CTU start leaves once every request accepted before it has been issued.
 
@@ -371,12 +373,12 @@ Each collocated beat writes one entry of the buffer for the next CTU, the CTU th
      - reserved
      - 
 
-The fetch unit sends all 256 entries of every CTU, in any order but with the left column (indices 0 to 15) first, and marks as unused the entries that lie outside the picture or that have no collocated picture to come from. The first entries after a core reset fill the buffer for the first CTU. Once all 256 entries of the next buffer are written, ``col_ready`` stays low until the CTU-start beat swaps the buffers. While 255 distinct entries have been taken, ``col_ready`` also falls for one cycle after each further beat, until the block has checked whether that beat was a new entry. An entry written twice keeps the later value. A request whose C0 and C1 are those of one of the last two requests that read the buffers since the last CTU start takes that read's data instead of reading again, so it can see the earlier value of a next-buffer entry that was written again in between. Send a changed entry before the first request that reads it.
+The fetch unit sends all 256 entries of every CTU in any order, except that the sixteen entries of the left column (indices 0 to 15) come before any other index. It marks as unused the entries that lie outside the picture or that have no collocated picture to come from. The first entries after a core reset fill the buffer for the first CTU. Once all 256 entries of the next buffer are written, ``col_ready`` stays low until the CTU-start beat swaps the buffers. While 255 distinct entries have been taken, ``col_ready`` also falls for one cycle after each further beat, until the block has checked whether that beat was a new entry. Any entry may be sent again later, and an entry written twice keeps the later value. A request whose C0 and C1 are those of one of the last two requests that read the buffers since the last CTU start takes that read's data instead of reading again, so it can see the earlier value of a next-buffer entry that was written again in between. Send a changed entry before the first request that reads it.
 
 Register ring
 -------------
 
-The register ring carries packets of three 16-bit flits: a header, the low half of the data and the high half. The header holds the kind in [15:14], an error flag in [13], the node number in [12:8] and the register address in [7:0].
+The register ring carries packets of three 16-bit flits: a header, the low half of the data and the high half. The header holds the kind in [15:14], an error flag in [13], the node number in [12:8] and the register address in [7:0]. The data flits of a read request are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +398,7 @@ The node number of the block is the parameter ``NODE`` (default 0). A request wi
 
 All registers are 32 bits wide and live in the core domain. Writes go into the pending set. The first-CTU-of-picture beat copies the whole pending set into the active set, which the builders use.
 
-Every request taken off the ring is performed exactly once in the core domain, in one core cycle between the arrival of its last flit and the start of its response. A first-CTU-of-picture copy in any later cycle therefore takes the written value and leaves ``STATUS`` bit 0 set, so software can read the active set and ``STATUS`` to learn whether the copy saw its write.
+Unless a reset meets it, every request taken off the ring is performed exactly once in the core domain, in one core cycle between the arrival of its last flit and the start of its response. A first-CTU-of-picture copy in any later cycle therefore takes the written value and leaves ``STATUS`` bit 0 set, so software can read the active set and ``STATUS`` to learn whether the copy saw its write.
 
 .. list-table::
    :header-rows: 1
@@ -464,14 +466,20 @@ The merge list is built in this order until it holds the maximum number of candi
 #. B1, A1 (unless equal to B1), B0 (unless equal to B1), A0 (unless equal to A1), and B2 (unless equal to A1 or B1, and only while the list holds fewer than four).
 #. The temporal candidate, when temporal candidates are enabled.
 #. History entries from the most recent, while the list holds fewer than the maximum minus one. The two most recent are skipped when they equal A1 or B1.
-#. The pairwise average of candidates 0 and 1, when the list holds at least two. For each list used by both, the MV is ``(s + 1 - (s >= 0)) >> 1`` of the sum ``s`` of their MVs, and the reference index is candidate 0's. A list used by one of them takes that one's MV and reference. Weight and filter index are zero.
+#. The pairwise average of candidates 0 and 1, when the list holds at least two. For each list used by both, the MV is ``(s + 1 - (s >= 0)) >> 1`` of the sum ``s`` of their MVs, and the reference index is candidate 0's. A list used by one of them takes that one's MV and reference. The weight index is zero, and the filter index is that of candidates 0 and 1 when the two agree, else zero.
 #. Zero candidates with reference index 0, 1, and so on, up to the number of references (the smaller of the two list counts in a B picture), then 0 again. A B picture's zero candidates use both lists.
 
 Spatial and history candidates keep their weight and filter index. Temporal candidates have them zero.
 
-The temporal candidate is taken from the collocated block at C0, the 8 x 8 block that covers (``x``+``w``, ``y``+``h``), when that position lies in the picture and in the same CTU row, and its motion uses a list. Otherwise it is taken from C1, the block that covers the center (``x``+``w``/2, ``y``+``h``/2). A block is read from the buffer of its own CTU, current or next, and a block in neither is unavailable. For each list X of the current picture (list 1 only in a B picture), the target is reference 0 of list X. The collocated MV is taken from its list 0 if only that is used, from list 1 if only that is used, and otherwise from list X when no reference of the current picture follows it in output order, else from list ``collocated_from_l0``. With ``td`` and ``tb`` the POC distances of the collocated and the current prediction, both clipped to -128 to 127, the MV is used as it is when ``td`` equals ``tb``, and otherwise scaled by ``tx = (16384 + (|td| >> 1)) / td``, ``f = Clip3(-4096, 4095, (tb * tx + 32) >> 6)`` and ``mv = Clip3(-131072, 131071, Sign(f * mv) * ((|f * mv| + 127) >> 8))``.
+A CU of 32 luma samples or fewer (``w`` x ``h`` at most 2 in 4-sample units, such as 4 x 8 and 8 x 4) has no temporal candidate, in the merge list or in AMVP. For a larger CU the temporal candidate is taken from the collocated block at C0, the 8 x 8 block that covers (``x``+``w``, ``y``+``h``), when that position lies in the picture and in the same CTU row, and its motion uses a list. Otherwise it is taken from C1, the block that covers the center (``x``+``w``/2, ``y``+``h``/2). A block is read from the buffer of its own CTU, current or next, and a block in neither is unavailable. For each list X of the current picture (list 1 only in a B picture), the target is reference 0 of list X. The collocated MV is taken from its list 0 if only that is used, from list 1 if only that is used, and otherwise from list X when no reference of the current picture within the list counts of ``CONTROL`` follows the current picture in output order, else from list ``collocated_from_l0``. Every collocated MV is compressed as in H.266, 8.5.2.15, to a 6-bit mantissa and a 4-bit exponent per component, before it is used. The block compresses both MVs of an entry as it takes the entry in, so the fetch unit sends them as they were coded. The compression rounds a component of 130048 to 131071 up to 131072, which does not fit the 18-bit field, so the block clips it to 131071. This is a deviation from H.266. With ``td`` and ``tb`` the POC distances of the collocated and the current prediction, both clipped to -128 to 127, the compressed MV is used as it is when ``td`` equals ``tb``, and otherwise scaled by ``tx = (16384 + (|td| >> 1)) / td``, ``f = Clip3(-4096, 4095, (tb * tx + 32) >> 6)`` and ``mv = Clip3(-131072, 131071, Sign(f * mv) * ((|f * mv| + 127) >> 8))``.
 
-The AMVP sources of reference ``r`` of list X are A, the first of A0 and A1 whose list X or, failing that, other list refers to the same POC as the target, and B, the first such of B0, B1 and B2, each with its MV as it is, and then the first two of the temporal candidate (scaled to the target as above), the history entries from the most recent that refer to the same POC in list X or, failing that, the other list, and the zero MV, which fills what is left. For each precision, both sources A and B are rounded, B is dropped when it equals A, and the list is filled up to two from the rounded fill sources in order.
+The AMVP sources of reference ``r`` of list X are A, the first of A0 and A1 whose list X or, failing that, other list refers to the same POC as the target, and B, the first such of B0, B1 and B2, each with its MV as it is. Two fill sources follow, which are the first two MVs of this sequence:
+
+#. The temporal candidate, when temporal candidates are enabled, scaled to the target as above.
+#. The history MVs, from at most four entries taken oldest first (the four oldest when the table holds five). Each entry gives its list X MV and then its other-list MV, each when that list refers to the same POC as the target. Note that the merge list takes the history newest first.
+#. The zero MV, which fills what is left.
+
+For each precision, both sources A and B are rounded, B is dropped when it equals A, and the list is filled up to two from the rounded fill sources in order.
 
 The MV and the predictor are rounded to a precision of shift ``s`` (2 quarter, 3 half, 4 integer, 6 four-sample) as ``((v + (1 << (s - 1)) - (v >= 0)) >> s) << s``. The MVD in units of the precision is ``(mv - predictor) >> s``. Each component ``d`` costs context 2 for ``d`` != 0, and when it is not zero, context 3 for ``|d|`` > 1, the sign as a bypass bin and, for ``|d|`` > 1, ``2 floor(log2 |d|)`` bypass bins of the first-order exp-Golomb code. With AMVR enabled and a non-zero MVD, the precision costs ``amvr_flag`` (context 5) and for the coarser precisions ``amvr_precision_idx`` (contexts 6 and 7: half "0", integer "10", four-sample "11"). A coarser precision whose MVD is zero is not allowed, because the decoder would infer quarter precision. With AMVR disabled only quarter precision is costed.
 
@@ -510,12 +518,14 @@ The four input streams are ordered against one another by one rule. A CU request
    * - Request, then a write-back of its above row accepted after it, while an earlier write-back of that row is not yet in the line buffer
      - The request takes its B1 and B0 from the earlier write-back and never from the later one.
    * - Core reset and neighbors written before it
-     - After the reset every spatial neighbor is unavailable until it is written again, also for a request ahead of the first CTU start.
+     - After the reset every spatial neighbor is unavailable until it is written again.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer and two more register stages in its own domain. The synchronizer is cleared at once. Its output, together with a copy of the last stage, holds the domain's port handshakes low from the assertion of the reset pin until the domain's reset falls, whatever state the domain's flops powered up in. The logic itself is cleared on the clock edges that follow.
+Each reset is asserted asynchronously and released through a synchronizer and two more register stages in its own domain. Every valid and ready that the block drives changes only at an edge of its port's clock, also when a reset pin falls between two edges.
+
+When a reset pin falls, the ports of its domain close at the first edge of their clock after the fall and stay closed until the domain's reset ends. A beat still moves at that edge, but one that the block takes in there is lost with the rest of the domain's state, because the domain's logic enters reset at the second edge. From power-up, the handshake outputs of a domain are unknown until the first edge of its clock with the reset pin low, and they are low from that edge until the reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -528,6 +538,21 @@ Each reset is asserted asynchronously and released through a synchronizer and tw
      - Every core-domain register: the streams in flight, the predictor and cost sets, the costs of the last first snapshot beat, the history table, the neighbor and collocated written bits, the candidate list sizes, the configuration and the status. SRAM contents are kept, but none is read before it is written again.
    * - ``ring_rst_n``
      - 5 ``ring_clk`` cycles and 8 ``core_clk`` cycles, whichever is longer
-     - The ring node and the ring side of the crossing. A request half sent to the core domain is dropped, and the core domain finishes its side of the handshake on its own.
+     - The ring node and the ring side of the crossing. A request that the ring reset meets gets no response, and a write may or may not have taken effect. The core domain finishes its side of the handshake on its own.
 
-While the core domain is in reset, ``hyp_ready``, ``cu_ready``, ``wb_ready``, ``col_ready``, ``rate_valid`` and ``cand_valid`` are low, and the ring node answers every request with an error. While the ring domain is in reset, ``ring_in_ready`` and ``ring_out_valid`` are low. Each port accepts its first beat in the first cycle after its reset has taken effect and been released, at the earliest four ``core_clk`` (or ``ring_clk``) edges after the reset pin rises.
+While the core domain is in reset, ``hyp_ready``, ``cu_ready``, ``wb_ready``, ``col_ready``, ``rate_valid`` and ``cand_valid`` are low, and the ring node answers every request with an error. While the ring domain is in reset, ``ring_in_ready`` and ``ring_out_valid`` are low. While the core domain is in reset, mode decision may withdraw the beats that it offers, and after the reset it starts the write-back stream with a CU header or a CTU-start beat.
+
+Count the first edge of the domain's clock after the reset pin rises as edge 1. A beat offered from before the release is taken at these edges at the earliest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - First beat taken
+   * - ``hyp_data``
+     - ``core_clk`` edge 5
+   * - ``cu_data``, ``wb_data``, ``col_data``
+     - ``core_clk`` edge 6, because ``cu_ready``, ``wb_ready`` and ``col_ready`` are registered and reset low
+   * - ``ring_in_data``
+     - ``ring_clk`` edge 5
+

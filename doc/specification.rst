@@ -75,7 +75,7 @@ Pipeline
 Merge path
 ~~~~~~~~~~
 
-A merge request must give its rate record at most 14 cycles after it is accepted, without contention. The rate record does not wait for the list. Every list is filled to the maximum size with zero candidates, so the merge index costs depend only on that size and on the context snapshot, and ``merge_cost`` forms them as soon as the request is issued. ``rate_valid`` rises 6 cycles after the request is accepted. The list itself is complete in the candidate store 12 cycles after the request is accepted, and a read of that slot waits for it.
+A merge request must give its rate record at most 14 cycles after it is accepted, without contention. The rate record does not wait for the list. Every list is filled to the maximum size with zero candidates, so the merge index costs depend only on that size and on the context snapshot, and ``merge_cost`` forms them as soon as the request is issued. ``rate_valid`` rises 6 cycles after the request is accepted, so the record can be taken at the sixth ``core_clk`` edge after the edge that accepts the request. The list itself is complete in the candidate store 12 cycles after the request is accepted, and a read of that slot waits for it.
 
 The table gives the stages read from the pipeline registers of ``cu_intake``, ``neighbor_store``, ``collocated_store``, ``merge_builder``, ``merge_cost`` and ``rate_output``, counted from the cycle in which the CU beat is accepted.
 
@@ -568,11 +568,15 @@ The builder sizes its segments for the slew limit at SS, so that the limit holds
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously. Each is released through a ``sync_cell`` in its own domain, whose two flops are the only ones in the block with an asynchronous clear. The synchronizer output passes two more plain flops, and only the output of the last one resets logic. Every valid and ready of the domain at the ports is masked by a copy of the last flop and also by the synchronizer output itself, which the reset pin clears at once, because the plain flops start at any value and would otherwise let the ports follow arbitrary state for two edges after power-up. The copy (``hold_stage``) loads the same value as the last flop and drives nothing but the mask, so the mask does not pass through the buffer tree that carries the reset to the whole domain. Both registers carry the ``keep`` attribute, because synthesis merges equal registers. The units leave their own port outputs unmasked, so this is the only reset term on a port's path. The logic uses synchronous resets because no ASAP7 scan flop has an asynchronous reset. The extra stages keep a reset pin that falls just before a clock edge from clearing part of a port, because no flop of the logic sees the reset until it is a clean, registered level.
+``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously. Each is released through a ``sync_cell`` in its own domain, whose two flops are the only ones in the block with an asynchronous clear. The synchronizer output passes two more plain flops, and only the output of the last one resets logic. The domain's reset therefore rises at the second clock edge after the pin falls and falls at the fourth edge after the pin rises. The logic uses synchronous resets because no ASAP7 scan flop has an asynchronous reset. The extra stages keep a reset pin that falls just before a clock edge from clearing part of a port, because no flop of the logic sees the reset until it is a clean, registered level.
+
+Every valid and ready of the domain at the ports is masked by two registers in ``reset_sync``. ``hold_first`` loads the inverted synchronizer output and ``hold_last`` loads the first plain stage. The mask rises at the first edge after the pin falls, one edge ahead of the domain's reset, and falls with the domain's reset at the release. Because it is taken from registers alone, each handshake changes only at an edge of its own clock, also when the pin falls between edges. A mask that the pin cleared at once could change a handshake inside the setup window of the neighbor's flops. Both registers start at any value at power-up, and the handshakes are unknown until the first edge with the pin low. They drive nothing but the mask, which therefore does not pass through the buffer tree that carries the reset to the whole domain. Every register of ``reset_sync`` carries the ``keep`` attribute, because synthesis merges equal registers. The units leave their own port outputs unmasked, so this is the only reset term on a port's path.
+
+The ring node takes the core reset through a ``sync_cell`` of its own, cleared by ``core_rst_n``, and two more plain ``ring_clk`` flops. The node therefore sees a core reset two ``ring_clk`` edges after its synchronizer does, and its state, request and answer registers all see it change at the same edge. The core reset's minimum of 5 ``ring_clk`` cycles covers that delay. A ring access that meets a core reset completes with an error response and changes nothing.
 
 The configuration sets in ``config_regs`` (pending and active, about 700 flops spread toward the units that read them) take the core reset through one more register of their own, so they enter and leave reset one cycle after the rest of the core domain. Neither set can change in that cycle, because a ring write first passes the request synchronizer and a picture start needs a write-back take, so the ports see no difference.
 
-The minimum low time of each reset, what it clears and the first cycle in which a port accepts a beat are given in *Jird-MVRE interface*, section *Resets*. Those lengths include the synchronizer, the two extra stages and the crossing that each reset must clear.
+The minimum low time of each reset, what it clears and the first edge at which each port can take a beat are given in *Jird-MVRE interface*, section *Resets*. Those lengths include the synchronizer, the two extra stages and the crossing that each reset must clear.
 
 Scan
 ----
