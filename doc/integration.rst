@@ -298,7 +298,7 @@ Every port is timed against the clock of its interface, with the budgets below c
      - ``core_clk``
      - 377.2 ps (40% of the period)
      - 377.2 ps (40% of the period)
-   * - ``scan_en``, ``scan_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``core_clk``
      - 377.2 ps
      - 377.2 ps
@@ -311,7 +311,7 @@ Every port is timed against the clock of its interface, with the budgets below c
      - 4 ns (40% of the period)
      - 4 ns
 
-In scan shift every data port of the core clock is held to 40% of the 10 ns period.
+In scan shift every data port of the core clock is held to 40% of the 10 ns period. ``scan_en`` and ``scan_mode`` are held at 0 in functional mode and have no budget there (see `Scan and test`_).
 
 Constraints for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,7 +339,7 @@ The committed constraints take the reference of their port budgets from ``at_mea
      - ``candidate_store/entry[164]$_DFF_P_/CLK``
      - 526.8, 403.9, 335.9
 
-In shift OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so only the 12,844 ungated registers of ``core_clk`` count there, and their mean arrival is 526.8 ps at SS (run 47).
+Run 47's shift constraints held ``scan_en`` at 1, and OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so only the 12,844 ungated registers of ``core_clk`` counted there, with a mean arrival of 526.8 ps at SS. The committed shift constraints leave ``scan_en`` free, so the gated registers are expected to count there as they do in functional mode, and the shift reference pin can differ from run 47's.
 
 A reference pin tracks the clock arrival at every corner, so the same file serves every corner. If the chip instead times the block through its timing model, the model's own arcs take the place of these constraints.
 
@@ -385,6 +385,13 @@ In functional operation tie ``scan_en`` and ``scan_mode`` low. In shift both clo
      - True
 
 The chains hold 28,519 scan flops in run 47, and the lengths change with every synthesis. The netlist of release 1.0 (run 44) has 28,420, with 1,886 flops in chains 0 to 4 and 1,885 in chains 5 to 14. In run 47 ``make check-scan-shift`` flushed all 16 chains of the final netlist with the lengths above, as in runs 44, 43 and 42. The synchronizer flops of the two resets are on no chain. Reset the block once through ``core_rst_n`` and ``ring_rst_n``, then hold both high for the whole test, so that those flops stay released while the rest is shifted.
+
+Sign-off times ``scan_en`` in the scan shift mode against both 10 ns shift clocks, with the same input budget as the scan inputs, 4 ns (40% of the shift period) after the clock's mean arrival at the registers, and a minimum delay of 0. In functional mode it is held at 0 and is not timed at the functional period. Drive it from the tester by these rules:
+
+- Change ``scan_en`` only with shift timing, never before a clock edge has reached the block's registers.
+- Let it settle at least one shift period (10 ns) before the next edge of either clock, a capture pulse included.
+
+No at-speed path from ``scan_en`` is timed, so a capture pulse at the functional period (943 ps) right after ``scan_en`` falls is not covered.
 
 Estimates on the typical SRAM views
 -----------------------------------
