@@ -46,7 +46,7 @@ sdc = ["constraints/shift.sdc"]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through sync_cell in their own domain; core_rst_n also clears the ring node's core-in-reset synchronizer"
+reason = "both resets are asserted asynchronously and released through sync_cell in their own domain; core_rst_n also clears the ring node's core-in-reset synchronizer, whose output passes two plain ring_clk stages before any logic reads it"
 
 [[crossing]]
 scheme = "other"
