@@ -1,7 +1,7 @@
 Jird-MVRE design review
 =======================
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the block's own hazards. Each row gives a failing case, its severity, the fix now in the specification or the reason for none, and the testbench case or run that covers it. Testbench cases are named by the test (``+test=NAME``) and the name that the testbench prints after ``CASE``. The table names the cover, and the runs in runs/ give the results. R16 to R20 come from a second reading of the plan. R21 onward were found while the specification was written against the RTL, the flow scripts and the first synthesis. R28 onward come from a review of the later pipeline changes: the registered issue, the write-back stamp, the delayed store write, line-queue forwarding, the collocated entry check, the queue depths and the gated neighbor store entries.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the block's own hazards. Each row gives a failing case, its severity, the fix now in the specification or the reason for none, and the testbench case or run that covers it. Testbench cases are named by the test (``+test=NAME``) and the name that the testbench prints after ``CASE``. The table names the cover, and the runs in runs/ give the results. R16 to R20 come from a second reading of the plan. R21 onward were found while the specification was written against the RTL, the flow scripts and the first synthesis. R28 onward come from a review of the later pipeline changes: the registered issue, the write-back stamp, the delayed store write, line-queue forwarding, the collocated entry check, the queue depths and the gated neighbor store entries. R45 to R52 were found after release 1.0, by working list cases against H.266, reset pins falling between clock edges, the scan constraints and mode decision's request order through the design.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - R16
      - A reset pin that falls just before a clock edge reaches synchronous-reset flops of one port in different cycles, so part of a port is cleared and part is not.
      - High
-     - Each synchronizer output passes two more plain flops, and only the last one resets logic. The port handshakes are masked by the last flop and also by the synchronizer output, which the reset pin clears at once, because the plain flops hold their power-up values for two edges. These cycles are part of the minimum reset length.
+     - Each synchronizer output passes two more plain flops, and only the last one resets logic. The port handshakes are masked by two registers that copy the first and last stages, so they change only at a clock edge (row R50). These cycles are part of the minimum reset length.
      - ``+test=reset``, cases ``core reset at minimum length, N ps before an edge, in traffic`` (N = 20, 200, 380, 560 and 740) and ``ring reset at minimum length in traffic``; gate-level simulation of the synthesized and final netlists from four start states (whole sign-off runs 27 and 30), which failed on run 23's netlist before the mask
    * - R17
      - The CTU-start beat waits for 256 written collocated entries. In the last CTU row of a 2160-line picture and in the first intra picture there is no collocated motion for many entries, and the stream hangs.
@@ -156,7 +156,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Each neighbor store entry, valid bit included, is clocked through its own gate, which opens only when a write-back writes the entry, and the valid bits have a synchronous reset. No write-back leaves during a core reset, so no gate opens and no valid bit is cleared. Picture P writes back an 8x8 CU at (0,0) with motion m, which sets left column rows 0 and 1 with column 1. The core is reset for 16 cycles. After it, the 256 collocated entries and the first-CTU-of-picture beat are sent, and then a merge request for the 8x8 CU at (2,0). Its A1 = (1,1) has not been written since the reset and must be unavailable, but row 1 still reads as valid with column 1, so m becomes candidate 0.
      - High
      - The RTL already behaves so, and the finding was a gap of the specification. Only the payload flops are behind the entry gates. The valid bits of both stores and of the corner register are on ``core_clk`` with the synchronous core reset. The specification implied otherwise and is corrected (*Neighbor stores*).
-     - ``+test=reset`` (both seeds), case ``R29 merge requests next to a CU written back before a core reset``, which asks both ahead of the first CTU start and behind it. The requests ahead of the first CTU start fail when the valid bits lose their reset (RTL copy outside the repository).
+     - ``+test=reset`` (both seeds), case ``R29 merge requests next to a CU written back before a core reset``, which asks both ahead of the first CTU start and behind it. The requests ahead of the first CTU start fail when the valid bits lose their reset (RTL copy outside the repository). The interface asks for the CTU start before every request of its CTU, so those requests are outside it and only probe the reset of the valid bits.
    * - R30
      - At ``LANES`` = 2 a CU of 24 hypotheses (12 x ``LANES``) takes 6 beats of 2 cycles, so full hypothesis rate needs one AMVP request every 12 cycles, and the merge target asks for 4 merge requests in the same 12 cycles. Requests issue at most every second cycle and merges at most every third, so an AMVP request between two merges (issued in cycles 7, 9 and 11) spaces them 4 cycles apart. The 5 requests need at least 3 + 3 + 3 + 2 + 2 = 13 cycles, which gives 3.25 cycles a merge list at full hypothesis rate, or 92% hypothesis rate at one merge every three cycles.
      - Medium
@@ -185,7 +185,7 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - R35
      - The port handshake mask is taken from ``core_reset_sync/stage[1]``, the synchronous reset of about 28,700 flops, and ``hyp_intake``, ``rate_output`` and ``ring_node`` also mask their port outputs with that reset. After placement the resizer's buffer tree puts the tap nine cells from the flop, and ``hyp_ready`` and ``rate_valid`` miss their output budgets by 70.4 and 62.4 ps (placed timing of run 30). This change was made after the RTL freeze, for that report.
      - Medium
-     - Fixed. ``reset_sync`` keeps a copy of the last reset stage (``hold_stage``), kept apart from ``stage[1]`` by a keep attribute, which drives only the port mask in both domains, and the units drive their port outputs straight from their registers. The ports behave as before (*Jird-MVRE interface*, *Resets*). Bench, coverage, the three mutant draws, synthesis, the size check and the four-state check were rerun (run record *Port reset mask off the reset tree*). Placed timing is rerun by the next placement.
+     - Fixed. ``reset_sync`` keeps register copies of its reset stages (``hold_first`` and ``hold_last``, row R50), kept apart from the stages by a keep attribute, which drive only the port mask in both domains, and the units drive their port outputs straight from their registers. The ports behave as before (*Jird-MVRE interface*, *Resets*). Bench, coverage, the three mutant draws, synthesis, the size check and the four-state check were rerun (run record *Port reset mask off the reset tree*). Placed timing is rerun by the next placement.
      - ``+test=reset``, the check of the port handshakes at the first three edges after each reset pin falls, which also kills the seed-3 mutant that holds ``col_ready``'s mask at 0
    * - R36
      - The sustained workload gives a hypothesis rate of 99.2% and a merge interval of 3.02 cycles. At each CTU start the snapshot at the head of the CU queue holds the requests about 11 cycles while ``context_cost`` converts eight contexts one a cycle. This change was made after the RTL freeze, for those failing goals, and reviewed independently (rows R37 to R40).
@@ -193,7 +193,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - ``context_cost`` converts the four contexts of each beat as the beat leaves the intake and loads the table with the second beat, and is always ready (*Jird-MVRE specification*, *Context costs*). The workload gives 99.4% and 3.01 cycles, so the goals are still missed (row R37).
      - ``FIGURE`` lines of ``+test=workload``, and ``+test=directed``, case ``snapshot right between two requests``
    * - R37
-     - After the change the workload still gives 99.4% and 3.01 cycles. Every lost merge cycle lies at the five CTU starts. The first request is offered when the CTU start leaves (``ctu_pop``) and is held, the first two AMVP requests issue two cycles apart, and one on the CTU's top row waits about 8 more cycles for the above-row load.
+     - After the change the workload still gives 99.4% and 3.01 cycles. In that workload every lost merge cycle lies at the five CTU starts (row R52 gives another request order). The first request is offered when the CTU start leaves (``ctu_pop``) and is held, the first two AMVP requests issue two cycles apart, and one on the CTU's top row waits about 8 more cycles for the above-row load.
      - Medium
      - Open. The causes lie in ``neighbor_store`` and ``amvp_builder``, not in ``context_cost``. This was the third attempt at the throughput goals (the merge side's second pass, row R30, and this change), and both goals stay in signoff/pending with their figures and causes (run record *Context costs ahead of the requests*).
      - ``FIGURE`` lines ``hypothesis_rate_pct`` and ``merge_interval_cycles`` of ``+test=workload``
@@ -232,5 +232,45 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Medium
      - The interface is corrected (*Jird-MVRE interface*, *Motion write-back*). It states this second ordering rule beside the rule for overlapping CUs and says that traffic in coding order meets both. The design is unchanged. Neither the bench nor any assertion checks that traffic obeys the rule, and the traffic of the existing tests was not checked against it.
      - No test. The draft case was run once and removed.
+   * - R45
+     - With temporal candidates on and td = tb, collocated entry 68 holds list 0 MV (1000, -1000). H.266, 8.5.2.12 passes the collocated MV through the compression of 8.5.2.15 (a 6-bit mantissa and a 4-bit exponent), so the decoder's temporal candidate is (1008, -992), and the block gave (1000, -1000). Every temporal merge candidate and AMVP source with a component of magnitude 32 or more could differ from the decoder's.
+     - High
+     - Fixed. ``collocated_store`` compresses both MVs of every entry in its intake queue, in the cycle after the entry arrives and before it is written to memory, so both builders read compressed motion. A component that rounds to 131072 is clipped to 131071 (*Jird-MVRE interface*, *Candidate lists*). The reference model does the same.
+     - ``+test=directed``, case ``temporal candidate from the stored collocated MV``; the random runs print how many collocated MVs the rounding changed and clipped
+   * - R46
+     - History entries (100,0), (200,0) and (300,0), oldest first, all list 0 reference 0, and an AMVP request with no spatial source. H.266, 8.5.2.8 takes the history oldest first and each entry's target-list MV and then its other-list MV, so the predictors are (100,0) and (200,0) and a hypothesis of (300,0) costs 448 with mvp 1. The block took the newest first and one MV an entry, and gave 128 with mvp 0.
+     - High
+     - Fixed. ``amvp_builder`` qualifies both MVs of each of the four oldest entries one stage ahead and registers one-hot picks of the first two, which the next stage reads from the request buffer. The merge list keeps the newest first.
+     - ``+test=directed``, case ``AMVP history sources oldest first``
+   * - R47
+     - With temporal candidates on, a merge request for a 4x8 CU got a temporal candidate at index 0. H.266, 8.5.2.11 gives no temporal candidate to a CU of 32 luma samples or fewer, in the merge list and in AMVP.
+     - High
+     - Fixed. ``cu_intake`` flags such a CU at issue, and ``collocated_store`` shows its result as unavailable to both builders. The held result stays for later requests with the same lookup.
+     - ``+test=directed``, case ``no temporal candidate for 4x8 and 8x4 CUs``, which also checks the AMVP rate of a 4x8 CU
+   * - R48
+     - Candidates 0 and 1 both have hpelIfIdx 1. H.266, 8.5.2.4 gives the pairwise candidate that index when the two agree, and the block gave 0, so motion compensation would use the wrong interpolation filter for that merge index.
+     - High
+     - Fixed. The pairwise candidate takes the AND of the two filter index bits, and its BCW index stays 0.
+     - ``+test=directed``, case ``pairwise candidate keeps a shared half-sample filter index``
+   * - R49
+     - The ring node waits for the core with its request high when ``core_rst_n`` falls just before a ``ring_clk`` edge. The synchronizer output, which the pin clears at once, reached the state, request and answer registers over paths of different delay, so the node could answer with stale data, keep its request high and stop the whole ring.
+     - High
+     - Fixed. The ring node passes the core-in-reset level through two plain ``ring_clk`` flops before any logic reads it, which the core reset's minimum of 5 ``ring_clk`` cycles covers (*Jird-MVRE specification*, *Resets*). No other synchronizer is cleared by the other domain's reset.
+     - ``scripts/check_reset_crossings`` (``make check-reset-crossings`` in ``make ci``), which fails on the RTL before the fix and with its ``--self-test`` copies
+   * - R50
+     - ``rate_valid`` and ``rate_ready`` are high and ``core_rst_n`` falls 20 ps before a ``core_clk`` edge. The port mask included the synchronizer output, which the pin clears at once, so ``rate_valid`` fell inside the setup window of mode decision's flops. Every valid and ready of both domains behaved so.
+     - Medium
+     - Fixed. The mask is the OR of two registers in ``reset_sync`` (``hold_first`` and ``hold_last``), so every handshake changes only at an edge of its own clock. It rises at the first edge after the pin falls, one edge ahead of the domain's reset (*Jird-MVRE interface*, *Resets*).
+     - The testbench's port edge monitor in every run, and ``+test=reset``, cases ``core reset alone at random phases, handshakes in flight`` and ``ring reset alone at random phases, handshakes in flight``
+   * - R51
+     - ``scan_en`` was held at 1 by case analysis in shift mode and at 0 in functional mode, so no sign-off mode timed its network to the SE pins and the clock gates' test enables.
+     - Low
+     - Fixed. The shift mode leaves ``scan_en`` free with the scan inputs' budget on both clocks, and holds only ``scan_mode``. *Jird-MVRE integration notes*, *Scan and test*, gives the tester rule.
+     - Sign-off's slack check in shift mode on the run that carries the change
+   * - R52
+     - Mode decision sends a merge request for each CU shape that it evaluates. When the merge request right behind an AMVP request is of another shape, it cannot take a held collocated result and waits one more cycle, so four merges and one AMVP request take 13 cycles.
+     - Medium
+     - Open. The specification (*Throughput*) gives the figures of both request orders, 91.9% and 3.27 cycles for this one, and the interface (*CU requests*) states the order that the sustained figures need. Both goals stay in signoff/pending.
+     - ``+test=shapes``, ``FIGURE`` lines ``shapes_hypothesis_rate_pct`` and ``shapes_merge_interval_cycles``
 
 Of the changes, these were also worked through and found sound: a write-back and a request in the same cycle and a request between a header and its motion beat under the stamp rule, the registered issue with its two- and three-cycle spacing (every hold check sees the effect of the previous issue), a write-back one cycle before and after a request against the delayed store write and the history delay, a core reset with stamps in flight, and the one-cycle fall of ``col_ready`` around the 255th and 256th entries, with duplicates and with the next CTU's entries behind them.

@@ -527,7 +527,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer and two more register stages in its own domain. Every valid and ready that the block drives changes only at an edge of its port's clock, also when a reset pin falls between two edges.
 
-When a reset pin falls, the ports of its domain close at the first edge of their clock after the fall and stay closed until the domain's reset ends. A beat still moves at that edge, but one that the block takes in there is lost with the rest of the domain's state, because the domain's logic enters reset at the second edge. From power-up, the handshake outputs of a domain are unknown until the first edge of its clock with the reset pin low, and they are low from that edge until the reset ends.
+When a reset pin falls, the ports of its domain close at the first edge of their clock after the fall and stay closed until the domain's reset ends. A beat still moves at that edge, but one that the block takes in there is lost with the rest of the domain's state, because the domain's reset rises at the second edge and clears the logic at the third. From power-up, the handshake outputs of a domain are unknown until the first edge of its clock with the reset pin low, and they are low from that edge until the reset ends.
 
 .. list-table::
    :header-rows: 1

@@ -38,7 +38,7 @@ The table gives the planned size of each unit at ``LANES`` = 4. These are estima
      - Line buffer control, left column store (32 x 96 bits), above-left store (64 x 96 bits), corner register, write-back port
      - 11,000
    * - ``collocated_store``
-     - Current and next CTU buffers with a written bit per entry of the next one, and the results of the last two reads
+     - Current and next CTU buffers with a written bit per entry of the next one, a three-entry intake queue that compresses the MVs of each entry in the cycle after it arrives, and the results of the last two reads
      - 1,000
    * - ``merge_builder``
      - Spatial, temporal, history, pairwise average and zero candidates, five-entry history table in flops
@@ -177,7 +177,7 @@ With ``rate_ready`` held low, merge requests fill the CU queue (3), the merge re
 Collocated results
 ~~~~~~~~~~~~~~~~~~
 
-The collocated store keeps the results of its last two reads, each with the lookup that produced it. A lookup is the pair of C0 and C1 indices, the buffer of each and whether each is read at all, so two requests with equal lookups read the same entries. A request whose lookup equals a held one reads nothing and takes that result in cycle 5. Any other request reads C0 and C1 in turn, and its result replaces the older of the two. The result holds the C0 motion, or the C1 motion when C0 is not available, in the 78 bits that the builders read.
+The collocated store keeps the results of its last two reads, each with the lookup that produced it. A lookup is the pair of C0 and C1 indices, the buffer of each and whether each is read at all, so two requests with equal lookups read the same entries. A request whose lookup equals a held one reads nothing and takes that result in cycle 5. Any other request reads C0 and C1 in turn, and its result replaces the older of the two. The result holds the C0 motion, or the C1 motion when C0 is not available, in the 78 bits that the builders read. A request of a CU of 32 luma samples or fewer sees the result as unavailable, so neither builder forms a temporal candidate for it, and the result is still held for later requests with the same lookup.
 
 In the sustained workload each CU's AMVP request is sent one CU ahead, between the merge requests of the CU before. The AMVP request reads, and every merge request of the CU finds its result still held, because only the AMVP request of the next CU has read since. That merge request can therefore follow the AMVP request in the next cycle, and the AMVP request costs the merges no cycle.
 
