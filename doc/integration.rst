@@ -388,8 +388,8 @@ The chains hold 28,519 scan flops in run 47, and the lengths change with every s
 
 Sign-off times ``scan_en`` in the scan shift mode against both 10 ns shift clocks, with the same input budget as the scan inputs, 4 ns (40% of the shift period) after the clock's mean arrival at the registers, and a minimum delay of 0. In functional mode it is held at 0 and is not timed at the functional period. Drive it from the tester by these rules:
 
-- Change ``scan_en`` only with shift timing, never before a clock edge has reached the block's registers.
-- Let it settle at least one shift period (10 ns) before the next edge of either clock, a capture pulse included.
+- Change ``scan_en`` only in the window that the scan inputs use, from the clock edge at the registers to 4 ns after it, with both clocks running at the shift period.
+- Give the first capture pulse after ``scan_en`` falls, and the first shift edge after it rises, at least one shift period after the change.
 
 No at-speed path from ``scan_en`` is timed, so a capture pulse at the functional period (943 ps) right after ``scan_en`` falls is not covered.
 
