@@ -2057,16 +2057,21 @@ module jird_mvre_tb;
     string name;
 
     // Collocated MV (1000,-1000) at equal POC distances, stored as (1008,-992)
+    // A second CU reads (130048,-100000) at the largest exponent, where the first component rounds beyond the field.
     name = "temporal candidate from the stored collocated MV";
     begin_case(name, baseline);
     foreach (entries[i])
       entries[i] = '0;
     entries[68] = uni(1000, -1000, 0);
+    entries[132] = uni(130048, -100000, 0);
     list_picture(list_settings(1, 128, 128), entries, start);
     void'(list_request(traffic.cu_request(2, 1, 0, 0, 8, 8), start + 1));
     void'(list_request(traffic.read_request(1, 8'hFF), start + 1));
+    void'(list_request(traffic.cu_request(2, 7, 8, 0, 8, 8), start + 1));
+    void'(list_request(traffic.read_request(7, 8'hFF), start + 1));
     wait_idle(name);
     expect_candidate(name, 1, 0, KIND_TEMPORAL, 1008, -992, 0, 0);
+    expect_candidate(name, 7, 0, KIND_TEMPORAL, 131071, -100352, 0, 0);
     list_case_end(name, baseline);
 
     // History entries, oldest (100,0), then (200,0) and (300,0), and no spatial source at (16,0)
