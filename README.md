@@ -66,15 +66,17 @@ Run 47 is one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 
 - Hold misses by 2.5 ps at SS, 0.5 ps at TT and 0.3 ps at FF, each on one scan input port whose first chain flop is clocked late behind a clock gate. Only the port's buffer, already RVT, lies on the path, so the last ECO session had nothing to slow. It stands in `signoff/pending` (`jird_mvre:slack`).
 - The IR check failed only on its pending row, under which nothing failed any more, and the row is removed.
 
-With the pending list of the commit that it ran at, run 47 reads SIGNOFF FAIL (failed: ir, slack; open: goals). With the IR row removed and the hold row added, a partial run of the slack and IR checks on the same database reads slack OPEN and IR PASS, so a whole run would read SIGNOFF OPEN. That is inferred, not measured in one run. The commits after 97d947e change records, documents, pending rows and one comment in `scripts/write_views.tcl`, and no flow input, so `make` on main takes every stage of run 47 as done. The project's own checks on run 47: scan shift (28,519 flops), four-state, GDS layers and SLVT share (0.35%) pass. The clock tree (skew 104.8 ps, insertion 626.5 ps at SS, 260 pins over 60 ps) and utilization after routing (59.9%) fail and are listed. `make views` on run 47 gives the same verdicts as on runs 44 and 46. `make check-floorplan` in `make ci` on commit daaa58c gives 52.2% placed utilization. The table above stays that of run 44, the release.
+With the pending list of the commit that it ran at, run 47 reads SIGNOFF FAIL (failed: ir, slack; open: goals). With the IR row removed and the hold row added, a partial run of the slack and IR checks on the same database reads slack OPEN and IR PASS, so a whole run would read SIGNOFF OPEN. That is inferred, not measured in one run. The project's own checks on run 47: scan shift (28,519 flops), four-state, GDS layers and SLVT share (0.35%) pass. The clock tree (skew 104.8 ps, insertion 626.5 ps at SS, 260 pins over 60 ps) and utilization after routing (59.9%) fail and are listed. `make views` on run 47 gives the same verdicts as on runs 44 and 46. `make check-floorplan` in `make ci` on commit daaa58c gives 52.2% placed utilization. The table above stays that of run 44, the release.
+
+A second RTL change after release 1.0 brings the candidate lists to H.266 and mends two reset crossings (review rows R45 to R50). Collocated MVs are compressed to a 6-bit mantissa and a 4-bit exponent as they are taken in, AMVP takes the history oldest first with both MVs of each entry, CUs of 32 luma samples or fewer get no temporal candidate, and the pairwise candidate keeps a common half-sample filter index. The port handshake mask of each domain and the ring node's view of the core reset are taken from registers, so they change only at a clock edge. The shift mode now times `scan_en` (review row R51). The bench has a directed case for each list rule, a port edge monitor and new reset cases, and a shape-traffic run (`test=shapes`) that measures the throughput for mode decision's request order (review row R52). `scripts/check_reset_crossings` checks the ring node's core-in-reset level. The bench, coverage and the default mutant draw pass on this RTL. The figures above are those of earlier RTL, and no layout of this RTL has been signed off at this commit.
 
 ## Test command
 
     make ci
 
-`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 24 minutes (1,456 s) from a clean clone of commit 0b1ecf7, with an empty HOME, while run 47's placement and clock tree ran beside it.
+`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then `make check-reset-crossings`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 24 minutes (1,456 s) from a clean clone of commit 0b1ecf7, with an empty HOME, while run 47's placement and clock tree ran beside it.
 
-Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make eco` (repair on the routed database with extracted parasitics, the whole design routed again from its guides, threshold swaps on the new routes for setup, then threshold swaps for the last hold and slew misses, `flow/eco_last.tcl`; `make do-eco` runs the first three sessions alone on the routed database in build/), `make final` (the routed ECO, then fill, final report and GDS; `ECO=0` skips the ECO; `make` alone builds this far), `make views` (the hand-off views in build/handoff, with their checks: GDS, abstract LEF, a Liberty model of each corner written in a session of its own, both netlists, SPEF and the constraints of each mode, runs/handoff_views.rst), `make pin-tables` (the pin tables of *Jird-MVRE integration notes* from the final DEF), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`, `make drc-map` (where the detailed router's violations lie, in 20 um bins) and `make density-map` (cell area by 20 um bin, on the database given as `DENSITY_ODB`). The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. Run 44 is one such `make signoff` from a clean clone, and its result, item by item, is in runs/closing_run.rst. Give `SIGNOFF_ARGS=--record` to renew runs/signoff.csv from the run.
+Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make eco` (repair on the routed database with extracted parasitics, the whole design routed again from its guides, threshold swaps on the new routes for setup, then threshold swaps for the last hold and slew misses, `flow/eco_last.tcl`; `make do-eco` runs the first three sessions alone on the routed database in build/), `make final` (the routed ECO, then fill, final report and GDS; `ECO=0` skips the ECO; `make` alone builds this far), `make views` (the hand-off views in build/handoff, with their checks: GDS, abstract LEF, a Liberty model of each corner written in a session of its own, both netlists, SPEF and the constraints of each mode, runs/handoff_views.rst), `make pin-tables` (the pin tables of *Jird-MVRE integration notes* from the final DEF), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`, `make drc-map` (where the detailed router's violations lie, in 20 um bins) and `make density-map` (cell area by 20 um bin, on the database given as `DENSITY_ODB`). The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`, and `check_reset_crossings` on the RTL), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. Run 44 is one such `make signoff` from a clean clone, and its result, item by item, is in runs/closing_run.rst. Give `SIGNOFF_ARGS=--record` to renew runs/signoff.csv from the run.
 
 ## Tools
 
@@ -85,6 +87,6 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 - Hold on the scan input ports: -2.5 ps at SS on run 47 (run 46: +1.1 ps). A hold buffer at those ports in the routed ECO, or chains that begin on a flop of the free register tree, is the fix, not tried.
 - Clock tree skew and insertion delay, 104.8 ps and 626.5 ps at SS on run 47. The builder pads the free register tree and the store slices with delay buffers to meet its own figure for the AMVP builder's gated subtree, which the tree that it writes does not reach, so the padded branches arrive 30 to 45 ps late (a probe at the tree stage, not merged). Six line-buffer clock buffers hang on one long register-tree net and give the worst clock slews.
 - Utilization after routing, 59.9% on run 47 against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement.
-- Throughput, 99.4% and 3.01 cycles after three attempts. Every lost cycle lies at the CTU starts, in the neighbor store's CTU-start hold and the AMVP above-row wait (review row R37).
+- Throughput, 99.4% and 3.01 cycles in the sustained workload (`test=workload`) after three attempts. Its CUs send identical merge requests, so the merge request behind each AMVP request takes a held collocated result, and its lost cycles lie at the CTU starts (review row R37). With a merge request of another CU shape behind each AMVP request, as mode decision sends them, every AMVP request costs the merge issue one cycle, and the shape traffic (`test=shapes`) gives 91.9% and 3.27 cycles (99.5% and 3.02 cycles with a second, identical merge request behind it; review row R52).
 - The Liberty models keep only the latest clock-to-output of each arc, so they read hold at the outputs better than the routed block. The M7 supply straps of the west, east and notch-west edges stand inside the die edge, and the IR drop with the straps fed only at their ends has not been measured (run 47: 2.64% fed along their whole length).
 - Gate-level simulation of run 32's netlists after its tree step (the older tree with `cts_balance.tcl`) fails, for a cause that is likely a simulation race and not shown (runs/first_layout.rst, *Runs 32 and 33*). The flow no longer builds that tree.
