@@ -430,3 +430,26 @@ As a control, the same miter with the inversion applied only to the motion write
    SBY  7:54:38 [entry_control] DONE (FAIL, rc=2)
 
 The two copies were taken from the RTL by hand and are not kept in the repository, so the proof must be made again when those lines change. Signoff's own proof did not decide the mutant within its time. The RTL was not changed.
+
+Candidate lists and reset crossings
+-----------------------------------
+
+The RTL change of review rows R45 to R50 was drawn three times on the integration commit 1276ecc and its parent c282768 (the same RTL):
+
+.. code-block:: text
+
+   signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants -j 8   (c282768's RTL, bench of 361e126)
+   PASS  coverage     3 of 3 items passed, 75 s
+   PASS  mutants      2 of 2 items passed, 312 s
+   signoff run signoff/jird_mvre.toml --only design,bench,mutants --seed 2 -j 3
+   PASS  mutants      2 of 2 items passed, 666 s
+           note: survivor 10 (all): rtl/collocated_store.sv:313: collocated_store.c0_entry inverted
+           note: survivor 101 (control): rtl/neighbor_store.sv:530: bit 1 of 'settle - 3'd1' stuck at 0
+   signoff run signoff/jird_mvre.toml --only design,bench,mutants --seed 3 -j 3
+   PASS  mutants      2 of 2 items passed, 595 s
+           note: survivor 15 (all): rtl/clock_gate.sv:9: ...g_slice[0].gate.clk inverted at pin CLK of neighbor_store.above_left_store.g_entry[44].g_used.g_slice[3].gate.icg
+           note: survivor 17 (all): rtl/candidate_output.sv:74: candidate_output.count_next[0] inverted in 'count_next <= 2'd1'
+
+The default draw caught 30 of 30 and 20 of 20. The second draw caught 29 of 30 and 19 of 20, with one control mutant proved equivalent, and the third 28 of 30 and 20 of 20, with one proved equivalent. Every draw passes its bars.
+
+Survivor 10 of the second draw is the ``c0_entry`` inversion proved equivalent above, but the lines of that proof now also carry the small-CU flag, so the proof was not made again and the survivor stands as argued, not proved. Survivor 101 is survivor 97 of the earlier seed-2 draws, argued above to change nothing at the ports. Survivors 15 and 17 of the third draw have neither a better test nor an argument yet, and are open. The same draws were not rerun on the bench of the later commits, which add list cases (ca1bfb2) and no RTL.
