@@ -51,7 +51,7 @@ The RTL is frozen at commit 7ca9828 with three later changes, each with its reas
 | Early sign-off on the placed database | PARTIAL is its best verdict | PARTIAL | `make early`; `make ci` |
 | Hand-off views | every view checked | GDS, abstract, netlists, SPEF and constraints pass their checks; the timing models fail their port check at every corner (listed) | `make views`, run 44 (runs/handoff_views.rst) |
 
-Figures that rest on the typical-only SRAM views are estimates. The run table is runs/runs.rst, and runs/signoff.csv holds the figures of run 46's `--record` (release 1.0 holds run 44's).
+Figures that rest on the typical-only SRAM views are estimates. The run table is runs/runs.rst, and runs/signoff.csv holds the figures of run 47's `--record` (release 1.0 holds run 44's).
 
 ## Since release 1.0
 
@@ -68,7 +68,9 @@ Run 47 is one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 
 
 With the pending list of the commit that it ran at, run 47 reads SIGNOFF FAIL (failed: ir, slack; open: goals). With the IR row removed and the hold row added, a partial run of the slack and IR checks on the same database reads slack OPEN and IR PASS, so a whole run would read SIGNOFF OPEN. That is inferred, not measured in one run. The project's own checks on run 47: scan shift (28,519 flops), four-state, GDS layers and SLVT share (0.35%) pass. The clock tree (skew 104.8 ps, insertion 626.5 ps at SS, 260 pins over 60 ps) and utilization after routing (59.9%) fail and are listed. `make views` on run 47 gives the same verdicts as on runs 44 and 46. `make check-floorplan` in `make ci` on commit daaa58c gives 52.2% placed utilization. The table above stays that of run 44, the release.
 
-A second RTL change after release 1.0 brings the candidate lists to H.266 and mends two reset crossings (review rows R45 to R50). Collocated MVs are compressed to a 6-bit mantissa and a 4-bit exponent as they are taken in, AMVP takes the history oldest first with both MVs of each entry, CUs of 32 luma samples or fewer get no temporal candidate, and the pairwise candidate keeps a common half-sample filter index. The port handshake mask of each domain and the ring node's view of the core reset are taken from registers, so they change only at a clock edge. The shift mode now times `scan_en` (review row R51). The bench has a directed case for each list rule, a port edge monitor and new reset cases, and a shape-traffic run (`test=shapes`) that measures the throughput for mode decision's request order (review row R52). `scripts/check_reset_crossings` checks the ring node's core-in-reset level. The bench, coverage and the default mutant draw pass on this RTL. The figures above are those of earlier RTL, and no layout of this RTL has been signed off at this commit.
+A second RTL change after release 1.0 brings the candidate lists to H.266 and mends two reset crossings (review rows R45 to R50). Collocated MVs are compressed to a 6-bit mantissa and a 4-bit exponent as they are taken in, AMVP takes the history oldest first with both MVs of each entry, CUs of 32 luma samples or fewer get no temporal candidate, and the pairwise candidate keeps a common half-sample filter index. The port handshake mask of each domain and the ring node's view of the core reset are taken from registers, so they change only at a clock edge. The shift mode now times `scan_en` (review row R51). The bench has a directed case for each list rule, a port edge monitor and new reset cases, and a shape-traffic run (`test=shapes`) that measures the throughput for mode decision's request order (review row R52). `scripts/check_reset_crossings` checks the ring node's core-in-reset level. The bench, coverage and the default mutant draw pass on this RTL. The table above is that of earlier RTL.
+
+Run 48 lays out this RTL: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit c282768 with an empty build folder, started at 08:38 UTC (runs/list_rules.rst). Global routing has no overflow, and detailed routing and the ECO's reroute end with 0 violations. In its sign-off run, which had not finished when this commit was made, these checks pass: lock, size, structure, design, bench (11 runs), equivalence, placement, coverage, mutants, the 22 gate-level runs, crossings, rtl, power, grid, parasitics, corners and DRC. Setup and hold are met at every corner in both modes, so the slack check failed only on its stale pending row for the scan-input hold misses of run 47, which is removed. The electrical check fails on 2 pins at 320.9 ps against the 320 ps slew limit at SS, which stand in `signoff/pending`. LVS, IR drop, clocks, routing and the goals had not reported, and the project's own checks had not run on run 48, so run 48 has no verdict here and `runs/signoff.csv` still holds run 47's record. The design is not signed off.
 
 ## Test command
 
