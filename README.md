@@ -89,6 +89,6 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 - Hold on the scan input ports: -2.5 ps at SS on run 47 (run 46: +1.1 ps). A hold buffer at those ports in the routed ECO, or chains that begin on a flop of the free register tree, is the fix, not tried.
 - Clock tree skew and insertion delay, 104.8 ps and 626.5 ps at SS on run 47. The builder pads the free register tree and the store slices with delay buffers to meet its own figure for the AMVP builder's gated subtree, which the tree that it writes does not reach, so the padded branches arrive 30 to 45 ps late (a probe at the tree stage, not merged). Six line-buffer clock buffers hang on one long register-tree net and give the worst clock slews.
 - Utilization after routing, 59.9% on run 47 against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement.
-- Throughput, 99.4% and 3.01 cycles in the sustained workload (`test=workload`) after three attempts. Its CUs send identical merge requests, so the merge request behind each AMVP request takes a held collocated result, and its lost cycles lie at the CTU starts (review row R37). With a merge request of another CU shape behind each AMVP request, as mode decision sends them, every AMVP request costs the merge issue one cycle, and the shape traffic (`test=shapes`) gives 91.9% and 3.27 cycles (99.5% and 3.02 cycles with a second, identical merge request behind it; review row R52).
+- Throughput, 99.4% and 3.01 cycles in the sustained workload (`test=workload`) after three attempts. Its CUs send identical merge requests, so the merge request behind each AMVP request takes a held collocated result, and its lost cycles lie at the CTU starts (review row R37). With a merge request of another CU shape behind each AMVP request, as mode decision sends them, every AMVP request costs the merge issue one cycle, and the shape traffic (`test=shapes`) gives 91.9% and 3.27 cycles (99.5% and 3.02 cycles with a second, identical merge request behind it; review row R52). These figures come from `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants` on commit 361e126, whose RTL is run 48's.
 - The Liberty models keep only the latest clock-to-output of each arc, so they read hold at the outputs better than the routed block. The M7 supply straps of the west, east and notch-west edges stand inside the die edge, and the IR drop with the straps fed only at their ends has not been measured (run 47: 2.64% fed along their whole length).
 - Gate-level simulation of run 32's netlists after its tree step (the older tree with `cts_balance.tcl`) fails, for a cause that is likely a simulation race and not shown (runs/first_layout.rst, *Runs 32 and 33*). The flow no longer builds that tree.
