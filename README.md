@@ -2,7 +2,7 @@
 
 Jird-MVRE builds the VVC merge and AMVP candidate lists for the inter mode decision of a 4K encoder core and gives it the rate, in 1/32 bit, of every motion hypothesis and merge index. It is one flat partition, `jird_mvre`, on ASAP7 with the metal stack cut to M7, to be closed at 943 ps (1.06 GHz) at SS, with 16 SRAM macros behind wrappers and two cost lanes.
 
-![Routed jird_mvre, run 47: the outline, the 16 macros, the cells shaded by unit and the pins by interface (made by `make layout-image` from run 47's final database)](runs/layout.png)
+![Routed jird_mvre, run 48: the outline, the 16 macros, the cells shaded by unit and the pins by interface (made by `make layout-image` from run 48's final database, commit c282768)](runs/layout.png)
 
 The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list rules, ordering, resets), *Jird-MVRE specification* (units, pipeline, floorplan, clocking, grid and the derivation of the main sizes), *Jird-MVRE integration notes* (views, pins, supplies, clocks, budgets and test for the chip) and *Jird-MVRE design review*.
 
