@@ -5,14 +5,19 @@ You place ``jird_mvre`` as a hard block twice in the SoC, once in each encoder c
 
 The hand-off views of release 1.0 are those of run 44, one ``make signoff`` from a clean clone with the routed ECO. Run 44 is not signed off, because setup misses by 6.9 ps at SS on one endpoint and 64 pins are over the slew limit at SS.
 
-The figures in these notes come from run 47, the newest routed run of main, at a die side of S = 272.16 um, unless a figure names another run. Run 47 is one ``make signoff`` from a clean clone of commit 97d947e. Its RTL is that of runs 45 and 46, with the slice controls of review row R43, and its power grid gives the lower leg's M7 straps the left leg's pitch of 2.752 um. The block therefore has 384 supply pins, where the views of release 1.0 have 338 (run record *Supply grid of the lower leg*).
+The figures in these notes come from run 48, the newest routed run of main, at a die side of S = 272.16 um, unless a figure names another run. Run 48 is one ``make signoff`` from a clean clone of commit c282768 with an empty build folder. Its RTL carries the candidate-list and reset-crossing change of review rows R45 to R51, and its shift constraints leave ``scan_en`` free with ``scan_mode`` held at 1. Main's power grid gives the lower leg's M7 straps the left leg's pitch of 2.752 um, so the block has 384 supply pins, where the views of release 1.0 have 338 (run record *Supply grid of the lower leg*). The sign-off of run 48 was cut short and run again, as the whole ``make signoff``, in the same build folder at commit 0b55c41, which changes no RTL, constraint or flow script. That second run rebuilt no stage of the database and streamed the GDS again from the same final DEF.
 
-Run 47's final netlist passes sign-off's equivalence check and all 20 gate-level runs. Run 47 is not signed off either. Setup and the electrical checks pass, the static IR drop is within the specification's limit on both rails, and hold misses by 0.3 to 2.5 ps on one path at each corner, from a scan input port into a scan flop that is clocked late (``scan_in[10]`` at SS, ``scan_in[9]`` at TT, ``scan_in[4]`` at FF). The clock tree's skew and insertion, the utilization after routing (59.9%), hold at the outputs of the timing models and the throughput goals (a hypothesis rate of 99.4% against 100%, and a merge list every 3.01 cycles against 3.0) miss their targets on run 47 as on the runs before, and signoff/pending lists these misses. The figures that rest on the typical-only SRAM views are estimates.
+Run 48 reads SIGNOFF OPEN and is not signed off either. Its final netlist passes sign-off's equivalence check and all 22 gate-level runs. Setup and hold are met at every corner in both modes (setup +11.2 ps at SS, hold +7.0 ps at FF), and LVS, DRC, routing and the static IR drop pass. Two sign-off checks stay open:
+
+- The electrical check finds 2 pins at 320.9 ps against the slew limit of 320 ps at SS, in both modes, at the inputs of two buffers on the above-left store's nets.
+- The throughput goals miss, with a hypothesis rate of 99.4% against 100% and a merge list every 3.01 cycles against 3.0.
+
+The project's own checks for scan shift, four-state outputs, GDS layers and SLVT share (0.33%) pass on run 48. The clock tree check fails on skew and insertion (see Clocks_) and on 218 tree pins over its 60 ps slew limit at SS, and the utilization after routing is 60.3% against 52% plus 5 points, so ``make signoff`` ends with an error after the sign-off. In the views, the timing models fail their port check at all three corners (see `Timing models`_). signoff/pending lists these misses. The figures that rest on the typical-only SRAM views are estimates.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database into ``build/handoff/``. It never starts the flow. It reads ``6_final.*`` in the flow's results folder, or in the folder given as ``VIEWS_RESULTS``, and stops if one of them is missing. Give it ``NUM_CORES`` to set the threads of each OpenROAD session. On run 47 it took 23 minutes at two threads, beside run 47's sign-off.
+``make views`` builds every view from the final database into ``build/handoff/``. It never starts the flow. It reads ``6_final.*`` in the flow's results folder, or in the folder given as ``VIEWS_RESULTS``, and stops if one of them is missing. Give it ``NUM_CORES`` to set the threads of each OpenROAD session. On run 48 it took 29 minutes at four threads, beside run 48's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +54,7 @@ Hand-off views
      - ``pin_order.cfg``, ``reduced_stack.py``
      - Copies of ``flow/pin_order.cfg`` and ``flow/reduced_stack.py``
 
-The reports of the checks are written to ``build/handoff/checks/``. Every check runs even when an earlier one fails, and ``make views`` fails at the end if any of them did. Each check has a ``--self-test`` that shows it failing on a bad input. Each self-test was run on run 44's views and caught its fault, and the self-tests were not run again on run 47's views (run record *Hand-off views* in runs/).
+The reports of the checks are written to ``build/handoff/checks/``. Every check runs even when an earlier one fails, and ``make views`` fails at the end if any of them did. Each check has a ``--self-test`` that shows it failing on a bad input. Each self-test was run on run 44's views and caught its fault. The self-tests were not run again on run 48's views (run record *Hand-off views*).
 
 Reduced-stack setup
 ~~~~~~~~~~~~~~~~~~~
@@ -63,12 +68,12 @@ The block is built on a copy of the installed ASAP7 platform from which M8, M9, 
 
 ``--kit`` defaults to ``$FLOW_HOME/platforms/asap7``. The script links every file of the kit into ``DIR`` and writes edited copies of six of them. It removes V7, M8, V8, M9, V9 and Pad with their vias and via rules from the technology LEF, the via resistances of V7 and V8 from ``setRC.tcl`` (the kit gives M8 and M9 no layer RC), every extraction table of metals 8 to 10 and every table with a neighbour above M7 from ``rcx_patterns.rules``, the tracks of M8, M9 and Pad from ``make_tracks.tcl``, and the layer map entries, connections and display entries of those layers from the KLayout files. The flow's own routing-layer range stops at M7 (``MAX_ROUTING_LAYER``). The DRC and LVS decks are linked unchanged. A second run compares a digest of the kit files and the script and returns at once when nothing has changed. Use the same copy for the chip, so that the block's and the chip's layer tables agree.
 
-The setup is checked three times. The script stops if an edited file still names a removed layer. ``scripts/check_gds_layers`` counts the shapes above M7 in the final GDS against the stock platform's layer table and fails on any (0 in run 47). ``scripts/check_abstract`` fails on any layer above M7 in the abstract.
+The setup is checked three times. The script stops if an edited file still names a removed layer. ``scripts/check_gds_layers`` counts the shapes above M7 in the final GDS against the stock platform's layer table and fails on any (0 in run 48). ``scripts/check_abstract`` fails on any layer above M7 in the abstract.
 
 Parasitics and corners
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off times the block at SS, TT and FF. ASAP7 has one set of extraction rules, so one extraction serves all three corners, and ``jird_mvre.spef`` is that extraction. Note that sign-off extracts the layout again with the stock rules and its own via resistances. On run 41 the flow's extraction reads about 29 ps slower on sign-off's worst setup path at SS (-81.2 ps against sign-off's -52.2 ps, from ``neighbor_store/load_returning`` to the enable of a clock gate in the above-left store), so the views are pessimistic against sign-off by about that much. On run 30 the difference was about 40 ps. The comparison was not repeated on run 44 or run 47. On run 47, 817 drivers have no parasitics in the SPEF (runs 44 and 41: 751). On run 30 there were 2,411, and they drove nothing (unread inputs, unused memory outputs and the tree's dummy loads). Those of the later runs were not listed.
+Sign-off times the block at SS, TT and FF. ASAP7 has one set of extraction rules, so one extraction serves all three corners, and ``jird_mvre.spef`` is that extraction. Note that sign-off extracts the layout again with the stock rules and its own via resistances. On run 41 the flow's extraction reads about 29 ps slower on sign-off's worst setup path at SS (-81.2 ps against sign-off's -52.2 ps, from ``neighbor_store/load_returning`` to the enable of a clock gate in the above-left store), so the views are pessimistic against sign-off by about that much. The comparison was not repeated on a later run. On run 48, 881 drivers have no parasitics in the SPEF. They were not listed. The 2,411 such drivers of run 30 were listed, and they drove nothing (unread inputs, unused memory outputs and the tree's dummy loads).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -82,9 +87,9 @@ The input and output delays count from the clock port while the model is written
 
 The TT model uses the platform's TT libraries. The macros have one Liberty view, at typical, which the SS, TT and FF models all use, so every arc through a macro is an estimate. The block's own sign-off derates the macros by 10% each way, and the models carry no such derate.
 
-``scripts/check_timing_model`` places each model in a wrapper with the block's ports, times it with the same boundary constraints and the block's ``BUFx2_ASAP7_75t_R`` input drivers, and compares the worst slack of every port with the routed database's at the same corner. A positive difference means that the model reads better than the routed block. On run 47 no corner comes within the check's 5 ps:
+``scripts/check_timing_model`` places each model in a wrapper with the block's ports, times it with the same boundary constraints and the block's ``BUFx2_ASAP7_75t_R`` input drivers, and compares the worst slack of every port with the routed database's at the same corner. A positive difference means that the model reads better than the routed block. On run 48 no corner comes within the check's 5 ps:
 
-.. list-table:: Timing models against the routed timing, run 47
+.. list-table:: Timing models against the routed timing, run 48
    :header-rows: 1
    :widths: 16 16 12 16 12 16 12
 
@@ -96,35 +101,35 @@ The TT model uses the platform's TT libraries. The macros have one Liberty view,
      - FF (ps)
      - FF, over 5 ps
    * - Inputs, setup
-     - -4.2 to +21.3
-     - 163
-     - -10.8 to +9.2
-     - 20
-     - -7.3 to +5.7
-     - 21
+     - -3.2 to +25.4
+     - 142
+     - -8.7 to +11.0
+     - 52
+     - -6.0 to +5.7
+     - 15
    * - Inputs, hold
-     - -16.4 to +4.5
-     - 182
-     - -10.6 to +7.0
-     - 38
-     - -4.8 to +7.4
-     - 8
+     - -18.8 to +3.3
+     - 178
+     - -10.5 to +5.7
+     - 52
+     - -5.8 to +6.1
+     - 13
    * - Outputs, setup
-     - -13.7 to -0.2
-     - 34
-     - -9.4 to -0.1
-     - 17
-     - -6.4 to -0.1
-     - 6
+     - -14.9 to -0.2
+     - 43
+     - -10.3 to -0.2
+     - 22
+     - -7.1 to -0.1
+     - 10
    * - Outputs, hold
-     - +10.3 to +242.9
+     - +12.1 to +196.6
      - 424
-     - +7.4 to +189.1
+     - +8.9 to +154.1
      - 424
-     - +5.6 to +157.8
+     - +6.9 to +124.8
      - 424
 
-The model is therefore not a sign-off view at the boundary. Its setup and hold arcs are single values taken with a sharp edge at the port, so they miss the slower edge that a driver gives on the long input nets (up to 21.3 ps of setup at SS on the hypothesis inputs, 13.8 ps on the CU request inputs and 13.7 ps on the write-back inputs). It keeps one clock-to-output an edge, the latest, and ``write_timing_model`` has no option for the earliest. Hold at the block's outputs therefore reads up to 242.9 ps too good at SS (157.8 ps at FF) on the valid and ready outputs (worst ``cand_valid``), whose earliest path is that much shorter than their latest. Time hold at the block's outputs, and setup at its inputs, with the netlist and the SPEF in a flat run, or leave that margin.
+The model is therefore not a sign-off view at the boundary. Its setup and hold arcs are single values taken with a sharp edge at the port, so they miss the slower edge that a driver gives on the long input nets (up to 25.4 ps of setup at SS on the hypothesis inputs, 23.8 ps on the write-back inputs and 19.5 ps on the CU request inputs). It keeps one clock-to-output an edge, the latest, and ``write_timing_model`` has no option for the earliest. Hold at the block's outputs therefore reads up to 196.6 ps too good at SS (124.8 ps at FF) on the valid and ready outputs (worst ``cand_valid``), whose earliest path is that much shorter than their latest. Time hold at the block's outputs, and setup at its inputs, with the netlist and the SPEF in a flat run, or leave that margin.
 
 Outline and notch
 -----------------
@@ -151,16 +156,16 @@ Supplies
 
 ``VDD`` and ``VSS`` enter on M7 at the boundary only, and no interior strap is a pin. There are two kinds of supply pin:
 
-- On the south, north and notch south edges every M7 strap ends in a pin of 0.544 x 1.0 um that touches the edge. Run an M7 stub from the ring to each.
-- On the west, east and notch west edges, M7 straps run the whole length of the edge, and each is a pin over that length. They stand 0.27 to 3.8 um inside the edge in run 47, and the net that stands outermost differs from edge to edge (``VSS`` on the west edge, ``VDD`` on the east and notch west edges).
+- On the south, north and notch south edges every M7 strap ends in a pin of 0.544 x 1.0 um that touches the edge (one ``VSS`` pin near the inner corner of the notch south edge is 1.876 um deep). Run an M7 stub from the ring to each.
+- On the west, east and notch west edges, M7 straps run the whole length of the edge, and each is a pin over that length. They stand 0.27 to 3.8 um inside the edge in run 48, and the net that stands outermost differs from edge to edge (``VSS`` on the west edge, ``VDD`` on the east and notch west edges).
 
-Every strap is a pin of its own, named ``VDD_1`` to ``VDD_192`` and ``VSS_193`` to ``VSS_384`` in run 47, in the abstract, the LVS netlist and the GDS labels, so connect them to the chip's supplies by name pattern. In ``jird_mvre_lvs.v`` each of them is joined to ``VDD`` or ``VSS`` by an ``assign``. The views of release 1.0 have 338 supply pins, ``VDD_1`` to ``VDD_169`` and ``VSS_170`` to ``VSS_338``, because run 44 still had the lower leg's M7 straps at a pitch of 3.648 um.
+Every strap is a pin of its own, named ``VDD_1`` to ``VDD_192`` and ``VSS_193`` to ``VSS_384`` in run 48, in the abstract, the LVS netlist and the GDS labels, so connect them to the chip's supplies by name pattern. In ``jird_mvre_lvs.v`` each of them is joined to ``VDD`` or ``VSS`` by an ``assign``. The views of release 1.0 have 338 supply pins, ``VDD_1`` to ``VDD_169`` and ``VSS_170`` to ``VSS_338``, because run 44 still had the lower leg's M7 straps at a pitch of 3.648 um.
 
 Note that the second kind does not touch the edge, so a ring along that edge cannot abut it. The obstructions cover the gap between each strap and its edge, because some of the block's own M7 wires run there. A strap of the second kind is therefore reached only at an end that lies on the south or north edge: the west edge straps at both ends, the east edge straps at the south edge, and the notch west straps at the north edge. Feed every pin.
 
-The static drop limit is 3% of 0.70 V, 21 mV, per rail, and it is the block's share alone. Drops add across the levels of the hierarchy, so the chip's ring, grid and package need their own share on top of the block's. Sign-off measured 2.64% (18.5 mV) on ``VDD`` and 2.58% (18.1 mV) on ``VSS`` on run 47, with the workload's activity, 3 mW assumed for each SRAM macro, and the supply pins as the only sources. That leaves about 2.5 mV of the block's share unused. The worst nodes lie in the lower leg, about 66 um north of its south edge on ``VDD`` and 78 um on ``VSS``. Run 44, whose lower leg had the sparser M7 straps of the views of release 1.0, gave 2.95% (20.7 mV) on ``VDD`` and 2.90% (20.3 mV) on ``VSS``, and run 30, at S = 270.54 um, gave 2.63% (18.4 mV). The figure is an estimate, because the SRAM power is assumed. It also takes each edge strap as a source over its whole length, while the chip can feed those straps only at their ends, and the drop with that feed was not measured.
+The static drop limit is 3% of 0.70 V, 21 mV, per rail, and it is the block's share alone. Drops add across the levels of the hierarchy, so the chip's ring, grid and package need their own share on top of the block's. Sign-off measured 2.64% (18.5 mV) on ``VDD`` and 2.58% (18.1 mV) on ``VSS`` on run 48, with the workload's activity, 3 mW assumed for each SRAM macro, and the supply pins as the only sources. That leaves about 2.5 mV of the block's share unused. The worst nodes lie in the lower leg, about 91 um north of its south edge on ``VDD`` and 72 um on ``VSS``. The views of release 1.0 come from run 44, whose lower leg has the sparser M7 straps, and that run gave 2.95% (20.7 mV) on ``VDD`` and 2.90% (20.3 mV) on ``VSS``. The figure is an estimate, because the SRAM power is assumed. It also takes each edge strap as a source over its whole length, while the chip can feed those straps only at their ends, and the drop with that feed was not measured.
 
-The block draws 192.5 mW on the workload at TT (run 47, sign-off power check, with the typical SRAM views), which is an estimate too. Run 44 drew 191.9 mW, and run 30 drew 165.0 mW at S = 270.54 um.
+The block draws 192.9 mW on the workload at TT (run 48, sign-off power check, with the typical SRAM views), which is an estimate too. Run 44 drew 191.9 mW.
 
 Clocks
 ------
@@ -181,11 +186,11 @@ Clocks
 
 Every path between the two clocks passes a synchronizer or is held until a synchronized request is seen, so the clocks may come from unrelated sources.
 
-The port budgets count from the clock's mean arrival at the block's registers, not from the clock pin. Balance the chip's clock to the mean insertion delay below, so that a neighbour's registers are clocked with the block's. The arrivals are measured at every register clock pin of the final database, with the functional constraints, the block's derates and the flow's extraction, one OpenROAD session with all three corners loaded. The figures below are the report of ``scripts/write_mode_sdc.tcl`` from ``make views`` on run 47.
+The port budgets count from the clock's mean arrival at the block's registers, not from the clock pin. Balance the chip's clock to the mean insertion delay below, so that a neighbour's registers are clocked with the block's. The arrivals are measured at every register clock pin of the final database, with the functional constraints, the block's derates and the flow's extraction, one OpenROAD session with all three corners loaded. The figures below are the report of ``scripts/write_mode_sdc.tcl`` from ``make views`` on run 48.
 
-A timing view written with several corners loaded can take the slow delays for the fast corner, which is why the Liberty models are written one corner a session. The arrival measurement does not suffer from this. On run 44 it was run again in functional mode with only the fast corner loaded and with only the slow one, and both clocks gave the same earliest, mean and latest arrivals as with all three corners loaded. Only the reference register chosen with the slow corner alone differed, which is expected, because the reference is chosen over every corner loaded. This comparison was not repeated on run 47.
+A timing view written with several corners loaded can take the slow delays for the fast corner, which is why the Liberty models are written one corner a session. The arrival measurement does not suffer from this. On run 44 it was run again in functional mode with only the fast corner loaded and with only the slow one, and both clocks gave the same earliest, mean and latest arrivals as with all three corners loaded. Only the reference register chosen with the slow corner alone differed, which is expected, because the reference is chosen over every corner loaded. This comparison was not repeated on run 48.
 
-.. list-table:: Clock arrival at the registers, functional mode, run 47
+.. list-table:: Clock arrival at the registers, functional mode, run 48
    :header-rows: 1
    :widths: 16 12 14 19 19 20
 
@@ -197,44 +202,44 @@ A timing view written with several corners loaded can take the slow delays for t
      - Latest (ps)
    * - ``core_clk``
      - SS
-     - 28,383
-     - 484.4
-     - 528.8
-     - 583.8
+     - 28,334
+     - 459.5
+     - 520.9
+     - 571.6
    * - ``core_clk``
      - TT
-     - 28,383
-     - 375.1
-     - 406.6
-     - 448.7
+     - 28,334
+     - 358.6
+     - 400.7
+     - 444.6
    * - ``core_clk``
      - FF
-     - 28,383
-     - 314.9
-     - 339.0
+     - 28,334
+     - 302.5
+     - 334.2
      - 374.2
    * - ``ring_clk``
      - SS
-     - 146
-     - 107.3
-     - 109.3
-     - 111.1
+     - 149
+     - 105.4
+     - 108.3
+     - 111.8
    * - ``ring_clk``
      - TT
-     - 146
-     - 77.4
-     - 79.6
-     - 81.4
+     - 149
+     - 76.1
+     - 79.1
+     - 82.6
    * - ``ring_clk``
      - FF
-     - 146
-     - 61.3
-     - 63.6
-     - 65.5
+     - 149
+     - 60.5
+     - 63.5
+     - 67.2
 
 Each register's arrival is the middle of its early and late arrival. The figures include the ``BUFx2_ASAP7_75t_R`` driver that the constraints put at the clock pin, and the memories and clock gates are not counted as registers. ``make views`` writes them to ``build/handoff/checks/clocks_func.tsv`` and ``clocks_shift.tsv``.
 
-The insertion delay misses the specification's limit of 300 ps at SS in run 47 (mean 528.8 ps), and the arrivals at the registers spread over 99.4 ps at SS (run 44: 128.2 ps). ``make check-clock-tree`` on run 47, which measures the tree by its own rules, gives an insertion of 626.5 ps and a skew of 104.8 ps at SS in functional mode (488.8 ps and 85.1 ps at TT, 415.6 ps and 77.2 ps at FF), against the specification's 300 ps and 40 ps. Run 44 gave 655.5 ps and 137.2 ps at SS. Plan the chip's tree for these figures, not for the limit.
+The insertion delay misses the specification's limit of 300 ps at SS in run 48 (mean 520.9 ps), and the arrivals at the registers spread over 112.1 ps at SS. ``make check-clock-tree`` on run 48, which measures the tree by its own rules, gives an insertion of 618.5 ps and a skew of 123.0 ps at SS in functional mode (485.6 ps and 99.3 ps at TT, 412.5 ps and 87.2 ps at FF), against the specification's 300 ps and 40 ps. Run 44, whose views are those of release 1.0, gave 655.5 ps and 137.2 ps at SS. Plan the chip's tree for these figures, not for the limit.
 
 Resets
 ------
@@ -316,9 +321,9 @@ In scan shift every data port of the core clock is held to 40% of the 10 ns peri
 Constraints for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The committed constraints take the reference of their port budgets from ``at_mean_arrival`` in a Tcl file of the sign-off installation, which finds the register nearest the mean arrival. ``jird_mvre_func.sdc`` and ``jird_mvre_shift.sdc`` are the same constraints with that reference spelled out as ``-reference_pin`` on one register's clock pin, chosen with the slow, typical and fast corners loaded together. Read them in a flat chip-level run without the sign-off installation. Run 47 gives these reference pins:
+The committed constraints take the reference of their port budgets from ``at_mean_arrival`` in a Tcl file of the sign-off installation, which finds the register nearest the mean arrival. ``jird_mvre_func.sdc`` and ``jird_mvre_shift.sdc`` are the same constraints with that reference spelled out as ``-reference_pin`` on one register's clock pin, chosen with the slow, typical and fast corners loaded together. Read them in a flat chip-level run without the sign-off installation. Run 48 gives these reference pins, the same in both modes:
 
-.. list-table:: Reference pins of the resolved constraints, run 47
+.. list-table:: Reference pins of the resolved constraints, run 48
    :header-rows: 1
    :widths: 10 12 48 30
 
@@ -326,20 +331,16 @@ The committed constraints take the reference of their port budgets from ``at_mea
      - Clock
      - Reference pin
      - Its arrival at SS, TT and FF (ps)
-   * - func
+   * - func, shift
      - ``core_clk``
-     - ``amvp_builder/picture[251]$_DFF_P_/CLK``
-     - 528.8, 406.6, 339.1
+     - ``neighbor_store/above_left_store/payload_inverted[5632]$_DFF_P_/CLK``
+     - 521.2, 400.4, 333.8
    * - func, shift
      - ``ring_clk``
-     - ``ring_node/ring_out_valid$_SDFF_PP0_/CLK``
-     - 109.4, 79.6, 63.5
-   * - shift
-     - ``core_clk``
-     - ``candidate_store/entry[164]$_DFF_P_/CLK``
-     - 526.8, 403.9, 335.9
+     - ``ring_node/request_data[27]$_DFFE_PP_/CLK``
+     - 108.3, 79.0, 63.3
 
-Run 47's shift constraints held ``scan_en`` at 1, and OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so only the 12,844 ungated registers of ``core_clk`` counted there, with a mean arrival of 526.8 ps at SS. The committed shift constraints leave ``scan_en`` free, so the gated registers are expected to count there as they do in functional mode, and the shift reference pin can differ from run 47's.
+The shift constraints leave ``scan_en`` free, so the registers behind clock gates count in shift mode as in functional mode, and both modes see the same 28,334 registers of ``core_clk`` with the same arrivals. Note that OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. If your own shift constraints hold ``scan_en`` at 1, only the ungated registers are timed and their mean arrival differs from the figures above.
 
 A reference pin tracks the clock arrival at every corner, so the same file serves every corner. If the chip instead times the block through its timing model, the model's own arcs take the place of these constraints.
 
@@ -371,20 +372,20 @@ In functional operation tie ``scan_en`` and ``scan_mode`` low. In shift both clo
      - Clock
      - Flops each
      - ``scan_out`` after L shifts
-   * - 0 to 13
+   * - 0 to 9
      - ``core_clk``
-     - 1,892
-     - True
-   * - 14
-     - ``core_clk``
-     - 1,891
+     - 1,889
      - Inverted
+   * - 10 to 14
+     - ``core_clk``
+     - 1,888
+     - True
    * - 15
      - ``ring_clk``
-     - 140
-     - True
+     - 143
+     - Inverted
 
-The chains hold 28,519 scan flops in run 47, and the lengths change with every synthesis. The netlist of release 1.0 (run 44) has 28,420, with 1,886 flops in chains 0 to 4 and 1,885 in chains 5 to 14. In run 47 ``make check-scan-shift`` flushed all 16 chains of the final netlist with the lengths above, as in runs 44, 43 and 42. The synchronizer flops of the two resets are on no chain. Reset the block once through ``core_rst_n`` and ``ring_rst_n``, then hold both high for the whole test, so that those flops stay released while the rest is shifted.
+The chains hold 28,473 scan flops in run 48, and the lengths change with every synthesis. The netlist of release 1.0 (run 44) has 28,420, with 1,886 flops in chains 0 to 4, 1,885 in chains 5 to 14 and 140 in chain 15. In run 48 ``make check-scan-shift`` flushed all 16 chains of the final netlist with the lengths above. The synchronizer flops of the two resets are on no chain. Reset the block once through ``core_rst_n`` and ``ring_rst_n``, then hold both high for the whole test, so that those flops stay released while the rest is shifted.
 
 Sign-off times ``scan_en`` in the scan shift mode against both 10 ns shift clocks, with the same input budget as the scan inputs, 4 ns (40% of the shift period) after the clock's mean arrival at the registers, and a minimum delay of 0. In functional mode it is held at 0 and is not timed at the functional period. Drive it from the tester by these rules:
 
@@ -401,7 +402,7 @@ The SRAM macros have a typical Liberty view only (218 ps clock to output, 50 ps 
 - setup and hold on every path into and out of the macros, which sign-off derates by 10% each way
 - every arc of the timing models that passes through a macro, and the clock tree paths that end at the macros' clock pins
 - the hold buffers on the macro inputs and the cell count that includes them
-- the block's power (192.5 mW) and the static drop (2.64%), both from run 47, which assume 3 mW for each macro
+- the block's power (192.9 mW) and the static drop (2.64%), both from run 48, which assume 3 mW for each macro
 
 Pin tables
 ----------
