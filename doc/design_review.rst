@@ -266,7 +266,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - ``scan_en`` was held at 1 by case analysis in shift mode and at 0 in functional mode, so no sign-off mode timed its network to the SE pins and the clock gates' test enables.
      - Low
      - Fixed. The shift mode leaves ``scan_en`` free with the scan inputs' budget on both clocks, and holds only ``scan_mode``. *Jird-MVRE integration notes*, *Scan and test*, gives the tester rule.
-     - Sign-off's slack check in shift mode on the run that carries the change
+     - Sign-off's slack check in shift mode, which passes on run 48 with setup and hold met at every corner (runs/list_rules.rst)
    * - R52
      - Mode decision sends a merge request for each CU shape that it evaluates. When the merge request right behind an AMVP request is of another shape, it cannot take a held collocated result and waits one more cycle, so four merges and one AMVP request take 13 cycles.
      - Medium

@@ -1,7 +1,23 @@
 Hand-off views
 ==============
 
-The views have been built on five runs. Run 44 gives the views of release 1.0, and run 47, with the lower leg's denser M7 grid, is the newest routed run. Run 46, with the slice controls of review row R43 and the routed ECO's fourth session, run 41, the layout of run 44 before the ECO, and run 30, at S = 270.54 um, are kept below as records. Run 30's section tells how ``make views`` came to be and what it found then.
+The views have been built on six runs. Run 44 gives the views of release 1.0, and run 48, with the candidate-list and reset-crossing RTL, is the newest routed run. Run 47, with the lower leg's denser M7 grid, run 46, with the slice controls of review row R43 and the routed ECO's fourth session, run 41, the layout of run 44 before the ECO, and run 30, at S = 270.54 um, are kept below as records. Run 30's section tells how ``make views`` came to be and what it found then.
+
+Run 48
+------
+
+``make views NUM_CORES=4`` ran in a clone of commit 0b55c41 with its own build folder, on run 48's final results given as ``VIEWS_RESULTS``, from 16:20 to 16:49 UTC beside run 48's sign-off run. Both abstracts have 1,334 pins, as on run 47. The GDS layer check (0 shapes above M7), both abstracts (notch free) and the constraints of both modes pass, and the netlists and SPEF are written. The three timing models fail their port check for the cause given for run 44 below, with 787 of 1,812 port checks over 5 ps at SS, 550 at TT and 462 at FF:
+
+.. code-block:: text
+
+   check_timing_model: slow: 1812 port checks compared, worst difference +196.57 ps at cand_valid hold
+   check_timing_model: slow: inputs setup  482 ports, model minus routed    -3.15 to   +25.37 ps, 142 over 5 ps
+   check_timing_model: slow: outputs hold   424 ports, model minus routed   +12.12 to  +196.57 ps, 424 over 5 ps
+   check_timing_model: typical: 1812 port checks compared, worst difference +154.10 ps at cand_valid hold
+   check_timing_model: fast: 1812 port checks compared, worst difference +124.80 ps at cand_valid hold
+   views: failed checks: timing_model_slow timing_model_typical timing_model_fast
+
+The mean clock arrival of the ``core_clk`` registers is 520.9, 400.7 and 334.2 ps at SS, TT and FF over 28,334 registers in func. With ``scan_en`` free in the shift constraints, the shift mode now counts the same registers, with the same arrivals and reference pins as func. ``read_spef`` leaves 881 drivers without parasitics in each corner's model session (run 47: 817). The supply pins are ``VDD_1`` to ``VDD_192`` and ``VSS_193`` to ``VSS_384``, as on run 47. ``make pin-tables`` wrote the pin tables again from run 48's final DEF, and they differ from run 47's only in their source line. The self-tests of the checks were not run on these views.
 
 Run 47
 ------

@@ -28,33 +28,68 @@ Global routing lost setup in hold repair (-8.8 ps after the setup pass, -33.7 ps
 Sign-off
 --------
 
-The sign-off run had not finished when this record was written (14:52 UTC). Its lines so far:
+The first sign-off run of ``make signoff`` stopped before its routing, goals and record checks had reported, and before the project's own checks ran. ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` was then run again from 16:17 to 18:48 UTC in a clone of commit 0b55c41 with run 48's build folder. That commit changes only records, documents and pending rows against c282768, so the input copy found no change and no database stage ran again. The finish target streamed the GDS again from the same final DEF (20 s). Its verdict:
 
 .. code-block:: text
 
+   PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 42 s
-   PASS  structure    7 of 7 items passed, 49 s
-   PASS  bench        15 of 15 items passed, 86 s
-   PASS  equiv        6 of 6 items passed, 122 s
-   PASS  coverage     3 of 3 items passed, 168 s
-   PASS  mutants      2 of 2 items passed, 714 s
-   PASS  gatesim      22 of 22 items passed, 724 s
-   PASS  crossings    10 of 10 items passed, 812 s
-   PASS  rtl          7 of 7 items passed, 970 s
-   PASS  power        4 of 4 items passed, 1638 s
-   PASS  grid         7 of 7 items passed, 1701 s
-   FAIL  electrical   11 of 13 items passed, 2217 s
+   PASS  structure    7 of 7 items passed, 69 s
+   PASS  design       14 of 14 items passed, 73 s
+   PASS  bench        15 of 15 items passed, 100 s
+   PASS  equiv        6 of 6 items passed, 214 s
+   PASS  coverage     3 of 3 items passed, 228 s
+   PASS  lvs          7 of 7 items passed, 695 s
+   PASS  gatesim      22 of 22 items passed, 915 s
+   PASS  mutants      2 of 2 items passed, 920 s
+   PASS  rtl          7 of 7 items passed, 1112 s
+   PASS  drc          3 of 3 items passed, 1570 s
+   PASS  crossings    10 of 10 items passed, 1679 s
+   PASS  placement    4 of 4 items passed, 2129 s
+   PASS  power        4 of 4 items passed, 2689 s
+   OPEN  electrical   11 of 13 items passed, 3010 s
            fail slew/func/SS: 2 pins over; worst neighbor_store/above_left_store/place20005/A 0.3209 ns (at most 0.32), neighbor_store/above_left_store/place20001/A 0.3209 ns (at most 0.32)
-   FAIL  slack        42 of 43 items passed, 2224 s
-           fail pending/hold/*: nothing fails under the pending row jird_mvre:slack:hold/*: remove the row
-   PASS  corners      11 of 11 items passed, 2224 s
-   PASS  drc          3 of 3 items passed, 3240 s
+           fail slew/shift/SS: 2 pins over; (the same two pins)
+   PASS  parasitics   3 of 3 items passed, 3014 s
+   PASS  slack        42 of 42 items passed, 3019 s
+   PASS  corners      11 of 11 items passed, 3019 s
+   PASS  grid         7 of 7 items passed, 3072 s
+   PASS  exceptions   3 of 3 items passed, 6586 s
+   PASS  constrained  19 of 19 items passed, 6587 s
+   PASS  clocks       16 of 16 items passed, 6587 s
+   PASS  sdc          21 of 21 items passed, 6588 s
+   PASS  ir           2 of 2 items passed, 6772 s
+   PASS  macros       15 of 15 items passed, 6998 s
+   PASS  routing      7 of 7 items passed, 7240 s
+   OPEN  goals        2 of 4 items passed, 0 s
+           fail bench_hypothesis_rate_pct: 99.4 (at least 100)
+           fail bench_merge_interval_cycles: 3.01 (at most 3)
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN jird_mvre (not signed off): 26 passed; open: electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Setup and hold are met at every corner in func and shift, so the scan-input hold misses of run 47 do not recur, and the slack check failed only on that stale row, which is removed. The worst slack in each timing report of the sign-off folder is +186.6 ps setup and +7.0 ps hold (func, FF, hold); the setup figure is that of the report's first path, a crossing bounded by set_max_delay, and the worst setup path of the core clock was not read before this record. The shift mode times ``scan_en`` free for the first time, and its setup (+4,868.9 ps at SS in the first path) and hold pass.
+Setup is +11.2 ps and hold +7.0 ps, the worst over SS, TT and FF in func and shift (``setup_slack_ns`` and ``hold_slack_ns`` in runs/signoff.csv). Run 47's scan-input hold misses do not recur. The shift mode times ``scan_en`` free, and the sign-off clocks check then counts 28,330 ``core_clk`` port registers in shift, where run 47's shift constraints, which held ``scan_en`` at 1, left the gated registers out. The static IR drop is 2.64% (18.5 mV) on ``VDD`` and 2.58% (18.1 mV) on ``VSS`` at 192.9 mW, and the synthesized netlist has 164,630 cells (153,575 at the size check) and 28,558 registers.
 
-The two slew misses are 0.9 ps over the limit at buffers on the above-left store's nets, which the last ECO session's slew swaps did not reach. They stand in signoff/pending.
+The two slew misses are the far loads of one net of the above-left store, an SLVT INVx5 with five loads and 40.8 fF of wire, and they lie about 110 um from it. The flow's extraction reads them at 337.1 ps. A timing probe on the ECO's last database, with the driver swapped in turn to INVx6, INVx8 and INVx11 and not placed or routed, read 330.8, 323.7 and 317.3 ps, so a larger driver alone barely clears the limit and a buffer near the far loads is the fix. It needs the routed ECO's reroute and was not tried. The misses stand in signoff/pending with the goals.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's checks on run 48's final results and failed on two of them (exit status 2), both listed in signoff/pending:
+
+.. code-block:: text
+
+   check_scan_shift: PASS          (28,473 scan flops, chains 0 to 9 of 1,889 flops, 10 to 14 of 1,888, chain 15 of 143 on ring_clk)
+   check_four_state: PASS
+   check_gds_layers: PASS          (0 shapes above M7)
+   check_vt_share: PASS            (SLVT 585 of 176,866 standard cells = 0.33%)
+   clock_tree: func  SS core_clk 28350 sinks  insertion  618.5 ps  earliest  495.5 ps  skew 123.0 ps   (FAIL, 218 tree pins over 60 ps)
+   check_floorplan: cells 26754 um2, free rows 44346 um2, utilization 60.3%   (FAIL)
+
+The clock tree reads 99.3 ps of skew and 485.6 ps of insertion at TT, and 87.2 ps and 412.5 ps at FF (run 47: 104.8 ps and 626.5 ps at SS). The placed database has 52.5% utilization (``scripts/check_floorplan.tcl`` on run 48's placed database, run by hand with the arguments of ``make check-floorplan``).
+
+Hand-off views of run 48 are recorded in *Hand-off views*, *Run 48*.
 
 What was not checked
 --------------------
 
-LVS, IR drop, clocks, routing, macros, sdc, constrained, exceptions, levels, goals, faults and the record had not reported, and the project's own checks (scan shift, four-state, GDS layers, SLVT share, clock tree, utilization) had not run on run 48 when this record was written. runs/signoff.csv is not renewed from run 48. No hand-off views were made from it.
+The slew fix was not laid out, and the clock tree was not changed. Sign-off's DRC deck ran on 157 of the die's 784 windows, and LVS traced the GDS to the cells' pins without a device extraction, as sign-off states for this kit. The self-tests of the view checks were not run again on run 48's views.

@@ -467,14 +467,14 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - 26,585 (sign-off)
      - *Supply grid of the lower leg*
    * - 48
-     - clean clone of commit c282768 (the candidate-list and reset-crossing RTL, ``scan_en`` timed in shift) with an empty build folder, one ``make signoff``
-     - sign-off, unfinished at the time of this row (slack failed only on its stale pending row, electrical on 2 pins at 320.9 ps, 17 checks passed)
-     - -117.2 (placed); -1.4 (after the tree); -33.7 (global route); -71.5 (ECO's extraction, before repair); -7.8 (ECO's extraction, routed); +0.8 (after the threshold swaps, estimate); met at every corner (sign-off)
+     - clean clone of commit c282768 (the candidate-list and reset-crossing RTL, ``scan_en`` timed in shift) with an empty build folder, one ``make signoff``; its sign-off run again at commit 0b55c41 on the same build
+     - sign-off (SIGNOFF OPEN: electrical open on 2 pins at 320.9 ps, goals open; 26 checks passed); own checks: clock tree and utilization (60.3%) fail
+     - -117.2 (placed); -1.4 (after the tree); -33.7 (global route); -71.5 (ECO's extraction, before repair); -7.8 (ECO's extraction, routed); +0.8 (after the threshold swaps, estimate); +11.2 (sign-off, worst corner)
      - -1,040 (placed); -3.7 (after the tree); -62 (global route); -2,570 (before repair); -22.0 (routed); 0 (sign-off)
-     - -1.6 (placed, FF, before repair); +3.4 (global route, FF); +3.8 (before repair, FF); +8.6 (after the last swaps, FF); met at every corner (sign-off)
+     - -1.6 (placed, FF, before repair); +3.4 (global route, FF); +3.8 (before repair, FF); +8.6 (after the last swaps, FF); +7.0 (sign-off, worst corner)
      - 0
-     - 0 (route stage), 0 (ECO reroute)
-     - not read
+     - 0 after iteration 9 (route stage), 0 after iteration 9 (ECO reroute)
+     - 26,776 (sign-off)
      - *Candidate lists, reset crossings and scan enable*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
