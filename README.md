@@ -24,7 +24,7 @@ The project's own checks on run 48 pass on scan shift, the four-state run, the l
 | Standard cells | planned about 50,000; the RTL counts about 150,000 without buffers and ties, and the size setting is 300,000 | 164,630 after synthesis, 153,575 at the size check (buffers and ties aside), 28,558 registers, 176,866 placed after routing; the size check passes | sign-off, run 48 |
 | Cost lanes | 2 to 4, nearest 50,000 cells | 2 | first synthesis at 4 lanes gave 216,126 cells |
 | Die side S and die area | from 52% over the free area; die area (bounding box) at most 74,200 um2 | 272.16 um, 74,071 um2, L-shaped polygon | run 48 |
-| Utilization over the free rows | 52% at RTL freeze | 52.5% placed; 60.3% after routing and the ECO (the final check's bound is 5 points, miss) | `scripts/check_floorplan.tcl` on run 48's placed database; `make check-utilization`, run 48 |
+| Utilization over the free rows | 52% at RTL freeze | 52.5% placed; 60.3% after routing and the ECO (the final check's bound is 5 points, miss) | `scripts/check_floorplan.tcl` on run 48's placed database, and `make check-floorplan` in `make ci` on commit 3f31f4e; `make check-utilization`, run 48 |
 | Placed setup WNS, SS, `func` | -47 ps or better | -117.2 ps, TNS -1,040 ps (estimate, miss); -1.4 ps after the clock tree | `make timing` and the tree stage, run 48 |
 | Global routing overflow | none | 0 | run 48 |
 | Detailed routing violations | none | 0 after iteration 9 of the stock count; the ECO's reroute 0 after iteration 9 | run 48 |
@@ -58,7 +58,7 @@ Release 1.0 is the commit tagged `jird-mvre-1.0`, with the RTL before both chang
 
     make ci
 
-`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then `make check-reset-crossings`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 39 minutes (2,347 s) from a clean clone of commit 758b4b6, with an empty HOME, while run 48's sign-off ran beside it.
+`.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then `make check-reset-crossings`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 39 minutes (2,363 s) from a clean clone of commit 3f31f4e, with an empty HOME, on an otherwise idle machine.
 
 Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make eco` (repair on the routed database with extracted parasitics, the whole design routed again from its guides, threshold swaps on the new routes for setup, then threshold swaps for the last hold and slew misses, `flow/eco_last.tcl`; `make do-eco` runs the first three sessions alone on the routed database in build/), `make final` (the routed ECO, then fill, final report and GDS; `ECO=0` skips the ECO; `make` alone builds this far), `make views` (the hand-off views in build/handoff, with their checks: GDS, abstract LEF, a Liberty model of each corner written in a session of its own, both netlists, SPEF and the constraints of each mode, runs/handoff_views.rst), `make pin-tables` (the pin tables of *Jird-MVRE integration notes* from the final DEF), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`, `make drc-map` (where the detailed router's violations lie, in 20 um bins) and `make density-map` (cell area by 20 um bin, on the database given as `DENSITY_ODB`). The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`, and `check_reset_crossings` on the RTL), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. Run 48 is one such `make signoff`, and its result, item by item, is in runs/list_rules.rst. Give `SIGNOFF_ARGS=--record` to renew runs/signoff.csv from the run.
 
