@@ -17,7 +17,7 @@ Sign-off reads **SIGNOFF OPEN**, so the design is not signed off. 26 checks pass
 - Electrical: 2 pins at 320.9 ps against the 320 ps slew limit at SS, in both modes. They are the far loads of one above-left store net whose driver is already at its fastest threshold, so the routed ECO's threshold swaps cannot mend them.
 - Goals: the hypothesis rate (99.4% against 100%) and the merge interval (3.01 against 3.0 cycles) in the sustained workload.
 
-The project's own checks on run 48 pass on scan shift, the four-state run, the layers above M7 and the SLVT share. The clock tree and the utilization after routing fail and are listed too, as are the timing models' hold at the outputs and the supply straps' inset.
+The project's own checks on run 48 pass on scan shift, the four-state run, the layers above M7 and the SLVT share. The clock tree and the utilization after routing fail and are listed too, as are the placed setup estimate, the timing models' hold at the outputs and the supply straps' inset.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,7 +25,7 @@ The project's own checks on run 48 pass on scan shift, the four-state run, the l
 | Cost lanes | 2 to 4, nearest 50,000 cells | 2 | first synthesis at 4 lanes gave 216,126 cells |
 | Die side S and die area | from 52% over the free area; die area (bounding box) at most 74,200 um2 | 272.16 um, 74,071 um2, L-shaped polygon | run 48 |
 | Utilization over the free rows | 52% at RTL freeze | 52.5% placed; 60.3% after routing and the ECO (the final check's bound is 5 points, miss) | `scripts/check_floorplan.tcl` on run 48's placed database, and `make check-floorplan` in `make ci` on commit 3f31f4e; `make check-utilization`, run 48 |
-| Placed setup WNS, SS, `func` | -47 ps or better | -117.2 ps, TNS -1,040 ps (estimate, miss); -1.4 ps after the clock tree | `make timing` and the tree stage, run 48 |
+| Placed setup WNS, SS, `func` | -47 ps or better | -117.2 ps, TNS -1,040 ps (estimate, miss, listed in `signoff/pending`); -1.4 ps after the clock tree | `make timing` and the tree stage, run 48 |
 | Global routing overflow | none | 0 | run 48 |
 | Detailed routing violations | none | 0 after iteration 9 of the stock count; the ECO's reroute 0 after iteration 9 | run 48 |
 | Setup and hold at sign-off | 0 or better | setup +11.2 ps, hold +7.0 ps, worst over SS, TT and FF in `func` and `shift` | sign-off, run 48 |
@@ -45,7 +45,7 @@ The project's own checks on run 48 pass on scan shift, the four-state run, the l
 | Hypothesis rate, CUs of 8 hypotheses | reported | 36.4% | the same run, `test=short_cu` |
 | Line and branch coverage | 90% | 99.5% and 98.9% | the same run |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20; the draws with `--seed 2` and `--seed 3` pass, with two survivors proved equivalent and two argued in runs/mutants.rst | the same run, and `--seed 2` and `--seed 3` on this RTL |
-| Early sign-off on the placed database | PARTIAL is its best verdict | PARTIAL | `make early`; `make ci` |
+| Early sign-off on the placed database | PARTIAL is its best verdict | PARTIAL | `make early` in `make ci` on commit 3f31f4e |
 | Hand-off views | every view checked | GDS, abstract, netlists, SPEF and constraints pass their checks; the timing models fail their port check at every corner (listed) | `make views`, run 48 (runs/handoff_views.rst) |
 
 Figures that rest on the typical-only SRAM views are estimates. The run table is runs/runs.rst.
@@ -69,6 +69,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 ## Open work
 
 - Slew: 2 pins at 320.9 ps at SS on run 48. They are the two far loads, about 110 um from their driver, of one above-left store net with 40.8 fF of wire. The driver is an SLVT INVx5, and a timing probe on run 48's database read 317 ps even with an INVx11 there (flow extraction, 337 ps as it stands), so the wire dominates. A buffer near the far loads in the routed ECO's repair, which the ECO's reroute then routes, is the fix, not tried.
+- Placed setup, -117.2 ps at SS on run 48 against the specification's -47 ps, on paths from `max_merge` in `config_regs` to `merge_builder` across the die. Repair after the clock tree clears them, and sign-off meets setup. A buffer or a copy of that register near `merge_builder` is the fix at placement, not tried.
 - Clock tree skew and insertion delay, 123.0 ps and 618.5 ps at SS on run 48 (run 47: 104.8 ps and 626.5 ps). The builder pads the free register tree and the store slices with delay buffers to meet its own figure for the AMVP builder's gated subtree, which the tree that it writes does not reach (a probe at the tree stage of run 47, not merged). Six line-buffer clock buffers hang on one long register-tree net and give the worst clock slews.
 - Utilization after routing, 60.3% on run 48 against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement.
 - Throughput, 99.4% and 3.01 cycles in the sustained workload (`test=workload`) after three attempts. Its CUs send identical merge requests, so the merge request behind each AMVP request takes a held collocated result, and its lost cycles lie at the CTU starts (review row R37). With a merge request of another CU shape behind each AMVP request, as mode decision sends them, every AMVP request costs the merge issue one cycle, and the shape traffic (`test=shapes`) gives 91.9% and 3.27 cycles (99.5% and 3.02 cycles with a second, identical merge request behind it, review row R52).
