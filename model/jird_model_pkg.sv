@@ -118,7 +118,8 @@ package jird_model_pkg;
   endfunction
 
   // Round a collocated MV component to the motion storage format, H.266 8.5.2.15
-  // The largest positive class rounds to 131072, which the 18-bit field cannot hold, so it is clipped to 131071.
+  // The largest positive class rounds to 131072, which is kept here as it is and clipped only by the copy at equal
+  // POC distances.
   function automatic longint stored_mv(longint value);
     longint sign;
     int scale;
@@ -128,7 +129,7 @@ package jird_model_pkg;
     if (scale < 0)
       return value;
     result = ((value + ((longint'(1) << scale) >>> 1)) >>> scale) <<< scale;
-    return result > 131071 ? 131071 : result;
+    return result;
   endfunction
 
   // Scale a collocated MV by the POC distances
@@ -139,7 +140,7 @@ package jird_model_pkg;
     longint magnitude;
     longint sign;
     if (td == tb)
-      return mv;
+      return clip3(-131072, 131071, mv);
     tx = (16384 + ((td < 0 ? -td : td) >>> 1)) / td;
     factor = clip3(-4096, 4095, (longint'(tb) * tx + 32) >>> 6);
     product = factor * mv;
@@ -184,7 +185,7 @@ package jird_model_pkg;
 
     // Uses of the list rules, for the random runs' report
     int rounded_temporal = 0;
-    int clipped_temporal = 0;
+    int ceiling_temporal = 0;
     int small_temporal = 0;
     int history_fills = 0;
     int history_pairs = 0;
@@ -504,7 +505,7 @@ package jird_model_pkg;
           stored_mv(mv_y(collocated, source)) != mv_y(collocated, source))
         rounded_temporal++;
       if (mv_x(collocated, source) >= 130048 || mv_y(collocated, source) >= 130048)
-        clipped_temporal++;
+        ceiling_temporal++;
       temporal_note = $sformatf("%s list %0d from %0d td %0d tb %0d", temporal_note, list, source, td, tb);
     endfunction
 

@@ -390,10 +390,17 @@ module amvp_builder
   end
 
   for (genvar component = 0; component < 2; component++) begin : g_product
+    logic ceiling;
+
+    // Scale a stored 131071 as 131072
+    // The store clips a compressed 131072 to 131071, which no other compressed value can be, so the product is the
+    // factor times 32 in the high part alone. The equal-distance copy keeps 131071.
+    assign ceiling = (stage[5].vector[18*component +: 18] == 18'h1ffff);
+
     always_ff @(posedge pipe_clk) begin
-      p6_low[component] <= 20'(p5_factor * $signed({1'b0, stage[5].vector[18*component +: 6]}));
-      p6_middle[component] <= 20'(p5_factor * $signed({1'b0, stage[5].vector[18*component + 6 +: 6]}));
-      p6_high[component] <= 19'(p5_factor * $signed(stage[5].vector[18*component + 12 +: 6]));
+      p6_low[component] <= ceiling ? 20'sd0 : 20'(p5_factor * $signed({1'b0, stage[5].vector[18*component +: 6]}));
+      p6_middle[component] <= ceiling ? 20'sd0 : 20'(p5_factor * $signed({1'b0, stage[5].vector[18*component + 6 +: 6]}));
+      p6_high[component] <= ceiling ? 19'($signed({p5_factor, 5'd0})) : 19'(p5_factor * $signed(stage[5].vector[18*component + 12 +: 6]));
       p6_negative[component] <= p5_factor[12] ^ stage[5].vector[18*component + 17];
     end
   end

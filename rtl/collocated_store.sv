@@ -29,7 +29,8 @@ module collocated_store (
   localparam int DEPTH = 3;
 
   // Round one MV component to a 6-bit mantissa and a 4-bit exponent
-  // Values from 130048 to 131071 round to 131072, which the 18-bit field cannot hold, so they are clipped to 131071.
+  // Values from 130048 to 131071 round to 131072, which the 18-bit field cannot hold. It is stored as 131071, a value
+  // that no other component compresses to, and the scalers read it back as 131072.
   function automatic logic [17:0] compress_component(input logic [17:0] value);
     logic [16:0] magnitude;
     logic [17:0] clear;

@@ -325,6 +325,7 @@ module merge_builder
 
     for (genvar component = 0; component < 2; component++) begin : g_component
       logic [17:0]        vector;
+      logic               ceiling;
       logic signed [19:0] low;
       logic signed [19:0] middle;
       logic signed [18:0] high;
@@ -336,11 +337,16 @@ module merge_builder
 
       assign vector = (component == 0) ? m2_x[target] : m2_y[target];
 
+      // Scale a stored 131071 as 131072
+      // A compressed component of 64 or more is even, so 131071 only comes from the store's clip of 131072. The
+      // product is then the factor times 32 in the high part alone, and the equal-distance copy keeps 131071.
+      assign ceiling = (vector == 18'h1ffff);
+
       always_ff @(posedge merge_clk) begin
         if (m2_valid) begin
-          low <= 20'($signed(m2_factor[target]) * $signed({1'b0, vector[5:0]}));
-          middle <= 20'($signed(m2_factor[target]) * $signed({1'b0, vector[11:6]}));
-          high <= 19'($signed(m2_factor[target]) * $signed(vector[17:12]));
+          low <= ceiling ? 20'sd0 : 20'($signed(m2_factor[target]) * $signed({1'b0, vector[5:0]}));
+          middle <= ceiling ? 20'sd0 : 20'($signed(m2_factor[target]) * $signed({1'b0, vector[11:6]}));
+          high <= ceiling ? 19'($signed({m2_factor[target], 5'd0})) : 19'($signed(m2_factor[target]) * $signed(vector[17:12]));
           negative <= m2_factor[target][12] ^ vector[17];
           held_vector <= vector;
           same <= m2_same[target];

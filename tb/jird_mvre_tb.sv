@@ -2079,8 +2079,8 @@ module jird_mvre_tb;
 
   // How often the random traffic met the list rules
   task automatic report_list_rules();
-    $display("CASE list rules met: %0d collocated MVs changed by storage rounding, %0d clipped at 131071",
-             model.rounded_temporal, model.clipped_temporal);
+    $display("CASE list rules met: %0d collocated MVs changed by storage rounding, %0d compressed to 131072",
+             model.rounded_temporal, model.ceiling_temporal);
     $display("CASE list rules met: %0d temporal candidates dropped for CUs of 32 samples or fewer", model.small_temporal);
     $display("CASE list rules met: %0d AMVP fills from two or more history entries, %0d with both lists of one entry",
              model.history_fills, model.history_pairs);
