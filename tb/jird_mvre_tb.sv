@@ -2088,10 +2088,31 @@ module jird_mvre_tb;
              model.pairwise_hpel[0], model.pairwise_hpel[1], model.pairwise_hpel[2]);
   endtask
 
+  // Merge list of CU (0,0), 32 x 32, whose C0 is collocated entry 68
+  // Entry 64 holds another MV of the 131072 class at (32,0), which the CU must not read.
+  task automatic ceiling_case(string name, picture_t p, longint collocated_x, longint collocated_y, longint x,
+                              longint y);
+    motion_t entries [256];
+    int baseline;
+    int start;
+    begin_case(name, baseline);
+    foreach (entries[i])
+      entries[i] = '0;
+    entries[68] = uni(collocated_x, collocated_y, 0);
+    entries[64] = uni(131000, -300, 0);
+    list_picture(p, entries, start);
+    void'(list_request(traffic.cu_request(2, 1, 0, 0, 8, 8), start + 1));
+    void'(list_request(traffic.read_request(1, 8'hFF), start + 1));
+    wait_idle(name);
+    expect_candidate(name, 1, 0, KIND_TEMPORAL, x, y, 0, 0);
+    list_case_end(name, baseline);
+  endtask
+
   // Candidate lists against H.266, one CTU each, every case after a core reset
   task automatic list_cases();
     motion_t entries [256];
     motion_t motion;
+    picture_t p;
     logic [191:0] data;
     logic [127:0] control;
     item_t beat;
@@ -2119,6 +2140,35 @@ module jird_mvre_tb;
     expect_candidate(name, 1, 0, KIND_TEMPORAL, 1008, -992, 0, 0);
     expect_candidate(name, 7, 0, KIND_TEMPORAL, 131071, -100352, 0, 0);
     list_case_end(name, baseline);
+
+    // Collocated distance 4 and current distance 2, so tx is 4096 and f is 128
+    // Both components of (130048,131071) compress to 131072, and (131072 * 128 + 127) >> 8 is 65536.
+    p = list_settings(1, 256, 256);
+    p.col_ref_poc[0][0] = 16;
+    ceiling_case("collocated 131072 scaled by 128", p, 130048, 131071, 65536, 65536);
+
+    // Collocated distance -2 and current distance 2 give tx -8192 and f -256
+    // 131071 compresses to 131072 and scales to -131072, the lowest MV. The component -1 scales to 1 and shows that
+    // no other stored value is read as 131072.
+    p = list_settings(1, 256, 256);
+    p.col_poc = 16;
+    p.col_ref_poc[0][0] = 18;
+    ceiling_case("collocated 131072 scaled by -256", p, 131071, -1, -131072, 1);
+
+    // Collocated distance -4 and current distance 2 give tx -4096 and f -128
+    // 130500 compresses to 131072 and scales to -65536. The component -131072 is stored as it is and scales to 65536.
+    p.col_ref_poc[0][0] = 20;
+    ceiling_case("collocated 131072 scaled by -128", p, 130500, -131072, -65536, 65536);
+
+    // Collocated distance 120 and current distance 119 give tx 137 and f 255
+    // This is the largest factor that keeps 131072 in range, and it scales to 130560. 130047 lies just below the
+    // class, compresses to 129024 and scales to 128520.
+    p = list_settings(1, 256, 256);
+    p.poc = 200;
+    p.ref_poc[0][0] = 81;
+    p.col_poc = 300;
+    p.col_ref_poc[0][0] = 180;
+    ceiling_case("collocated 131072 scaled by 255", p, 131071, 130047, 130560, 128520);
 
     // History entries, oldest (100,0), then (200,0) and (300,0), and no spatial source at (16,0)
     // The four oldest entries are taken oldest first, so the predictors are (100,0) and (200,0).
