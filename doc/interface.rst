@@ -473,7 +473,7 @@ The merge list is built in this order until it holds the maximum number of candi
 
 Spatial and history candidates keep their weight and filter index. Temporal candidates have them zero.
 
-A CU of 32 luma samples or fewer (``w`` x ``h`` at most 2 in 4-sample units, such as 4 x 8 and 8 x 4) has no temporal candidate, in the merge list or in AMVP. For a larger CU the temporal candidate is taken from the collocated block at C0, the 8 x 8 block that covers (``x``+``w``, ``y``+``h``), when that position lies in the picture and in the same CTU row, and its motion uses a list. Otherwise it is taken from C1, the block that covers the center (``x``+``w``/2, ``y``+``h``/2). A block is read from the buffer of its own CTU, current or next, and a block in neither is unavailable. For each list X of the current picture (list 1 only in a B picture), the target is reference 0 of list X. The collocated MV is taken from its list 0 if only that is used, from list 1 if only that is used, and otherwise from list X when no reference of the current picture within the list counts of ``CONTROL`` follows the current picture in output order, else from list ``collocated_from_l0``. Every collocated MV is compressed as in H.266, 8.5.2.15, to a 6-bit mantissa and a 4-bit exponent per component, before it is used. The block compresses both MVs of an entry as it takes the entry in, so the fetch unit sends them as they were coded. The compression rounds a component of 130048 to 131071 up to 131072, which does not fit the 18-bit field, so the block clips it to 131071. This is a deviation from H.266. With ``td`` and ``tb`` the POC distances of the collocated and the current prediction, both clipped to -128 to 127, the compressed MV is used as it is when ``td`` equals ``tb``, and otherwise scaled by ``tx = (16384 + (|td| >> 1)) / td``, ``f = Clip3(-4096, 4095, (tb * tx + 32) >> 6)`` and ``mv = Clip3(-131072, 131071, Sign(f * mv) * ((|f * mv| + 127) >> 8))``.
+A CU of 32 luma samples or fewer (``w`` x ``h`` at most 2 in 4-sample units, such as 4 x 8 and 8 x 4) has no temporal candidate, in the merge list or in AMVP. For a larger CU the temporal candidate is taken from the collocated block at C0, the 8 x 8 block that covers (``x``+``w``, ``y``+``h``), when that position lies in the picture and in the same CTU row, and its motion uses a list. Otherwise it is taken from C1, the block that covers the center (``x``+``w``/2, ``y``+``h``/2). A block is read from the buffer of its own CTU, current or next, and a block in neither is unavailable. For each list X of the current picture (list 1 only in a B picture), the target is reference 0 of list X. The collocated MV is taken from its list 0 if only that is used, from list 1 if only that is used, and otherwise from list X when no reference of the current picture within the list counts of ``CONTROL`` follows the current picture in output order, else from list ``collocated_from_l0``. Every collocated MV is compressed as in H.266, 8.5.2.15, to a 6-bit mantissa and a 4-bit exponent per component, before it is used. The block compresses both MVs of an entry as it takes the entry in, so the fetch unit sends them as they were coded. The compression rounds a component of 130048 to 131071 up to 131072. With ``td`` and ``tb`` the POC distances of the collocated and the current prediction, both clipped to -128 to 127, the compressed MV is copied with ``Clip3(-131072, 131071, mv)`` when ``td`` equals ``tb``, and otherwise scaled as it is, from 131072 where it rounded there, by ``tx = (16384 + (|td| >> 1)) / td``, ``f = Clip3(-4096, 4095, (tb * tx + 32) >> 6)`` and ``mv = Clip3(-131072, 131071, Sign(f * mv) * ((|f * mv| + 127) >> 8))``.
 
 The AMVP sources of reference ``r`` of list X are A, the first of A0 and A1 whose list X or, failing that, other list refers to the same POC as the target, and B, the first such of B0, B1 and B2, each with its MV as it is. Two fill sources follow, which are the first two MVs of this sequence:
 
