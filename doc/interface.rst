@@ -236,7 +236,7 @@ A merge request builds the regular merge list of the CU, writes it to candidate-
 
 The CU queue holds three beats. ``cu_ready`` also falls while four accepted AMVP requests are waiting for a predictor set. Up to eight read requests can wait inside the block for their lists or for ``cand_ready``, and three candidate beats wait at the port.
 
-The throughput figures of *Jird-MVRE specification*, section *Throughput*, assume that the merge request right behind each AMVP request on the CU stream has the C0 and C1 of one of the last two requests that read the collocated buffers (see `Collocated fetch`_), as a second merge request of the AMVP request's own CU has.
+The sustained workload's figures of *Jird-MVRE specification*, section *Throughput* (99.4% and 3.01 cycles), assume that the merge request right behind each AMVP request on the CU stream has the C0 and C1 of one of the last two requests that read the collocated buffers (see `Collocated fetch`_), as a second merge request of the AMVP request's own CU has. With a merge request of another CU shape there, the figures are those of the shape traffic's first picture (91.9% and 3.27 cycles).
 
 Rate records
 ------------
