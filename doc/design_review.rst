@@ -235,8 +235,8 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - R45
      - With temporal candidates on and td = tb, collocated entry 68 holds list 0 MV (1000, -1000). H.266, 8.5.2.12 passes the collocated MV through the compression of 8.5.2.15 (a 6-bit mantissa and a 4-bit exponent), so the decoder's temporal candidate is (1008, -992), and the block gave (1000, -1000). Every temporal merge candidate and AMVP source with a component of magnitude 32 or more could differ from the decoder's.
      - High
-     - Fixed. ``collocated_store`` compresses both MVs of every entry in its intake queue, in the cycle after the entry arrives and before it is written to memory, so both builders read compressed motion. A component that rounds to 131072 is clipped to 131071 (*Jird-MVRE interface*, *Candidate lists*). The reference model does the same.
-     - ``+test=directed``, case ``temporal candidate from the stored collocated MV``; the random runs print how many collocated MVs the rounding changed and clipped
+     - Fixed. ``collocated_store`` compresses both MVs of every entry in its intake queue, in the cycle after the entry arrives and before it is written to memory, so both builders read compressed motion. A component that rounds to 131072 is stored as 131071, which no other compressed value can be, and both scalers read it as 131072, so only the copy at equal distances clips it (*Jird-MVRE interface*, *Candidate lists*). The reference model does the same. In the AMVP builder the difference disappears when the predictors are rounded to quarter precision or coarser, so no test at the ports can see that builder's part of it, and the bench passes with it removed.
+     - ``+test=directed``, cases ``temporal candidate from the stored collocated MV`` and ``collocated 131072 scaled by`` 128, -256, -128 and 255 (the last four failed on commit 559af01); the random runs print how many collocated MVs the rounding changed and how many compressed to 131072
    * - R46
      - History entries (100,0), (200,0) and (300,0), oldest first, all list 0 reference 0, and an AMVP request with no spatial source. H.266, 8.5.2.8 takes the history oldest first and each entry's target-list MV and then its other-list MV, so the predictors are (100,0) and (200,0) and a hypothesis of (300,0) costs 448 with mvp 1. The block took the newest first and one MV an entry, and gave 128 with mvp 0.
      - High
