@@ -2,19 +2,21 @@
 
 Jird-MVRE builds the VVC merge and AMVP candidate lists for the inter mode decision of a 4K encoder core and gives it the rate, in 1/32 bit, of every motion hypothesis and merge index. It is one flat partition, `jird_mvre`, on ASAP7 with the metal stack cut to M7, to be closed at 943 ps (1.06 GHz) at SS, with 16 SRAM macros behind wrappers and two cost lanes.
 
-![Routed jird_mvre, run 48: the outline, the 16 macros, the cells shaded by unit and the pins by interface (made by `make layout-image` from run 48's final database)](runs/layout.png)
+![Routed jird_mvre, run 49: the outline, the 16 macros, the cells shaded by unit and the pins by interface (made by `make layout-image` from run 49's final database)](runs/layout.png)
 
 The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list rules, ordering, resets), *Jird-MVRE specification* (units, pipeline, floorplan, clocking, grid and the derivation of the main sizes), *Jird-MVRE integration notes* (views, pins, supplies, clocks, budgets and test for the chip) and *Jird-MVRE design review*.
 
 ## Status
 
-Main's RTL carries two changes after release 1.0. Each quarter of a neighbor store payload decodes its own clock-gate enable and next-payload selects (review row R43, runs/slice_controls.rst). The candidate lists follow H.266 in four more rules, the port handshake masks and the ring node's view of the core reset come from registers, and the shift mode times `scan_en` (review rows R45 to R52, runs/list_rules.rst). The grid gives both legs 40% of M7 (runs/supply_grid.rst).
+Main's RTL carries three changes after release 1.0. Each quarter of a neighbor store payload decodes its own clock-gate enable and next-payload selects (review row R43, runs/slice_controls.rst). The candidate lists follow H.266 in four more rules, the port handshake masks and the ring node's view of the core reset come from registers, and the shift mode times `scan_en` (review rows R45 to R52, runs/list_rules.rst). Both temporal scalers read a stored collocated component of 131071 as the 131072 that it was compressed to (review row R45, runs/temporal_ceiling.rst). The grid gives both legs 40% of M7 (runs/supply_grid.rst).
 
-Run 48 is the layout of main: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit c282768 with an empty build folder. Its sign-off run was cut off before the routing, goals and record checks reported, so `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` was run again at commit 0b55c41 in the same build folder. That commit changes only records, documents and pending rows against c282768, and the run rebuilt no database stage (it streamed the GDS again from the same final DEF). runs/signoff.csv is its record (runs/list_rules.rst, *Run 48*).
+Run 49 is the layout of main's RTL: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 31745fd with an empty build folder. Its flow finished with 0 overflow and 0 routing violations, and its sign-off had not finished when this was written. The checks that had reported pass, among them setup (+24.9 ps at SS) and hold (+3.1 ps at FF) in both modes, DRC, LVS, equivalence and the 22 gate-level runs. The electrical check fails only because run 48's slew row was still pending, and no pin of run 49 is over the slew limit. Run 49's hold slack is 3.9 ps less than run 48's. Its figures are in runs/temporal_ceiling.rst, *Run 49*. The table below is still that of run 48, the layout of commit c282768, whose RTL lacks the scaler change.
 
-Sign-off reads **SIGNOFF OPEN**, so the design is not signed off. 26 checks pass, among them setup and hold at every corner in both modes, DRC, LVS, routing, equivalence, the 22 gate-level runs, crossings, clocks and IR drop. Two checks are open, each on items that stand in `signoff/pending` with their figures and causes:
+Run 48's sign-off run was cut off before the routing, goals and record checks reported, so `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` was run again at commit 0b55c41 in the same build folder. That commit changes only records, documents and pending rows against c282768, and the run rebuilt no database stage (it streamed the GDS again from the same final DEF). runs/signoff.csv is its record (runs/list_rules.rst, *Run 48*).
 
-- Electrical: 2 pins at 320.9 ps against the 320 ps slew limit at SS, in both modes. They are the far loads of one above-left store net whose driver is already at its fastest threshold, so the routed ECO's threshold swaps cannot mend them.
+Run 48's sign-off reads **SIGNOFF OPEN**, so the design is not signed off. 26 checks pass, among them setup and hold at every corner in both modes, DRC, LVS, routing, equivalence, the 22 gate-level runs, crossings, clocks and IR drop. Two checks were open there, on items that stood in `signoff/pending` with their figures and causes:
+
+- Electrical: 2 pins at 320.9 ps against the 320 ps slew limit at SS, in both modes, the far loads of one above-left store net. Run 49 has no such pin, and its row is gone.
 - Goals: the hypothesis rate (99.4% against 100%) and the merge interval (3.01 against 3.0 cycles) in the sustained workload.
 
 The project's own checks on run 48 pass on scan shift, the four-state run, the layers above M7 and the SLVT share. The clock tree and the utilization after routing fail and are listed too, as are the placed setup estimate, the timing models' hold at the outputs and the supply straps' inset.
@@ -68,8 +70,8 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- Slew: 2 pins at 320.9 ps at SS on run 48. They are the two far loads, about 110 um from their driver, of one above-left store net with 40.8 fF of wire. The driver is an SLVT INVx5, and a timing probe on run 48's database read 317 ps even with an INVx11 there (flow extraction, 337 ps as it stands), so the wire dominates. A buffer near the far loads in the routed ECO's repair, which the ECO's reroute then routes, is the fix, not tried.
-- Placed setup, -117.2 ps at SS on run 48 against the specification's -47 ps, on paths from `max_merge` in `config_regs` to `merge_builder` across the die. Repair after the clock tree clears them, and sign-off meets setup. A buffer or a copy of that register near `merge_builder` is the fix at placement, not tried.
+- Placed setup, -65.6 ps at SS on run 49 against the specification's -47 ps (run 48: -117.2 ps), on one path from `lookup_valid` in `neighbor_store` to `next_complete` in `collocated_store`. Repair after the clock tree clears it, and sign-off meets setup.
+- Hold slack at FF, +3.1 ps on run 49 against +7.0 ps on run 48. Both pass, but run 49 falls behind run 48 there. Threshold swaps or hold cells in the routed ECO on the paths under 7 ps were not tried.
 - Clock tree skew and insertion delay, 123.0 ps and 618.5 ps at SS on run 48 (run 47: 104.8 ps and 626.5 ps). The builder pads the free register tree and the store slices with delay buffers to meet its own figure for the AMVP builder's gated subtree, which the tree that it writes does not reach (a probe at the tree stage of run 47, not merged). Six line-buffer clock buffers hang on one long register-tree net and give the worst clock slews.
 - Utilization after routing, 60.3% on run 48 against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement.
 - Throughput, 99.4% and 3.01 cycles in the sustained workload (`test=workload`) after three attempts. Its CUs send identical merge requests, so the merge request behind each AMVP request takes a held collocated result, and its lost cycles lie at the CTU starts (review row R37). With a merge request of another CU shape behind each AMVP request, as mode decision sends them, every AMVP request costs the merge issue one cycle, and the shape traffic (`test=shapes`) gives 91.9% and 3.27 cycles (99.5% and 3.02 cycles with a second, identical merge request behind it, review row R52).
