@@ -478,13 +478,13 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - *Candidate lists, reset crossings and scan enable*
    * - 49
      - clean clone of commit 31745fd (stored 131071 read as 131072 by both temporal scalers) with an empty build folder, one ``make signoff``
-     - sign-off started; electrical fails only on run 48's stale slew row, and slack, DRC, LVS, equivalence and gate-level simulation pass, the rest not reported when recorded
+     - sign-off (SIGNOFF FAIL: electrical fails only on run 48's stale slew row, goals open; 25 checks passed, lock not applicable)
      - -65.6 (placed); -2.4 (after the tree); -0.3 (global route); -37.3 (ECO's extraction, before repair); +6.3 (ECO's extraction, routed); +24.9 (sign-off, worst corner)
      - -86.8 (placed); -2.4 (after the tree); -0.3 (global route); -905 (before repair); 0 (routed); 0 (sign-off)
      - -2.0 (placed, FF, before repair); +9.8 (global route, FF); -6.7 (before repair, FF); +3.8 (routed, FF); +3.1 (sign-off, worst corner)
      - 0
      - 0 after iteration 8 (route stage), 0 after iteration 11 (ECO reroute)
-     - not yet read
+     - 26,825 (sign-off)
      - *Collocated vectors at the top of the range*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.

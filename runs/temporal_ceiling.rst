@@ -67,14 +67,19 @@ Run 49 is one ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from a clean c
 
 Detailed routing ended with 0 violations after iteration 8 (1 h 7 min, 26.4 GB), and the ECO's reroute with 0 after iteration 11. The last ECO session found no slew miss, so the two above-left store pins of run 48 are gone with the new placement. Its summary line after the hold swaps reads setup WNS -696.8 ps on 0 failing endpoints, which contradicts the routed line above it and was not traced; sign-off's slack check passes.
 
-The sign-off part of the run started at 02:14 UTC, at commit 31745fd, so its bench is that of commit 31745fd, without the four cases above. These checks had reported when this record was written:
+The sign-off part of the run ran from 02:14 to 04:13 UTC at commit 31745fd, so its bench is that of commit 31745fd, without the four cases above. It reads SIGNOFF FAIL:
 
 .. code-block:: text
 
    PASS  size, structure, design, equiv, bench (15 of 15), coverage, mutants, gatesim (22 of 22), rtl,
-         crossings, placement, parasitics, slack (42 of 42), corners, lvs, grid, drc (157 of 784 windows)
+         crossings, placement, parasitics, slack (42 of 42), corners, lvs, grid, drc (157 of 784 windows),
+         exceptions, clocks, constrained, sdc, power, macros, ir, routing
    FAIL  electrical   13 of 14 items passed
          fail pending/slew/*: nothing fails under the pending row jird_mvre:electrical:slew/*: remove the row
+   OPEN  goals        2 of 4 items passed
+   SIGNOFF FAIL jird_mvre (not signed off): 25 passed; failed: electrical; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check was not applicable because the clone stood in a folder with no locked limits beside it, where run 48's clone had them (PASS there). runs/signoff.csv is this run's record.
 
 The electrical check fails only on the stale pending row of run 48's two slew pins, which is removed from ``signoff/pending`` with this record. Its timing reports give, worst in each corner of ``func`` (``shift`` has the same hold and more setup slack):
 
@@ -102,5 +107,17 @@ The electrical check fails only on the stale pending row of run 48's two slew pi
    * - Placed setup WNS, SS
      - -117.2 ps
      - -65.6 ps
+   * - IR drop, VDD
+     - 2.64%
+     - 2.57%
+   * - Power, workload
+     - 192.9 mW
+     - 192.6 mW
+   * - Cells after synthesis / placed after routing
+     - 164,630 / 176,866
+     - 164,979 / 176,919
+   * - Cell area after routing
+     - 26,776 um2
+     - 26,825 um2
 
-Run 49 falls behind run 48 on hold slack at FF (+3.1 ps against +7.0 ps), although both pass. Hold cells or threshold swaps on the few paths under 7 ps in the routed ECO are the way to win that back, not tried. The power, IR drop, routing, clocks, goals and record checks and the project's own checks had not reported when this was written, and ``make views`` was not run on run 49.
+Run 49 falls behind run 48 on hold slack at FF (+3.1 ps against +7.0 ps), although both pass. Hold cells or threshold swaps on the few paths under 7 ps in the routed ECO are the way to win that back, not tried. The goals stand open as on run 48, with the same bench figures. The project's own checks of ``make signoff`` (scan shift, four-state, GDS layers, SLVT share, clock tree, utilization) had not reported on run 49 when this was recorded, so their rows in ``signoff/pending`` and the README still give run 48's figures. ``make views`` was not run on run 49, and sign-off was not run again at a commit with the four new cases and without the stale row.

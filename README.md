@@ -10,9 +10,9 @@ The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list 
 
 Main's RTL carries three changes after release 1.0. Each quarter of a neighbor store payload decodes its own clock-gate enable and next-payload selects (review row R43, runs/slice_controls.rst). The candidate lists follow H.266 in four more rules, the port handshake masks and the ring node's view of the core reset come from registers, and the shift mode times `scan_en` (review rows R45 to R52, runs/list_rules.rst). Both temporal scalers read a stored collocated component of 131071 as the 131072 that it was compressed to (review row R45, runs/temporal_ceiling.rst). The grid gives both legs 40% of M7 (runs/supply_grid.rst).
 
-Run 49 is the layout of main's RTL: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 31745fd with an empty build folder. Its flow finished with 0 overflow and 0 routing violations, and its sign-off had not finished when this was written. The checks that had reported pass, among them setup (+24.9 ps at SS) and hold (+3.1 ps at FF) in both modes, DRC, LVS, equivalence and the 22 gate-level runs. The electrical check fails only because run 48's slew row was still pending, and no pin of run 49 is over the slew limit. Run 49's hold slack is 3.9 ps less than run 48's. Its figures are in runs/temporal_ceiling.rst, *Run 49*. The table below is still that of run 48, the layout of commit c282768, whose RTL lacks the scaler change.
+Run 49 is the layout of main's RTL: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 31745fd with an empty build folder (runs/temporal_ceiling.rst, *Run 49*). Its sign-off reads **SIGNOFF FAIL**, so the design is not signed off. 25 checks pass, among them setup (+24.9 ps at SS) and hold (+3.1 ps at FF) in both modes, DRC, LVS, routing, equivalence, the 22 gate-level runs, crossings, clocks, power (192.6 mW) and IR drop (2.57% on VDD). The electrical check fails only because run 48's slew row was still pending when it ran, and no pin of run 49 is over the slew limit. That row is now removed. The goals stand open as on run 48. The sign-off ran at commit 31745fd, whose bench lacks the four directed cases of the scaler change, and it has not been run again at a later commit. runs/signoff.csv is its record. Run 49's hold slack at FF is 3.9 ps less than run 48's, and every other sign-off figure is equal or better. The table below is still that of run 48, the layout of commit c282768, whose RTL lacks the scaler change.
 
-Run 48's sign-off run was cut off before the routing, goals and record checks reported, so `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` was run again at commit 0b55c41 in the same build folder. That commit changes only records, documents and pending rows against c282768, and the run rebuilt no database stage (it streamed the GDS again from the same final DEF). runs/signoff.csv is its record (runs/list_rules.rst, *Run 48*).
+Run 48's sign-off was run at commit 0b55c41 on the build of commit c282768 (runs/list_rules.rst, *Run 48*).
 
 Run 48's sign-off reads **SIGNOFF OPEN**, so the design is not signed off. 26 checks pass, among them setup and hold at every corner in both modes, DRC, LVS, routing, equivalence, the 22 gate-level runs, crossings, clocks and IR drop. Two checks were open there, on items that stood in `signoff/pending` with their figures and causes:
 
@@ -62,7 +62,7 @@ Release 1.0 is the commit tagged `jird-mvre-1.0`, with the RTL before both chang
 
 `.ci/run` installs what is missing and calls it. It runs `signoff run signoff/jird_mvre.toml --only lock,design,bench,coverage,mutants`, then `make check-reset-crossings`, then the flow through detailed placement with the scan chains stitched (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal memory placement or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. It took 39 minutes (2,363 s) from a clean clone of commit 3f31f4e, with an empty HOME, on an otherwise idle machine.
 
-Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make eco` (repair on the routed database with extracted parasitics, the whole design routed again from its guides, threshold swaps on the new routes for setup, then threshold swaps for the last hold and slew misses, `flow/eco_last.tcl`; `make do-eco` runs the first three sessions alone on the routed database in build/), `make final` (the routed ECO, then fill, final report and GDS; `ECO=0` skips the ECO; `make` alone builds this far), `make views` (the hand-off views in build/handoff, with their checks: GDS, abstract LEF, a Liberty model of each corner written in a session of its own, both netlists, SPEF and the constraints of each mode, runs/handoff_views.rst), `make pin-tables` (the pin tables of *Jird-MVRE integration notes* from the final DEF), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`, `make drc-map` (where the detailed router's violations lie, in 20 um bins) and `make density-map` (cell area by 20 um bin, on the database given as `DENSITY_ODB`). The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`, and `check_reset_crossings` on the RTL), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. Run 48 is one such `make signoff`, and its result, item by item, is in runs/list_rules.rst. Give `SIGNOFF_ARGS=--record` to renew runs/signoff.csv from the run.
+Other targets: `make place` (the flow through detailed placement), `make cts`, `make grt`, `make route`, `make eco` (repair on the routed database with extracted parasitics, the whole design routed again from its guides, threshold swaps on the new routes for setup, then threshold swaps for the last hold and slew misses, `flow/eco_last.tcl`; `make do-eco` runs the first three sessions alone on the routed database in build/), `make final` (the routed ECO, then fill, final report and GDS; `ECO=0` skips the ECO; `make` alone builds this far), `make views` (the hand-off views in build/handoff, with their checks: GDS, abstract LEF, a Liberty model of each corner written in a session of its own, both netlists, SPEF and the constraints of each mode, runs/handoff_views.rst), `make pin-tables` (the pin tables of *Jird-MVRE integration notes* from the final DEF), `make timing`, `make routed-timing`, `make cells`, `make image`, `make layout-image`, `make check-floorplan`, `make drc-map` (where the detailed router's violations lie, in 20 um bins) and `make density-map` (cell area by 20 um bin, on the database given as `DENSITY_ODB`). The project's own sign-off scripts are in scripts/ (`check_scan_shift`, `check_four_state`, `check_gds_layers`, `check_vt_share`, `check_clock_tree`, and `check_reset_crossings` on the RTL), each with a `--self-test` that shows it failing on a bad input (runs/own_checks.rst). `make signoff` builds through the GDS, runs the whole `signoff run` into build/signoff/full and then these scripts on the final results, and fails if any of them fails. Runs 48 and 49 are such `make signoff` runs, and their results are in runs/list_rules.rst and runs/temporal_ceiling.rst. Give `SIGNOFF_ARGS=--record` to renew runs/signoff.csv from the run.
 
 ## Tools
 
