@@ -120,4 +120,22 @@ The electrical check fails only on the stale pending row of run 48's two slew pi
      - 26,776 um2
      - 26,825 um2
 
-Run 49 falls behind run 48 on hold slack at FF (+3.1 ps against +7.0 ps), although both pass. Hold cells or threshold swaps on the few paths under 7 ps in the routed ECO are the way to win that back, not tried. The goals stand open as on run 48, with the same bench figures. The project's own checks of ``make signoff`` (scan shift, four-state, GDS layers, SLVT share, clock tree, utilization) had not reported on run 49 when this was recorded, so their rows in ``signoff/pending`` and the README still give run 48's figures. ``make views`` was not run on run 49, and sign-off was not run again at a commit with the four new cases and without the stale row.
+Run 49 falls behind run 48 on hold slack at FF (+3.1 ps against +7.0 ps), although both pass. Hold cells or threshold swaps on the few paths under 7 ps in the routed ECO are the way to win that back, not tried. The goals stand open as on run 48, with the same bench figures. The project's own checks then ran, and ``make signoff`` exited with 2. Scan shift (28,473 flops in 16 chains), the four-state run, the GDS layers (0 shapes above M7) and the SLVT share (0.29%, 510 of 176,919 cells) pass. The clock tree and the utilization after routing fail, as on run 48:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Run 48
+     - Run 49
+   * - Clock skew / insertion, SS
+     - 123.0 / 618.5 ps
+     - 86.7 / 601.0 ps
+   * - Clock-tree pins over 60 ps, SS
+     - 218 (worst 144.7 ps)
+     - 221 (worst 163.5 ps, clkbuf_memory_13)
+   * - Utilization after routing
+     - 60.3%
+     - 60.4%
+
+Run 49 also falls behind run 48 on the clock slew (3 more pins, 18.8 ps worse at the same line-buffer clock buffer) and on the utilization by 0.1 point. ``make views`` was not run on run 49, and sign-off was not run again at a commit with the four new cases and without the stale row.

@@ -10,7 +10,7 @@ The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list 
 
 Main's RTL carries three changes after release 1.0. Each quarter of a neighbor store payload decodes its own clock-gate enable and next-payload selects (review row R43, runs/slice_controls.rst). The candidate lists follow H.266 in four more rules, the port handshake masks and the ring node's view of the core reset come from registers, and the shift mode times `scan_en` (review rows R45 to R52, runs/list_rules.rst). Both temporal scalers read a stored collocated component of 131071 as the 131072 that it was compressed to (review row R45, runs/temporal_ceiling.rst). The grid gives both legs 40% of M7 (runs/supply_grid.rst).
 
-Run 49 is the layout of main's RTL: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 31745fd with an empty build folder (runs/temporal_ceiling.rst, *Run 49*). Its sign-off reads **SIGNOFF FAIL**, so the design is not signed off. 25 checks pass, among them setup (+24.9 ps at SS) and hold (+3.1 ps at FF) in both modes, DRC, LVS, routing, equivalence, the 22 gate-level runs, crossings, clocks, power (192.6 mW) and IR drop (2.57% on VDD). The electrical check fails only because run 48's slew row was still pending when it ran, and no pin of run 49 is over the slew limit. That row is now removed. The goals stand open as on run 48. The sign-off ran at commit 31745fd, whose bench lacks the four directed cases of the scaler change, and it has not been run again at a later commit. runs/signoff.csv is its record. Run 49's hold slack at FF is 3.9 ps less than run 48's, and every other sign-off figure is equal or better. The table below is still that of run 48, the layout of commit c282768, whose RTL lacks the scaler change.
+Run 49 is the layout of main's RTL: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 31745fd with an empty build folder (runs/temporal_ceiling.rst, *Run 49*). Its sign-off reads **SIGNOFF FAIL**, so the design is not signed off. 25 checks pass, among them setup (+24.9 ps at SS) and hold (+3.1 ps at FF) in both modes, DRC, LVS, routing, equivalence, the 22 gate-level runs, crossings, clocks, power (192.6 mW) and IR drop (2.57% on VDD). The electrical check fails only because run 48's slew row was still pending when it ran, and no pin of run 49 is over the slew limit. That row is now removed. The goals stand open as on run 48. The sign-off ran at commit 31745fd, whose bench lacks the four directed cases of the scaler change, and it has not been run again at a later commit. runs/signoff.csv is its record. Run 49's hold slack at FF is 3.9 ps less than run 48's, and every other figure of the sign-off command is equal or better. Of the project's own checks on run 49, scan shift, the four-state run, the layers above M7 and the SLVT share pass, and the clock tree (skew 86.7 ps, insertion 601.0 ps, 221 pins over the clock slew limit) and the utilization after routing (60.4%) fail and stay listed. The clock slew and the utilization are slightly worse than run 48's. The table below is still that of run 48, the layout of commit c282768, whose RTL lacks the scaler change.
 
 Run 48's sign-off was run at commit 0b55c41 on the build of commit c282768 (runs/list_rules.rst, *Run 48*).
 
