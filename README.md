@@ -72,8 +72,8 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 - Placed setup, -65.6 ps at SS on run 49 against the specification's -47 ps (run 48: -117.2 ps), on one path from `lookup_valid` in `neighbor_store` to `next_complete` in `collocated_store`. Repair after the clock tree clears it, and sign-off meets setup.
 - Hold slack at FF, +3.1 ps on run 49 against +7.0 ps on run 48. Both pass, but run 49 falls behind run 48 there. Threshold swaps or hold cells in the routed ECO on the paths under 7 ps were not tried.
-- Clock tree skew and insertion delay, 123.0 ps and 618.5 ps at SS on run 48 (run 47: 104.8 ps and 626.5 ps). The builder pads the free register tree and the store slices with delay buffers to meet its own figure for the AMVP builder's gated subtree, which the tree that it writes does not reach (a probe at the tree stage of run 47, not merged). Six line-buffer clock buffers hang on one long register-tree net and give the worst clock slews.
-- Utilization after routing, 60.3% on run 48 against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement.
+- Clock tree skew and insertion delay, 86.7 ps and 601.0 ps at SS on run 49 (run 48: 123.0 ps and 618.5 ps), with 221 tree pins over the 60 ps clock slew limit (run 48: 218). The builder pads the free register tree and the store slices with delay buffers to meet its own figure for the AMVP builder's gated subtree, which the tree that it writes does not reach (a probe at the tree stage of run 47, not merged). Six line-buffer clock buffers hang on one long register-tree net and give the worst clock slews.
+- Utilization after routing, 60.4% on run 49 (run 48: 60.3%) against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement.
 - Throughput, 99.4% and 3.01 cycles in the sustained workload (`test=workload`) after three attempts. Its CUs send identical merge requests, so the merge request behind each AMVP request takes a held collocated result, and its lost cycles lie at the CTU starts (review row R37). With a merge request of another CU shape behind each AMVP request, as mode decision sends them, every AMVP request costs the merge issue one cycle, and the shape traffic (`test=shapes`) gives 91.9% and 3.27 cycles (99.5% and 3.02 cycles with a second, identical merge request behind it, review row R52).
 - The Liberty models keep only the latest clock-to-output of each arc, so they read hold at the outputs up to 196.6 ps better than the routed block at SS on run 48, and the chip must time those ports flat. The M7 supply straps of the west, east and notch-west edges stand inside the die edge, and the IR drop with the straps fed only at their ends has not been measured (run 48: 2.64% fed along their whole length).
 - Gate-level simulation of run 32's netlists after its tree step (the older tree with `cts_balance.tcl`) fails, for a cause that is likely a simulation race and not shown (runs/first_layout.rst, *Runs 32 and 33*). The flow no longer builds that tree.
