@@ -58,6 +58,331 @@ proc report_session {} {
   utl::info FLW 974 "eco: $::step session [expr {([clock seconds] - $::eco_start) / 60}] min, peak memory [expr {$peak_memory / 1024}] MB"
 }
 
+# Settings of the clock-net split, the area recovery and the hold insertion below
+# They are set here rather than in the Makefile, so that a change to any of them reruns the ECO: flow/sync_inputs.sh tracks this file by content.
+# A clock net with a load over split_clock_ps of slew at SS gets a second buffer of its driver's cell for the loads over the specification's 60 ps, halfway between the driver and those loads. Run 49's worst clock pin, 163.5 ps at clkbuf_memory_13/A, sat on a register-tree net whose driver reaches five line-buffer macros' clock buffers 60 to 160 um away; its two next nets read 126.1 ps and 102.3 ps.
+set split_clock_ps 100
+set clock_limit_ps 60
+# Data cells whose output keeps area_slack_ps of setup slack at SS are stepped down to the smallest allowed cell of their function while the output keeps area_keep_ps and no pin of its net reads more than area_slew_ps of slew at SS, until area_target_um2 is saved. Run 49's mended RTL gave 79.5 um2 more logic than run 48 (26,802 against 26,754 um2 of cells on the final databases).
+set area_target_um2 150
+set area_slack_ps 150
+set area_keep_ps 100
+set area_slew_ps 100
+set area_trials 5000
+# Endpoints under hold_target_ps of hold slack at FF after the hold repair get a buffer of hold_cell in front of the first pin of the path, counted from the launch, whose setup slack at SS is at least hold_setup_guard_ps; at most hold_per_endpoint buffers each. On run 49 the hold repair stopped at 3.6 ps on merge_builder/m2_factor[10], where the path joins a setup-critical one in the endpoint's input gate (RSZ-0064), and left the endpoints behind it under its margin.
+set hold_target_ps 11
+set hold_setup_guard_ps 50
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_per_endpoint 4
+set hold_buffers_max 800
+
+proc db_pin {iterm} {
+  return [get_pins [$iterm getName]]
+}
+
+proc dbu_to_um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Move a new cell's centre to a point given in um
+proc place_center_um {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc inst_center_um {inst} {
+  set box [$inst getBBox]
+  return [list [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A pin's worst slack or slew in ps, or a large number where no path passes
+proc pin_figure {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value]} {
+    return 1e9
+  }
+  return $value
+}
+
+# Split the clock nets with the worst slew
+proc split_clock_nets {split_ps limit_ps} {
+  set block [ord::get_db_block]
+  set splits {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![string match BUF* [$master getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [get_property [db_pin $output] clocks]] == 0} {
+      continue
+    }
+    set net [$output getNet]
+    set far {}
+    set loads 0
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set slew [pin_figure [db_pin $iterm] slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit_ps} {
+        lappend far $iterm
+      }
+    }
+    if {$worst > $split_ps && [llength $far] > 0} {
+      lappend splits [list $inst $net $far $loads $worst]
+    }
+  }
+  set count 0
+  foreach split $splits {
+    lassign $split inst net far loads worst
+    incr count
+    # Halfway between the driver and the middle of the far loads
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach iterm $far {
+      lassign [inst_center_um [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+      lappend pins [db_pin $iterm]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set far_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set far_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    lassign [inst_center_um $inst] driver_x driver_y
+    set x [expr {($driver_x + $far_x) / 2}]
+    set y [expr {($driver_y + $far_y) / 2}]
+    set rule [$net getNonDefaultRule]
+    set net_name [$net getName]
+    set cell [[$inst getMaster] getName]
+    log_cmd insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_split_$count -net_name eco_clock_split_net_$count
+    set new_net [$block findNet eco_clock_split_net_$count]
+    set new_inst [$block findInst eco_clock_split_$count]
+    if {$new_net eq "NULL" || $new_inst eq "NULL"} {
+      utl::error FLW 1020 "eco: the split of $net_name made no buffer eco_clock_split_$count"
+    }
+    place_center_um $new_inst $x $y
+    $new_net setSigType CLOCK
+    if {$rule ne "NULL"} {
+      $new_net setNonDefaultRule $rule
+    }
+    utl::info FLW 1021 [format "eco: clock net %s (%s, %d loads, worst %.1f ps at SS): %d loads over %.0f ps moved to eco_clock_split_%d at (%.1f, %.1f) um" \
+      $net_name $cell $loads $worst [llength $far] $limit_ps $count $x $y]
+  }
+  utl::info FLW 1022 "eco: $count clock nets split"
+}
+
+# Name a cell's smaller siblings of the same function and threshold, smallest first
+proc smaller_masters {master} {
+  if {[dict exists $::smaller_cache [$master getName]]} {
+    return [dict get $::smaller_cache [$master getName]]
+  }
+  set result [find_smaller_masters $master]
+  dict set ::smaller_cache [$master getName] $result
+  return $result
+}
+set smaller_cache {}
+
+proc find_smaller_masters {master} {
+  if {![regexp {^(.*?)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} [$master getName] -> base vt]} {
+    return {}
+  }
+  set siblings {}
+  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${base}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $name]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    set sibling [[ord::get_db] findMaster $name]
+    if {$barred || $sibling eq "NULL" || [$sibling getWidth] >= [$master getWidth] || [$sibling getHeight] != [$master getHeight]} {
+      continue
+    }
+    lappend siblings [list [$sibling getWidth] $name]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -unique $siblings]] {lindex $item 1}]
+}
+
+# Step data cells with slack to spare down to smaller cells
+proc recover_area {target_um2 slack_ps keep_ps slew_ps trials} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [string match ICG* [$master getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output ""
+    set skip 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isInputSignal] == 0 && [$iterm isOutputSignal] == 0} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0 || [$net getNonDefaultRule] ne "NULL" || [$net getSigType] ne "SIGNAL"} {
+        set skip 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$skip || $output eq ""} {
+      continue
+    }
+    set smaller [smaller_masters $master]
+    if {[llength $smaller] == 0} {
+      continue
+    }
+    set pin [db_pin $output]
+    if {[llength [get_property $pin clocks]] > 0 || [pin_figure $pin slack_max] < $slack_ps} {
+      continue
+    }
+    set smallest [[ord::get_db] findMaster [lindex $smaller 0]]
+    set saving [expr {([$master getWidth] - [$smallest getWidth]) * [$master getHeight]}]
+    lappend candidates [list $saving [$inst getName] $smaller]
+  }
+  set candidates [lsort -integer -decreasing -index 0 $candidates]
+  utl::info FLW 1023 "eco: [llength $candidates] cells with $slack_ps ps of setup slack at SS have a smaller sibling"
+  set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set saved 0.0
+  set swaps 0
+  set tried 0
+  foreach candidate $candidates {
+    if {$saved >= $target_um2 || $tried >= $trials} {
+      break
+    }
+    incr tried
+    lassign $candidate saving name smaller
+    set inst [$block findInst $name]
+    set original [[$inst getMaster] getName]
+    foreach sibling $smaller {
+      replace_cell [get_cells $name] $sibling
+      set ok 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output_pin [db_pin $iterm]
+        }
+      }
+      if {[pin_figure $output_pin slack_max] < $keep_ps} {
+        set ok 0
+      } else {
+        foreach pin [get_pins -of_objects [get_nets -of_objects $output_pin]] {
+          if {[pin_figure $pin slew_max] > $slew_ps} {
+            set ok 0
+            break
+          }
+        }
+      }
+      if {$ok} {
+        set new [[ord::get_db] findMaster $sibling]
+        set old [[ord::get_db] findMaster $original]
+        set saved [expr {$saved + ([$old getWidth] - [$new getWidth]) * [$old getHeight] / $dbu2}]
+        incr swaps
+        break
+      }
+      replace_cell [get_cells $name] $original
+    }
+  }
+  utl::info FLW 1024 [format "eco: %d of %d tried cells stepped down, %.1f um2 saved" $swaps $tried $saved]
+}
+
+# Put buffers in front of the paths left under the hold target
+proc endpoint_hold {endpoint} {
+  set path_ends [find_timing_paths -path_delay min -corner fast -to [get_pins $endpoint]]
+  if {[llength $path_ends] == 0} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $path_ends 0] slack]]
+}
+
+# The input pins of an endpoint's worst hold path, from the launch towards the endpoint
+proc hold_path_loads {endpoint} {
+  set path_end [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $endpoint]] 0]
+  set backwards {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+      break
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [[[ord::get_db_block] findInst [get_full_name $cell]] getMaster]
+    if {[$master isSequential] && [get_full_name $pin] ne $endpoint} {
+      break
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend backwards [get_full_name $pin]
+    }
+  }
+  return [lreverse $backwards]
+}
+
+proc insert_hold_buffers {target_ps guard_ps cell per_endpoint limit} {
+  set block [ord::get_db_block]
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $target_ps -group_path_count 5000 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [$path_end pin]]
+  }
+  utl::info FLW 1025 "eco: [llength $endpoints] endpoints under $target_ps ps of hold slack at FF after the hold repair"
+  set count 0
+  set mended 0
+  set left {}
+  foreach endpoint $endpoints {
+    for {set round 0} {$round < $per_endpoint && $count < $limit && [endpoint_hold $endpoint] < $target_ps} {incr round} {
+      set chosen ""
+      foreach name [hold_path_loads $endpoint] {
+        set pin [get_pins $name]
+        if {[llength [get_property $pin clocks]] > 0} {
+          continue
+        }
+        if {[pin_figure $pin slack_max] >= $guard_ps} {
+          set chosen $name
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        break
+      }
+      set pin [get_pins $chosen]
+      set net [get_nets -of_objects $pin]
+      set separator [string last / $chosen]
+      set inst [$block findInst [string range $chosen 0 [expr {$separator - 1}]]]
+      incr count
+      insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -location [inst_center_um $inst] \
+        -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+      set buffer [$block findInst eco_hold_$count]
+      if {$buffer eq "NULL"} {
+        utl::error FLW 1026 "eco: no hold buffer eco_hold_$count made at $chosen"
+      }
+      place_center_um $buffer {*}[inst_center_um $inst]
+    }
+    set slack [endpoint_hold $endpoint]
+    if {$slack >= $target_ps} {
+      incr mended
+    } else {
+      lappend left [format "%s %.1f ps" $endpoint $slack]
+    }
+  }
+  utl::info FLW 1027 "eco: $count hold buffers ($cell) inserted, $mended of [llength $endpoints] endpoints reach $target_ps ps"
+  foreach item $left {
+    utl::info FLW 1028 "eco: left under the hold target: $item"
+  }
+}
+
 if {$step eq "repair"} {
   # The extraction below orders the routed wires again and drops their patch shapes, so no routed wire of this session may be kept: only the whole reroute is sound.
   if {$::env(JIRD_ECO_REROUTE) ne "all"} {
@@ -104,6 +429,9 @@ if {$step eq "repair"} {
   # Estimate changed nets from placement
   # Without a source the resizer gives every net that it changes a wire-load model (EST-0027), so new buffers would look free of wire. The global routes cannot serve, because the kept guides of some nets reach only one of their pins, which stops repair_design (RSZ-0074). repair_timing keeps this source only while some net has no wires, as after the port step or repair_design. On a design that is still fully routed it switches to the global routes and can meet the same stop.
   est::set_parasitics_src placement
+
+  # Split the clock nets with the worst slew, before the trunk is held, so that the repairs below see the new clock arrivals
+  split_clock_nets $split_clock_ps $clock_limit_ps
 
   # Keep the resizer off the trunk
   # The resizer cannot undo its own change on a net with a non-default rule (ODB-0445).
@@ -167,6 +495,9 @@ if {$step eq "repair"} {
   # Setup repair is bounded in rounds, because at global route it spent most of an hour on one endpoint that it could not mend (run 32). Buffer removal is left out, because it merges two nets whose kept routes the incremental global router cannot join (GRT-0703).
   repair_timing_helper -setup -max_iterations $::env(JIRD_ECO_SETUP_ITERATIONS) -skip_last_gasp -skip_buffer_removal
 
+  # Recover area on paths with slack to spare, ahead of the hold repair, which then sees the slower cells
+  recover_area $area_target_um2 $area_slack_ps $area_keep_ps $area_slew_ps $area_trials
+
   # Repair hold with delay cells first
   # The kit's delay cells match the flow's bar on weak cells (*xp*), so they are freed for the first pass only, as after the tree. Both passes are bounded, because at global route one scan input held hold repair for 1,670 rounds (run 23).
   set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -174,6 +505,7 @@ if {$step eq "repair"} {
   repair_timing_helper -hold -max_passes $::env(JIRD_ECO_HOLD_PASSES)
   set_dont_use $hold_cells
   repair_timing_helper -hold -max_passes $::env(JIRD_ECO_HOLD_PASSES)
+  insert_hold_buffers $hold_target_ps $hold_setup_guard_ps $hold_cell $hold_per_endpoint $hold_buffers_max
   unset_dont_touch $trunk_nets
   set repaired [report_eco "after repair, changed nets estimated"]
 
