@@ -106,6 +106,20 @@ proc pin_figure {pin property} {
   return $value
 }
 
+# The net of a load moved by insert_buffer and the new cell that drives it
+proc new_driver {iterm old_net_name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getName] eq $old_net_name} {
+    return [list NULL NULL]
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [list $net [$driver getInst]]
+    }
+  }
+  return [list $net NULL]
+}
+
 # Split the clock nets with the worst slew
 proc split_clock_nets {split_ps limit_ps} {
   set block [ord::get_db_block]
@@ -167,18 +181,18 @@ proc split_clock_nets {split_ps limit_ps} {
     set cell [[$inst getMaster] getName]
     log_cmd insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins -location [list $x $y] \
       -buffer_name eco_clock_split_$count -net_name eco_clock_split_net_$count
-    set new_net [$block findNet eco_clock_split_net_$count]
-    set new_inst [$block findInst eco_clock_split_$count]
-    if {$new_net eq "NULL" || $new_inst eq "NULL"} {
-      utl::error FLW 1020 "eco: the split of $net_name made no buffer eco_clock_split_$count"
+    # insert_buffer appends a number to the names that it is given, so the new net and buffer are found from a moved load
+    lassign [new_driver [lindex $far 0] $net_name] new_net new_inst
+    if {$new_inst eq "NULL"} {
+      utl::error FLW 1020 "eco: the split of $net_name made no buffer"
     }
     place_center_um $new_inst $x $y
     $new_net setSigType CLOCK
     if {$rule ne "NULL"} {
       $new_net setNonDefaultRule $rule
     }
-    utl::info FLW 1021 [format "eco: clock net %s (%s, %d loads, worst %.1f ps at SS): %d loads over %.0f ps moved to eco_clock_split_%d at (%.1f, %.1f) um" \
-      $net_name $cell $loads $worst [llength $far] $limit_ps $count $x $y]
+    utl::info FLW 1021 [format "eco: clock net %s (%s, %d loads, worst %.1f ps at SS): %d loads over %.0f ps moved to %s on %s at (%.1f, %.1f) um" \
+      $net_name $cell $loads $worst [llength $far] $limit_ps [$new_inst getName] [$new_net getName] $x $y]
   }
   utl::info FLW 1022 "eco: $count clock nets split"
 }
@@ -361,12 +375,14 @@ proc insert_hold_buffers {target_ps guard_ps cell per_endpoint limit} {
       set net [get_nets -of_objects $pin]
       set separator [string last / $chosen]
       set inst [$block findInst [string range $chosen 0 [expr {$separator - 1}]]]
+      set net_name [get_full_name $net]
       incr count
       insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -location [inst_center_um $inst] \
         -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-      set buffer [$block findInst eco_hold_$count]
+      set iterm [$inst findITerm [string range $chosen [expr {$separator + 1}] end]]
+      lassign [new_driver $iterm $net_name] new_net buffer
       if {$buffer eq "NULL"} {
-        utl::error FLW 1026 "eco: no hold buffer eco_hold_$count made at $chosen"
+        utl::error FLW 1026 "eco: no hold buffer made at $chosen"
       }
       place_center_um $buffer {*}[inst_center_um $inst]
     }
