@@ -60,15 +60,15 @@ proc report_session {} {
 
 # Settings of the clock-net split, the area recovery and the hold insertion below
 # They are set here rather than in the Makefile, so that a change to any of them reruns the ECO: flow/sync_inputs.sh tracks this file by content.
-# A clock net with a load over split_clock_ps of slew at SS gets a second buffer of its driver's cell for the loads over the specification's 60 ps, halfway between the driver and those loads. Run 49's worst clock pin, 163.5 ps at clkbuf_memory_13/A, sat on a register-tree net whose driver reaches five line-buffer macros' clock buffers 60 to 160 um away; its two next nets read 126.1 ps and 102.3 ps.
-set split_clock_ps 100
+# A clock net with a load over split_clock_ps of slew at SS gets a second buffer of its driver's cell for the loads over the specification's 60 ps, halfway between the driver and those loads. Run 49's worst clock pin, 163.5 ps at clkbuf_memory_13/A, sat on a register-tree net whose driver reaches five line-buffer macros' clock buffers 60 to 160 um away, and the next net, the root of one left-column slice, read 126.1 ps. The third, 102.3 ps, feeds three more macro clock buffers and is left alone: a split delays the moved loads, and at 100 ps a trial of this ECO left the hold repair stuck at -8.9 ps on a macro input behind the first split.
+set split_clock_ps 110
 set clock_limit_ps 60
 # Data cells whose output keeps area_slack_ps of setup slack at SS are stepped down to the smallest allowed cell of their function while the output keeps area_keep_ps and no pin of its net reads more than area_slew_ps of slew at SS, until area_target_um2 is saved. Run 49's mended RTL gave 79.5 um2 more logic than run 48 (26,802 against 26,754 um2 of cells on the final databases).
 set area_target_um2 150
-set area_slack_ps 150
-set area_keep_ps 100
+set area_slack_ps 120
+set area_keep_ps 80
 set area_slew_ps 100
-set area_trials 5000
+set area_trials 8000
 # Endpoints under hold_target_ps of hold slack at FF after the hold repair get a buffer of hold_cell in front of the first pin of the path, counted from the launch, whose setup slack at SS is at least hold_setup_guard_ps; at most hold_per_endpoint buffers each. On run 49 the hold repair stopped at 3.6 ps on merge_builder/m2_factor[10], where the path joins a setup-critical one in the endpoint's input gate (RSZ-0064), and left the endpoints behind it under its margin.
 set hold_target_ps 11
 set hold_setup_guard_ps 50
@@ -282,6 +282,9 @@ proc recover_area {target_um2 slack_ps keep_ps slew_ps trials} {
       break
     }
     incr tried
+    if {$tried % 500 == 0} {
+      utl::info FLW 1029 [format "eco: area recovery: %d tried, %d stepped down, %.1f um2 saved" $tried $swaps $saved]
+    }
     lassign $candidate saving name smaller
     set inst [$block findInst $name]
     set original [[$inst getMaster] getName]
@@ -317,8 +320,9 @@ proc recover_area {target_um2 slack_ps keep_ps slew_ps trials} {
 }
 
 # Put buffers in front of the paths left under the hold target
+# Pins are kept as objects, not names, because get_pins reads the brackets in the stores' names as patterns. A pin object stays valid while its cell does; path objects do not outlive a netlist change.
 proc endpoint_hold {endpoint} {
-  set path_ends [find_timing_paths -path_delay min -corner fast -to [get_pins $endpoint]]
+  set path_ends [find_timing_paths -path_delay min -corner fast -to $endpoint]
   if {[llength $path_ends] == 0} {
     return 1e9
   }
@@ -327,29 +331,27 @@ proc endpoint_hold {endpoint} {
 
 # The input pins of an endpoint's worst hold path, from the launch towards the endpoint
 proc hold_path_loads {endpoint} {
-  set path_end [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $endpoint]] 0]
+  set path_end [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0]
   set backwards {}
   foreach pin [[$path_end path] pins] {
     if {[get_ports -quiet [get_full_name $pin]] ne ""} {
       break
     }
-    set cell [get_cells -of_objects $pin]
-    set master [[[ord::get_db_block] findInst [get_full_name $cell]] getMaster]
-    if {[$master isSequential] && [get_full_name $pin] ne $endpoint} {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[$master isSequential] && $pin ne $endpoint} {
       break
     }
     if {[get_property $pin direction] eq "input"} {
-      lappend backwards [get_full_name $pin]
+      lappend backwards $pin
     }
   }
   return [lreverse $backwards]
 }
 
 proc insert_hold_buffers {target_ps guard_ps cell per_endpoint limit} {
-  set block [ord::get_db_block]
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $target_ps -group_path_count 5000 -endpoint_path_count 1] {
-    lappend endpoints [get_full_name [$path_end pin]]
+    lappend endpoints [$path_end pin]
   }
   utl::info FLW 1025 "eco: [llength $endpoints] endpoints under $target_ps ps of hold slack at FF after the hold repair"
   set count 0
@@ -358,31 +360,28 @@ proc insert_hold_buffers {target_ps guard_ps cell per_endpoint limit} {
   foreach endpoint $endpoints {
     for {set round 0} {$round < $per_endpoint && $count < $limit && [endpoint_hold $endpoint] < $target_ps} {incr round} {
       set chosen ""
-      foreach name [hold_path_loads $endpoint] {
-        set pin [get_pins $name]
+      foreach pin [hold_path_loads $endpoint] {
         if {[llength [get_property $pin clocks]] > 0} {
           continue
         }
         if {[pin_figure $pin slack_max] >= $guard_ps} {
-          set chosen $name
+          set chosen $pin
           break
         }
       }
       if {$chosen eq ""} {
         break
       }
-      set pin [get_pins $chosen]
-      set net [get_nets -of_objects $pin]
-      set separator [string last / $chosen]
-      set inst [$block findInst [string range $chosen 0 [expr {$separator - 1}]]]
-      set net_name [get_full_name $net]
+      set iterm [sta::sta_to_db_pin $chosen]
+      set inst [$iterm getInst]
+      set net [get_nets -of_objects $chosen]
+      set old_net_name [[$iterm getNet] getName]
       incr count
-      insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -location [inst_center_um $inst] \
+      insert_buffer -buffer_cell $cell -net $net -load_pins [list $chosen] -location [inst_center_um $inst] \
         -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-      set iterm [$inst findITerm [string range $chosen [expr {$separator + 1}] end]]
-      lassign [new_driver $iterm $net_name] new_net buffer
+      lassign [new_driver $iterm $old_net_name] new_net buffer
       if {$buffer eq "NULL"} {
-        utl::error FLW 1026 "eco: no hold buffer made at $chosen"
+        utl::error FLW 1026 "eco: no hold buffer made at [get_full_name $chosen]"
       }
       place_center_um $buffer {*}[inst_center_um $inst]
     }
@@ -390,7 +389,7 @@ proc insert_hold_buffers {target_ps guard_ps cell per_endpoint limit} {
     if {$slack >= $target_ps} {
       incr mended
     } else {
-      lappend left [format "%s %.1f ps" $endpoint $slack]
+      lappend left [format "%s %.1f ps" [get_full_name $endpoint] $slack]
     }
   }
   utl::info FLW 1027 "eco: $count hold buffers ($cell) inserted, $mended of [llength $endpoints] endpoints reach $target_ps ps"

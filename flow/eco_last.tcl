@@ -103,7 +103,7 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hol
     if {[get_ports -quiet [get_full_name $pin]] ne ""} {
       break
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
       break
     }
@@ -112,12 +112,13 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hol
       lappend cells $cell
     }
   }
-  lappend hold_paths [get_full_name [$path_end pin]] $cells
+  lappend hold_paths [$path_end pin] $cells
 }
 utl::info FLW 1000 "eco_last: [expr {[llength $hold_paths] / 2}] endpoints under $hold_target ps of hold slack at FF"
 
+# Endpoints are kept as pin objects, because get_pins reads the brackets in the stores' names as patterns. A pin object stays valid while its cell does.
 proc endpoint_hold {endpoint} {
-  return [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $endpoint]] 0] slack]]
+  return [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0] slack]]
 }
 
 foreach {endpoint cells} $hold_paths {
@@ -143,7 +144,7 @@ foreach {endpoint cells} $hold_paths {
         incr hold_swaps -1
         break
       }
-      utl::info FLW 1001 "eco_last: hold at $endpoint: $cell from $master to $slower, [format %.1f [endpoint_hold $endpoint]] ps"
+      utl::info FLW 1001 "eco_last: hold at [get_full_name $endpoint]: $cell from $master to $slower, [format %.1f [endpoint_hold $endpoint]] ps"
       if {[endpoint_hold $endpoint] >= $hold_target} {
         break
       }
