@@ -663,6 +663,15 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Check the new routes with the router's checker over the whole die, and route the nets that it marks again
+# The router counted run 50's reroute clean after its ninth iteration, and sign-off's routing check found a corner-spacing marker on M3 between two of its wires (flow/route_check.tcl).
+source $::env(JIRD_ROUTE_CHECK_TCL)
+jird_route_check 5_4_eco [list route_in_detail $block $route_args]
+set router_violations [drt::detailed_route_num_drvs]
+if {![design_is_routed]} {
+  utl::error FLW 973 "eco: nets are left unrouted"
+}
+
 # Write the routed database before extraction
 # extract_parasitics orders every net's wires again (odb::orderWires) and drops the router's patch shapes on the way, so a database written after it fails DRC and LVS: run 42 wrote its database after the extraction, and its final DEF carries no patch rectangle where run 41 carries 277,550, and its GDS breaks V1.M2.EN.2 48,725 times (runs/closing_run.rst, Run 42). The reports below read the extraction of the session's copy, which is not written.
 log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb

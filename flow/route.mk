@@ -13,3 +13,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Detailed route
 # The router runs to its stock iteration count. A route that does not converge is stopped and diagnosed, not shipped.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Route check
+# After the route stage's detailed route and after the ECO's reroute, the router's checker runs over the whole die and the nets that it marks are routed again (flow/route_check.tcl), because the router's own count missed a corner-spacing marker that sign-off found on run 50.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post.tcl
+export JIRD_ROUTE_CHECK_TCL = $(PROJECT_DIR)/flow/route_check.tcl
+export JIRD_ROUTE_CHECK_EDGE_UM = 0.1
+export JIRD_ROUTE_CHECK_ROUNDS = 2

@@ -41,6 +41,7 @@ while read -r file; do
     flow/place.mk|flow/read_constraints.tcl|flow/checks/constrained.tcl|flow/place_repair.tcl|flow/post_global_place.tcl|flow/scan_stitch.tcl) stale 3_3_place_gp.odb ;;
     flow/cts.mk|flow/cts_pre.tcl|flow/cts_post.tcl|flow/scan_timing.tcl|flow/scan_stitch.tcl|flow/scan_ports.tcl) stale 4_1_cts.odb ;;
     flow/route.mk|flow/grt_pre.tcl|flow/grt_post.tcl) stale 5_1_grt.odb ;;
+    flow/route_post.tcl|flow/route_check.tcl) stale 5_2_route.odb 5_4_eco.odb ;;
     flow/eco.tcl|flow/eco_vt.tcl) stale 5_4_eco.odb ;;
   esac
 done <<<"$changed"
