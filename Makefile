@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	JIRD_TEST_FREE=1 \
 	PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl
 
-.PHONY: all platform inputs synth floorplan place cts grt route eco do-eco final gds signoff views pin-tables cells check-floorplan early ci-flow ci timing routed-timing image layout-image drc-map density-map clean-flow check-reset-crossings
+.PHONY: all platform inputs synth floorplan place cts grt route eco do-eco final gds signoff views pin-tables cells check-floorplan early ci-flow ci timing routed-timing image layout-image drc-map density-map clean-flow check-reset-crossings route-check-self-test
 
 all: final
 
@@ -149,6 +149,10 @@ check-clock-tree:
 check-utilization:
 	JIRD_ODB=$(FINAL).odb JIRD_PLATFORM=$(PLATFORM_COPY) JIRD_CONFIG=$(INPUTS)/flow/config.mk \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+
+# Self-test of the route check (flow/route_check.tcl) on the flow's stock gcd design, in a folder of its own
+route-check-self-test:
+	scripts/route_check_self_test $(BUILD)/route_check_self_test
 
 # Hand-off views
 # Each corner's timing view is written in a session of its own, so that the fast view does not take the slow clock-to-output.
