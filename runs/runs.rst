@@ -506,6 +506,16 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - as run 50
      - 26,734 (sign-off)
      - *Collocated vectors at the top of the range*
+   * - 52
+     - clean clone of commit a75a266 (the route check) with an empty build folder, one ``make signoff``; the clone moved to commit 74f684b during detailed placement
+     - the clock tree (stopped when the machine was replaced; build folder lost)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not reached
+     - not recorded
+     - *Collocated vectors at the top of the range*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 

@@ -302,3 +302,8 @@ The bench figures are those of runs 48 and 49: 99.4% and 3.01 cycles in the sust
 Scan shift (28,473 flops in 16 chains), the four-state run and the GDS layers (0 shapes above M7) pass on run 51. The clock tree (also 68.5 / 469.2 ps and 102 pins at TT, 63.1 / 394.3 ps and 92 pins at FF) and the utilization (26,712 um2 of 44,346 um2) fail, as on every routed run. ``make views`` on run 51 wrote every view. The GDS, abstract, netlist, SPEF and constraint checks pass, and the timing models fail their port check at every corner as before, by at most +127.1 ps at SS, +89.8 ps at TT and +67.6 ps at FF, all at ``cand_valid`` hold (run 48: +196.6, +154.1 and +124.8 ps), with setup at the inputs up to 15.2 ps better in the model at SS.
 
 Run 51 meets or beats run 48 on setup and hold at the worst corner, on slew, IR drop, power, cell area, the SLVT share, the clock skew, insertion and slew and the utilization after routing. It falls behind run 48 on the routing check (one marker against none), so its sign-off reads FAIL where run 48's read OPEN, and by 4.0 ps on setup slack at FF, which is not the worst corner.
+
+Run 52
+------
+
+Run 52 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from a clean clone of commit a75a266 with an empty build folder, from 07:15 UTC on 2026-12-30, to lay out main with the route check. Its clone was moved to commit 74f684b during detailed placement; that move changed only the pending list, the self-test target and its script. Synthesis gave 164,995 cells, as on run 49. The run was last seen in the clock tree stage at 08:24 UTC; it stopped when the machine that ran it was replaced, and its build folder and log were lost with it. Run 52 has no result, and no figure of it after synthesis is recorded.
