@@ -663,7 +663,7 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Check the new routes with the router's checker over the whole die, and route the nets that it marks again
+# Check the new routes with the router's checker over the whole die, and route the nets of its markers away from its tiles' edges again
 # The router counted run 50's reroute clean after its ninth iteration, and sign-off's routing check found a corner-spacing marker on M3 between two of its wires (flow/route_check.tcl).
 source $::env(JIRD_ROUTE_CHECK_TCL)
 jird_route_check 5_4_eco [list route_in_detail $block $route_args]

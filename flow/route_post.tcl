@@ -1,5 +1,5 @@
 # After detailed routing, before the antenna check and the database are written
-# The detailed router's checker runs over the whole die, and the nets that it marks are routed again with the stage's own arguments (flow/route_check.tcl). Fill comes after this hook, in the stock fill step; the routed ECO checks again after its own fill.
+# The detailed router's checker runs over the whole die, and the nets of its markers away from its tiles' edges are routed again with the stage's own arguments (flow/route_check.tcl). Fill comes after this hook, in the stock fill step; the routed ECO checks again after its own fill.
 if {![info exists ::all_args]} {
   utl::error FLW 1031 "route check: the route stage's detailed_route arguments (all_args) are not set"
 }
