@@ -516,6 +516,16 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - not reached
      - not recorded
      - *Collocated vectors at the top of the range*
+   * - 53
+     - clean clone of commit 334f0ec (the route check of commit a75a266) with an empty build folder, one ``make signoff``
+     - detailed routing; the route check stopped the flow (FLW-1027) on 386 markers that it took for interior, all on the edges of the checker's reach (runs/temporal_ceiling.rst, *Run 53*)
+     - -2.4 (after the tree); -0.3 (global route)
+     - -2.4 (after the tree); -0.3 (global route)
+     - +9.7 (after the tree, FF); +9.8 (global route, FF)
+     - 0
+     - 0 after iteration 8 (route stage); the route check: 726, 429 and 417 markers in three rounds, all on the edges of the checker's reach
+     - not recorded
+     - *Collocated vectors at the top of the range*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 
