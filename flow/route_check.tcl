@@ -21,13 +21,13 @@ proc jird_route_check_parse {report} {
     } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
       if {$marker eq ""} {
         close $channel
-        utl::error FLW 1021 "route check: $report line $line_number: sources before a violation type"
+        utl::error FLW 1041 "route check: $report line $line_number: sources before a violation type"
       }
       dict set marker sources [string trim $sources]
     } elseif {[regexp {^\s+bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)$} $line -> x1 y1 x2 y2 layer]} {
       if {$marker eq ""} {
         close $channel
-        utl::error FLW 1021 "route check: $report line $line_number: box before a violation type"
+        utl::error FLW 1041 "route check: $report line $line_number: box before a violation type"
       }
       dict set marker box [list $x1 $y1 $x2 $y2]
       dict set marker layer $layer
@@ -35,12 +35,12 @@ proc jird_route_check_parse {report} {
       set marker {}
     } else {
       close $channel
-      utl::error FLW 1022 "route check: $report line $line_number not understood: $line"
+      utl::error FLW 1042 "route check: $report line $line_number not understood: $line"
     }
   }
   close $channel
   if {$marker ne ""} {
-    utl::error FLW 1021 "route check: $report ends inside a marker"
+    utl::error FLW 1041 "route check: $report ends inside a marker"
   }
   return $markers
 }
@@ -73,7 +73,7 @@ proc jird_route_check_nets {block sources} {
   set nets {}
   foreach source [regexp -all -inline {\S+} $sources] {
     if {![regexp {^([a-z]+):(.+)$} $source -> kind name]} {
-      utl::error FLW 1023 "route check: marker source not understood: $source"
+      utl::error FLW 1043 "route check: marker source not understood: $source"
     }
     set net NULL
     switch -- $kind {
@@ -83,7 +83,7 @@ proc jird_route_check_nets {block sources} {
       iterm {
         set iterm [$block findITerm $name]
         if {$iterm eq "NULL"} {
-          utl::error FLW 1028 "route check: marker source not found in the database: $source"
+          utl::error FLW 1048 "route check: marker source not found in the database: $source"
         }
         set net [$iterm getNet]
         if {$net eq "NULL"} {
@@ -93,7 +93,7 @@ proc jird_route_check_nets {block sources} {
       bterm {
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL"} {
-          utl::error FLW 1028 "route check: marker source not found in the database: $source"
+          utl::error FLW 1048 "route check: marker source not found in the database: $source"
         }
         set net [$bterm getNet]
         if {$net eq "NULL"} {
@@ -105,7 +105,7 @@ proc jird_route_check_nets {block sources} {
       }
     }
     if {$net eq "NULL"} {
-      utl::error FLW 1028 "route check: marker source not found in the database: $source"
+      utl::error FLW 1048 "route check: marker source not found in the database: $source"
     }
     if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
       lappend nets [$net getName]
@@ -121,7 +121,7 @@ proc jird_route_check {tag reroute} {
   set dbu [$block getDbUnitsPerMicron]
   set grid [$block getGCellGrid]
   if {$grid eq "NULL"} {
-    utl::error FLW 1024 "route check: the database has no global-routing grid"
+    utl::error FLW 1044 "route check: the database has no global-routing grid"
   }
   set reach [expr {[info exists ::env(JIRD_ROUTE_CHECK_EXT_DBU)] ? $::env(JIRD_ROUTE_CHECK_EXT_DBU) : 2000}]
   set x_edges [jird_route_check_tile_edges [$grid getGridX] $dbu $reach]
@@ -136,7 +136,7 @@ proc jird_route_check {tag reroute} {
     file delete $report
     drt::check_drc -output_file $report
     if {![file exists $report]} {
-      utl::error FLW 1025 "route check: the checker wrote no report $report"
+      utl::error FLW 1045 "route check: the checker wrote no report $report"
     }
     set markers [jird_route_check_parse $report]
 
@@ -163,17 +163,17 @@ proc jird_route_check {tag reroute} {
     }
     close $listing
     set interior_nets [lsort -unique $interior_nets]
-    utl::info FLW 1020 "route check ($tag, round $round): [llength $markers] markers, $interior away from the checker's tile edges and $edge on them, in [expr {[clock seconds] - $start}] s"
+    utl::info FLW 1040 "route check ($tag, round $round): [llength $markers] markers, $interior away from the checker's tile edges and $edge on them, in [expr {[clock seconds] - $start}] s"
 
     set signature [lsort $interior_markers]
     set done [expr {[llength $interior_nets] == 0 || $round >= $rounds || ($round > 0 && $signature eq $previous)}]
     set previous $signature
     if {$done} {
       if {$interior > 0} {
-        utl::error FLW 1027 "route check ($tag): $interior markers away from the checker's tile edges after $round reroutes, listed in ${tag}_route_check_$round.txt"
+        utl::error FLW 1047 "route check ($tag): $interior markers away from the checker's tile edges after $round reroutes, listed in ${tag}_route_check_$round.txt"
       }
       if {$edge > 0} {
-        utl::warn FLW 1026 "route check ($tag): $edge markers left on the checker's tile edges after $round reroutes, listed in ${tag}_route_check_$round.txt"
+        utl::warn FLW 1046 "route check ($tag): $edge markers left on the checker's tile edges after $round reroutes, listed in ${tag}_route_check_$round.txt"
       }
       return
     }
@@ -186,9 +186,9 @@ proc jird_route_check {tag reroute} {
         incr removed
       }
     }
-    utl::info FLW 1029 "route check ($tag, round $round): wires of $removed nets removed ([join $interior_nets { }]), routing again"
+    utl::info FLW 1049 "route check ($tag, round $round): wires of $removed nets removed ([join $interior_nets { }]), routing again"
     set start [clock seconds]
     {*}$reroute
-    utl::info FLW 1030 "route check ($tag, round $round): routed again in [expr {([clock seconds] - $start) / 60}] min"
+    utl::info FLW 1050 "route check ($tag, round $round): routed again in [expr {([clock seconds] - $start) / 60}] min"
   }
 }
