@@ -322,4 +322,4 @@ Run 53 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from a clean clone
 
 The markers were 448 end-of-line keep-out, 115 metal spacing, 89 corner spacing and 74 end-of-line spacing markers in the first round. Their x or y lay on a few lines 3.99 um apart: 702 of the 726 within 0.1 um of 1.995 um plus a multiple of 3.99 um, and all 726 within 0.1 um of a tile edge (7 global-routing cells of 0.57 um) shifted by 2.0 um either way, which is how far beyond each tile the checker reads shapes (the router's MTSAFEDIST of 2000 database units). These are the false markers of shapes cut at the edge of that reach, which sign-off's routing check leaves out; run 49 came from the same inputs at the same thread count, and sign-off's routing check passed its route. The check of commit a75a266 took only the tile edges themselves as tile edges, so it counted 677 of them as interior. Routing their nets again left new markers on the same lines, so the reroutes could not converge. It also read each marker's sources as a Tcl list, which drops the backslashes of escaped names, so 225 of the 726 markers resolved to no net and were not routed again.
 
-Commit 0e69522 counts a marker within 0.1 um of a tile edge or of such an edge shifted by the reach as a tile-edge marker, routes only the nets of the other markers again, splits the sources at white space and stops on a source that the database does not have (FLW-1028). On run 53's three reports it counts all 726, 429 and 417 markers as tile-edge markers and finds every source (an OpenROAD session on run 53's global-route database, not committed). The self-test (``make route-check-self-test``) passed at that commit in 2 minutes 12 seconds: the flow's settings leave gcd's 5 markers as tile-edge markers; with no tile-edge allowance the check routes their nets again and leaves no interior marker; an unknown report line, interior markers left and an unknown source stop it; an escaped name gives its net; and on this design's grid a marker on the reach counts as a tile-edge marker and one at run 50's corner-spacing marker as interior. A marker that lies within 0.1 um of these lines, about a fifth of the die's area by the width of those bands, is left to sign-off and not routed again by the flow.
+Commit 0e69522 counts a marker within 0.1 um of a tile edge or of such an edge shifted by the reach as a tile-edge marker, routes only the nets of the other markers again, splits the sources at white space and stops on a source that the database does not have (FLW-1028 at that commit, FLW-1048 from commit d3c94a8 on, where the check's messages moved to FLW-1040 to 1051, clear of the routed ECO's FLW-1020 to 1029). On run 53's three reports it counts all 726, 429 and 417 markers as tile-edge markers and finds every source (an OpenROAD session on run 53's global-route database, not committed). The self-test (``make route-check-self-test``) passed at that commit in 2 minutes 12 seconds: the flow's settings leave gcd's 5 markers as tile-edge markers; with no tile-edge allowance the check routes their nets again and leaves no interior marker; an unknown report line, interior markers left and an unknown source stop it; an escaped name gives its net; and on this design's grid a marker on the reach counts as a tile-edge marker and one at run 50's corner-spacing marker as interior. A marker that lies within 0.1 um of these lines, about a fifth of the die's area by the width of those bands, is left to sign-off and not routed again by the flow.
