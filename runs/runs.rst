@@ -526,6 +526,16 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - 0 after iteration 8 (route stage); the route check: 726, 429 and 417 markers in three rounds, all on the edges of the checker's reach
      - not recorded
      - *Collocated vectors at the top of the range*
+   * - 54
+     - probe: run 53's build folder continued with ``make final`` at commit 0e69522 (route stage and after)
+     - the finish stage (running at 05:50 UTC on 2026-12-31); no sign-off
+     - -37.3 (ECO's extraction, before repair)
+     - -905 (before repair)
+     - -6.7 (before repair, FF); +11.0 (after the hold buffers, estimate)
+     - 0 (run 53's global route)
+     - 0 (route stage); route check: 726 tile-edge markers (route stage), 1 interior marker (run 50's) routed again and 830 tile-edge markers left (ECO)
+     - not recorded
+     - *Collocated vectors at the top of the range*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 

@@ -323,3 +323,26 @@ Run 53 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from a clean clone
 The markers were 448 end-of-line keep-out, 115 metal spacing, 89 corner spacing and 74 end-of-line spacing markers in the first round. Their x or y lay on a few lines 3.99 um apart: 702 of the 726 within 0.1 um of 1.995 um plus a multiple of 3.99 um, and all 726 within 0.1 um of a tile edge (7 global-routing cells of 0.57 um) shifted by 2.0 um either way, which is how far beyond each tile the checker reads shapes (the router's MTSAFEDIST of 2000 database units). These are the false markers of shapes cut at the edge of that reach, which sign-off's routing check leaves out; run 49 came from the same inputs at the same thread count, and sign-off's routing check passed its route. The check of commit a75a266 took only the tile edges themselves as tile edges, so it counted 677 of them as interior. Routing their nets again left new markers on the same lines, so the reroutes could not converge. It also read each marker's sources as a Tcl list, which drops the backslashes of escaped names, so 225 of the 726 markers resolved to no net and were not routed again.
 
 Commit 0e69522 counts a marker within 0.1 um of a tile edge or of such an edge shifted by the reach as a tile-edge marker, routes only the nets of the other markers again, splits the sources at white space and stops on a source that the database does not have (FLW-1028 at that commit, FLW-1048 from commit d3c94a8 on, where the check's messages moved to FLW-1040 to 1051, clear of the routed ECO's FLW-1020 to 1029). On run 53's three reports it counts all 726, 429 and 417 markers as tile-edge markers and finds every source (an OpenROAD session on run 53's global-route database, not committed). The self-test (``make route-check-self-test``) passed at that commit in 2 minutes 12 seconds: the flow's settings leave gcd's 5 markers as tile-edge markers; with no tile-edge allowance the check routes their nets again and leaves no interior marker; an unknown report line, interior markers left and an unknown source stop it; an escaped name gives its net; and on this design's grid a marker on the reach counts as a tile-edge marker and one at run 50's corner-spacing marker as interior. A marker that lies within 0.1 um of these lines, about a fifth of the die's area by the width of those bands, is left to sign-off and not routed again by the flow.
+
+Run 54
+------
+
+Run 54 is a probe, not a clean-checkout run: run 53's build folder, continued with ``make final NUM_CORES=12`` at commit 0e69522 from 02:26 UTC on 2026-12-31, to be followed by ``signoff run --only routing``. Only the route check's three files changed, so make kept run 53's synthesis, placement, tree and global route and ran the route stage and everything after it. The route stage gave the same 726 markers as run 53, all on the edges of the checker's reach, and routed nothing again:
+
+::
+
+   FLW-1020 route check (5_2_route, round 0): 726 markers, 0 away from the checker's tile edges and 726 on them, in 124 s
+   FLW-1026 route check (5_2_route): 726 markers left on the checker's tile edges after 0 reroutes
+
+The routed ECO's repair session gave run 50's figures (setup -37.3 ps and hold -6.7 ps before repair, two clock nets split, 3,823 cells stepped down for 122.7 um2, 206 hold buffers). After its reroute, the route check found run 50's corner-spacing marker again, as the one interior marker, routed its two nets again and left none:
+
+::
+
+   FLW-1020 route check (5_4_eco, round 0): 831 markers, 1 away from the checker's tile edges and 830 on them, in 161 s
+            interior Corner_Spacing M3 (176.8500, 95.2070) - (176.8680, 95.2150) um  nets: net23094 predictor_table/_00395_
+   FLW-1029 route check (5_4_eco, round 0): wires of 2 nets removed (net23094 predictor_table/_00395_), routing again
+   FLW-1030 route check (5_4_eco, round 0): routed again in 23 min
+   FLW-1020 route check (5_4_eco, round 1): 830 markers, 0 away from the checker's tile edges and 830 on them, in 137 s
+   FLW-1026 route check (5_4_eco): 830 markers left on the checker's tile edges after 1 reroutes
+
+The threshold swaps and the last swaps ran after it, and the finish stage was running at 05:50 UTC. The probe's sign-off routing check and the rest of its sign-off had not run when this record was written, so whether sign-off's routing check passes the rerouted nets and leaves out the 830 tile-edge markers is not shown.
