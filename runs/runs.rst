@@ -528,7 +528,7 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - *Collocated vectors at the top of the range*
    * - 54
      - probe: run 53's build folder continued with ``make final`` at commit 0e69522 (route stage and after)
-     - the finish stage (running at 05:50 UTC on 2026-12-31); no sign-off
+     - the last threshold swaps (running at 05:50 UTC on 2026-12-31); no finish stage, no sign-off
      - -37.3 (ECO's extraction, before repair)
      - -905 (before repair)
      - -6.7 (before repair, FF); +11.0 (after the hold buffers, estimate)

@@ -345,4 +345,4 @@ The routed ECO's repair session gave run 50's figures (setup -37.3 ps and hold -
    FLW-1020 route check (5_4_eco, round 1): 830 markers, 0 away from the checker's tile edges and 830 on them, in 137 s
    FLW-1026 route check (5_4_eco): 830 markers left on the checker's tile edges after 1 reroutes
 
-The threshold swaps and the last swaps ran after it, and the finish stage was running at 05:50 UTC. The probe's sign-off routing check and the rest of its sign-off had not run when this record was written, so whether sign-off's routing check passes the rerouted nets and leaves out the 830 tile-edge markers is not shown.
+The threshold swaps ran after it, and the last threshold swaps were running at 05:50 UTC. The probe's sign-off routing check and the rest of its sign-off had not run when this record was written, so whether sign-off's routing check passes the rerouted nets and leaves out the 830 tile-edge markers is not shown.
