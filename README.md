@@ -10,7 +10,7 @@ The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list 
 
 Main's RTL carries three changes after release 1.0. Each quarter of a neighbor store payload decodes its own clock-gate enable and next-payload selects (review row R43, runs/slice_controls.rst). The candidate lists follow H.266 in four more rules, the port handshake masks and the ring node's view of the core reset come from registers, and the shift mode times `scan_en` (review rows R45 to R52, runs/list_rules.rst). Both temporal scalers read a stored collocated component of 131071 as the 131072 that it was compressed to (review row R45, runs/temporal_ceiling.rst). The grid gives both legs 40% of M7 (runs/supply_grid.rst).
 
-Run 51 is the layout of main's RTL: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit acc3c85, with its build folder seeded by a copy of run 50's flow results (runs/temporal_ceiling.rst, *Run 50* and *Run 51*). Make took every stage through the routed ECO's threshold swaps as done, so run 51 has run 49's synthesis, placement, clock tree and first routes, and run 50's routed ECO (two clock nets split, 122.7 um2 of data cells stepped down, hold buffers, all nets routed again), and it ran the last threshold swaps, which now also step launching registers to RVT, the finish stage and sign-off. An empty build folder was not run at acc3c85, and run 50's repair and route sessions ran at f1166cc, whose `flow/eco.tcl` is the same. Its sign-off reads **SIGNOFF FAIL**, so the design is not signed off. 26 checks pass, among them setup (+19.2 ps at SS) and hold (+8.4 ps at FF) in both modes, DRC, LVS, equivalence, the 22 gate-level runs, electrical, crossings, clocks, power (192.5 mW) and IR drop (2.57% on VDD). The routing check fails on one corner-spacing marker on M3 between `net23094` and `predictor_table/_00395_` at (176.859, 95.211) um, which the ECO's reroute on run 50 left and the detailed router counted as clean. Run 51 ran no route check. The goals stand open as on run 48. runs/signoff.csv is its record. Of the project's own checks, scan shift, the four-state run, the layers above M7 and the SLVT share (0.29%) pass, and the clock tree (skew 90.5 ps, insertion 608.0 ps, 213 pins over the clock slew limit, worst 101.0 ps) and the utilization after routing (60.2%) fail and stay listed.
+Run 51 is the layout of main's RTL: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit acc3c85, with its build folder seeded by a copy of run 50's flow results (runs/temporal_ceiling.rst, *Run 50* and *Run 51*). Make took every stage through the routed ECO's threshold swaps as done, so run 51 has run 49's synthesis, placement, clock tree and first routes, and run 50's routed ECO (two clock nets split, 122.7 um2 of data cells stepped down, hold buffers, all nets routed again), and it ran the last threshold swaps, which now also step launching registers to RVT, the finish stage and sign-off. An empty build folder was not run at acc3c85, and run 50's repair and route sessions ran at f1166cc, whose `flow/eco.tcl` is the same. Its sign-off reads **SIGNOFF FAIL**, so the design is not signed off. 26 checks pass, among them setup (+19.2 ps at SS) and hold (+8.4 ps at FF) in both modes, DRC, LVS, equivalence, the 22 gate-level runs, electrical, crossings, clocks, power (192.5 mW) and IR drop (2.57% on VDD). The routing check fails on one corner-spacing marker on M3 between `net23094` and `predictor_table/_00395_` at (176.859, 95.211) um, which the ECO's reroute on run 50 left and the detailed router counted as clean. That marker is no longer listed in `signoff/pending` (see *Open work*). Run 51 ran no route check. The goals stand open as on run 48. runs/signoff.csv is its record. Of the project's own checks, scan shift, the four-state run, the layers above M7 and the SLVT share (0.29%) pass, and the clock tree (skew 90.5 ps, insertion 608.0 ps, 213 pins over the clock slew limit, worst 101.0 ps) and the utilization after routing (60.2%) fail and stay listed.
 
 Against run 48, the last layout whose sign-off read SIGNOFF OPEN (the RTL of commit c282768, without the scaler change, runs/list_rules.rst, *Run 48*), run 51 meets or beats every figure of the sign-off command at its worst corner (setup +19.2 against +11.2 ps, hold +8.4 against +7.0 ps, no pin over the slew limit against 2, IR drop 2.57% against 2.64%, 192.5 against 192.9 mW) and every listed miss of the own checks (clock skew 90.5 against 123.0 ps, insertion 608.0 against 618.5 ps, 213 against 218 clock pins over 60 ps with the worst at 101.0 against 144.7 ps, utilization 60.2% against 60.3%, SLVT share 0.29% against 0.33%, placed setup -65.6 against -117.2 ps). It falls behind run 48 on the routing check, which run 48 passed, so its verdict is FAIL where run 48's was OPEN, and its setup slack at FF, not the worst corner, is 4.0 ps lower (+199.2 against +203.2 ps).
 
@@ -27,7 +27,7 @@ The table gives run 51's figures where it names run 51, and otherwise names the 
 | Detailed routing violations | none | 0 after iteration 8 of the stock count (run 49); the ECO's reroute 0 after the ninth iteration (run 50) | runs 49 and 50 |
 | Setup and hold at sign-off | 0 or better | setup +19.2 ps, hold +8.4 ps, worst over SS, TT and FF in `func` and `shift` | sign-off, run 51 |
 | Slew and capacitance at sign-off | 320 ps, Liberty capacitance | worst 283.9 ps at SS, 282.0 ps at TT and 293.4 ps at FF; capacitance met | sign-off, run 51 |
-| DRC and LVS | clean | DRC clean in 157 of 784 sampled windows, LVS clean by tracing the GDS to the cells' pins; the routing check finds one corner-spacing marker on M3 from the ECO's reroute (miss, listed in `signoff/pending`) | sign-off, run 51 |
+| DRC and LVS | clean | DRC clean in 157 of 784 sampled windows, LVS clean by tracing the GDS to the cells' pins; the routing check finds one corner-spacing marker on M3 from the ECO's reroute (miss, no longer listed in `signoff/pending`, see *Open work*) | sign-off, run 51 |
 | Equivalence, final netlist against the synthesized one and the RTL | proved | PASS (412 of 88,127 compare points of the RTL comparison rest on random cycles) | sign-off, run 51 |
 | Gate-level simulation | every bench run, both netlists | PASS, all 22 runs | sign-off, run 51 |
 | Clock tree on the routed database | skew 40 ps and insertion 300 ps at SS, slew 60 ps | skew 90.5 ps and insertion 608.0 ps at SS (68.5 ps and 469.2 ps at TT, 63.1 ps and 394.3 ps at FF), 213 of 47,053 tree pins over 60 ps at SS, worst 101.0 ps (miss); sign-off's clocks check (register clock pins at TT, port-register skew) passes | `make check-clock-tree` and sign-off, run 51 |
@@ -65,7 +65,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 ## Open work
 
-- Routing check, one corner-spacing marker on M3 on runs 50 and 51 between `net23094` and `predictor_table/_00395_`, which the ECO's reroute left and the detailed router counted as clean (listed in `signoff/pending`). The flow runs the router's checker over the whole die after the route stage's detailed route and after the ECO's reroute, routes the nets of every marker away from the checker's tile edges and their reach again, and stops on such a marker that it cannot clear (`flow/route_check.tcl` at commit 0e69522, `make route-check-self-test`). Run 52 stopped in the clock tree stage when the machine that ran it was replaced, and has no result. Run 53, one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 334f0ec with an empty build folder, stopped in the route stage on that check as commit a75a266 wrote it, which took the checker's false markers along the edges of its reach for real ones (runs/temporal_ceiling.rst, *Run 53*); commit 0e69522 mends it. Run 54, a probe that continued run 53's build folder at 0e69522 from the route stage, passed the route stage's check with no interior marker, and after the ECO's reroute the check found run 50's corner-spacing marker as the one interior marker, routed its two nets again and left none (runs/temporal_ceiling.rst, *Run 54*); its sign-off had not run when this was written. No layout with the route check has finished with a sign-off, so run 51 stays the last layout that finished and the design is not signed off, and no `make signoff` from a clean checkout at 0e69522 or later has run.
+- Routing check, one corner-spacing marker on M3 on runs 50 and 51 between `net23094` and `predictor_table/_00395_`, which the ECO's reroute left and the detailed router counted as clean. `signoff/pending` no longer lists it, since sign-off fails a pending row under which nothing fails and the flow's route check routed that marker's nets again on run 54; on run 51, which ran no route check, it stands as a miss, and run 51's verdict stays SIGNOFF FAIL. The flow runs the router's checker over the whole die after the route stage's detailed route and after the ECO's reroute, routes the nets of every marker away from the checker's tile edges and their reach again, and stops on such a marker that it cannot clear (`flow/route_check.tcl` at commit 0e69522, `make route-check-self-test`). Run 52 stopped in the clock tree stage when the machine that ran it was replaced, and has no result. Run 53, one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 334f0ec with an empty build folder, stopped in the route stage on that check as commit a75a266 wrote it, which took the checker's false markers along the edges of its reach for real ones (runs/temporal_ceiling.rst, *Run 53*); commit 0e69522 mends it. Run 54, a probe that continued run 53's build folder at 0e69522 from the route stage, passed the route stage's check with no interior marker, and after the ECO's reroute the check found run 50's corner-spacing marker as the one interior marker, routed its two nets again and left none (runs/temporal_ceiling.rst, *Run 54*); its sign-off had not run when this was written. No layout with the route check has finished with a sign-off, so run 51 stays the last layout that finished and the design is not signed off, and no `make signoff` from a clean checkout at 0e69522 or later has run.
 - Placed setup, -65.6 ps at SS on run 49's placement, which run 51 keeps, against the specification's -47 ps (run 48: -117.2 ps), on one path from `lookup_valid` in `neighbor_store` to `next_complete` in `collocated_store`. Repair after the clock tree clears it, and sign-off meets setup.
 - Clock tree skew and insertion delay, 90.5 ps and 608.0 ps at SS on run 51 (run 48: 123.0 ps and 618.5 ps), with 213 tree pins over the 60 ps clock slew limit, worst 101.0 ps (run 48: 218, worst 144.7 ps). The builder pads the free register tree and the store slices with delay buffers to meet its own figure for the AMVP builder's gated subtree, which the tree that it writes does not reach (a probe at the tree stage of run 47, not merged). The ECO splits the two clock nets over 110 ps of slew; the line-buffer clock buffers on the register-tree net that it splits still give the worst clock slews.
 - Utilization after routing, 60.2% on run 51 (run 48: 60.3%) against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement; the ECO's area recovery took back 122.7 um2.
