@@ -504,7 +504,7 @@ The four input streams are ordered against one another by one rule. A CU request
    * - Build and a read of its slot still sending
      - A later merge request of the slot does not change what the read sends. The block keeps the older list until the read has sent its last candidate.
    * - Collocated fill and a read of the next buffer
-     - A request whose C0 or C1 lies in the next CTU waits until that entry is written, also when temporal candidates are disabled. C0 and C1 are read from the buffer of the CTU that holds them, current or next, as the write-backs accepted before the request leave the buffers.
+     - A request whose C0 or C1 lies in the next CTU waits until that entry is written, also when temporal candidates are disabled. A C0 outside the picture or below the CTU row is not read, so the request does not wait for it. C0 and C1 are read from the buffer of the CTU that holds them, current or next, as the write-backs accepted before the request leave the buffers.
    * - Hypothesis and the AMVP build of its tag
      - The hypothesis waits for the set to be complete.
    * - Ring write and the first-CTU-of-picture copy in the same core cycle

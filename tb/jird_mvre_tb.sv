@@ -1394,6 +1394,94 @@ module jird_mvre_tb;
     end
     end_case("collocated", baseline);
 
+    // Case: C0 below a partial bottom CTU row, in the next CTU, whose entries are held back
+    // CU T (64 x 8) fills the bottom-right corner of CTU (0,1) of a 256 x 200 picture, so its C0 lies below the picture
+    // in CTU (1,1) and its C1 in its own CTU. A C0 outside the picture is never read, so T must not wait for that entry.
+    // The entries and the CTU start of CTU (1,1) are held until T's results are out, or until the bound has passed.
+    begin_case("C0 below the picture in the next CTU, whose collocated entries are held back", baseline);
+    begin
+      localparam int RESULT_BOUND = 100;
+      int first_record;
+      int starts_before;
+      int next_start;
+      int next_entries;
+      int hyp_stop;
+      int first_accept;
+      bit done;
+      cu_record_t target;
+      base_cu = cu_accepted;
+      base_wb = wb_accepted;
+      first_record = traffic.records.size();
+      starts_before = traffic.ctu_starts.size();
+      p = traffic.random_picture(32, 256, 200, 1);
+      p.temporal = 1;
+      p.max_merge = 6;
+      traffic.collocated_intra_pct = 0;
+
+      // Cover CTU (0,1) in coding order, with no CU before T whose C0 lies in the next CTU
+      traffic.custom[2] = {traffic.plain_cu(0, 0, 16, 16), traffic.plain_cu(16, 0, 8, 16),
+                           traffic.fixed_cu(24, 0, 8, 16, '0), traffic.plain_cu(0, 16, 16, 2),
+                           traffic.plain_cu(16, 16, 16, 2)};
+      traffic.custom[2][2].merges = 0;
+      traffic.custom[2][2].hypotheses = 0;
+      traffic.custom[2][4].merges = 1;
+      traffic.custom[2][4].merge_first = 1;
+      traffic.custom[2][4].hypotheses = 4;
+      run_queue(p);
+      traffic.custom.delete();
+      traffic.collocated_intra_pct = 20;
+
+      // Find T by its merge request
+      target.first_request = -1;
+      for (int k = first_record; k < traffic.records.size(); k++)
+        if (traffic.records[k].first_request >= 0) begin
+          logic [63:0] request;
+          request = traffic.cu_queue[traffic.records[k].first_request - base_cu].data[63:0];
+          if (request[63:60] == 4'd2 && request[14:5] == 10'd16 && request[24:15] == 10'd48)
+            target = traffic.records[k];
+        end
+      hyp_stop = traffic.hyp_count - traffic.hyp_queue.size();
+      foreach (traffic.hyp_queue[i])
+        if (traffic.hyp_queue[i].need_cu <= target.last_request + 1)
+          hyp_stop = traffic.hyp_count - traffic.hyp_queue.size() + i + 1;
+
+      // Hold the entries of CTU (1,1) behind their first one, and its CTU start
+      next_start = traffic.ctu_starts[starts_before + 3];
+      next_entries = traffic.ctu_start_cols[traffic.ctu_starts[starts_before + 2]];
+      traffic.col_queue[next_entries - (traffic.col_count - traffic.col_queue.size())].need_trigger = trigger + 1;
+      traffic.wb_queue[next_start - base_wb].need_trigger = trigger + 1;
+
+      // Wait for T's merge request, then for its merge section, its candidates and its hypothesis results
+      last_progress = cycle;
+      while (target.first_request >= 0 && !cu_fire_cycle.exists(target.first_request) && cycle - last_progress <= 4000)
+        @(posedge core_clk);
+      if (target.first_request < 0 || !cu_fire_cycle.exists(target.first_request))
+        fail("C0 below the picture: the merge request of CU T was not found or not accepted");
+      else begin
+        first_accept = cu_fire_cycle[target.first_request];
+        done = 0;
+        while (!done && cycle - first_accept < RESULT_BOUND) begin
+          @(posedge core_clk);
+          done = cu_accepted > target.last_request && hyp_accepted >= hyp_stop && merge_out_cycle.exists(target.first_request) &&
+                 model.expected_merge.size() == 0 && model.expected_candidate.size() == 0 &&
+                 model.expected_hypothesis.size() == 0;
+        end
+        if (col_accepted > next_entries)
+          fail($sformatf("C0 below the picture: %0d entries of CTU (1,1) were taken while held", col_accepted - next_entries));
+        if (done)
+          $display("CASE C0 below the picture: merge section %0d cycles and last result %0d cycles after the merge request",
+                   merge_out_cycle[target.first_request] - first_accept, cycle - first_accept);
+        else
+          fail($sformatf("C0 below the picture: CU T (16,48) 16x2 has results missing %0d cycles after its merge request",
+                         RESULT_BOUND));
+      end
+
+      // Release CTU (1,1)
+      trigger++;
+      wait_idle("C0 below the picture");
+    end
+    end_case("C0 below the picture", baseline);
+
     // Case: merge requests around the two beats of a CU write-back
     begin_case("merge request between header and motion beat, and in the motion beat's cycle", baseline);
     p = traffic.random_picture(18, 128, 128, 1);
@@ -2789,8 +2877,12 @@ module jird_mvre_tb;
     for (int address = 0; address <= 8'h60; address += 3)
       if (address > 8'h14)
         traffic.ring_write(0, address, 32'hFFFF_FFFF, 0);
+    traffic.ring_write(0, 8'h00, 32'hFFFF_FFFF, 0);
+    traffic.ring_write(0, 8'h20, 32'hFFFF_FFFF, 0);
     for (int address = 1; address <= 8'h14; address++)
       traffic.ring_read(0, address, 0);
+    traffic.ring_read(0, 8'h00, 0);
+    traffic.ring_read(0, 8'h20, 0);
     for (int i = 0; i < 24; i++) begin
       packet_t packet;
       packet.flits[0] = {2'(i % 4), 1'(i % 3 == 0), 5'(i % 4 == 2 ? 0 : 1 + i), 8'(i * 11)};
@@ -2813,6 +2905,12 @@ module jird_mvre_tb;
     wait_idle("ring picture");
     for (int address = 8'h41; address <= 8'h54; address++)
       traffic.ring_read(0, address, 0);
+    traffic.ring_read(0, 8'h20, 0);
+
+    // Write both read-only registers while the copy status bit is set, which must leave it set
+    traffic.ring_write(0, 8'h00, 32'h0000_0000, 0);
+    traffic.ring_write(0, 8'h20, 32'h0000_0000, 0);
+    traffic.ring_read(0, 8'h00, 0);
     traffic.ring_read(0, 8'h20, 0);
     traffic.ring_write(0, 8'h03, 32'h1234, 0);
     traffic.ring_read(0, 8'h20, 0);
