@@ -536,6 +536,16 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - 0 (route stage); route check: 726 tile-edge markers (route stage), 1 interior marker (run 50's) routed again and 830 tile-edge markers left (ECO)
      - not recorded
      - *Collocated vectors at the top of the range*
+   * - 55
+     - main at commit 06f3acd (route check of d3c94a8), clean clone, empty build folder
+     - final database and GDS; sign-off running when recorded
+     - +0.5 (flow's estimate after the last threshold swaps, SS)
+     - 0.0
+     - +10.9 (flow's estimate, FF)
+     - 0
+     - 0 (route stage and ECO); route check: 726 tile-edge markers (route stage), 1 interior marker (run 50's) routed again and 830 tile-edge markers left (ECO)
+     - not recorded
+     - *Collocated vectors at the top of the range*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.
 

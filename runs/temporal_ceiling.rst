@@ -346,3 +346,42 @@ The routed ECO's repair session gave run 50's figures (setup -37.3 ps and hold -
    FLW-1026 route check (5_4_eco): 830 markers left on the checker's tile edges after 1 reroutes
 
 The threshold swaps ran after it, and the last threshold swaps were running at 05:50 UTC. The probe's sign-off routing check and the rest of its sign-off had not run when this record was written, so whether sign-off's routing check passes the rerouted nets and leaves out the 830 tile-edge markers is not shown.
+
+Run 55
+------
+
+Run 55 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from a clean clone of commit 06f3acd with an empty build folder, from 20:20 UTC on 2026-12-31. That commit has the route check of commit d3c94a8 and no longer lists run 51's corner-spacing marker in ``signoff/pending``. Its RTL and flow are those of run 53, and it repeated run 53's figures through detailed routing: 164,995 cells after synthesis, -2.4 ps of setup after the tree, -0.3 ps of setup and +9.8 ps of hold at global routing, and 0 violations from the detailed router, which took 58 minutes. The route stage's check then found the 726 markers of runs 53 and 54, all on the edges of the checker's reach:
+
+::
+
+   FLW-1040 route check (5_2_route, round 0): 726 markers, 0 away from the checker's tile edges and 726 on them, in 136 s
+   FLW-1046 route check (5_2_route): 726 markers left on the checker's tile edges after 0 reroutes, listed in 5_2_route_route_check_0.txt
+
+The routed ECO gave run 54's figures. It split two clock nets, stepped 3,823 of 6,635 cells down for 122.7 um2 and put in 206 hold buffers. Its reroute ended with 0 violations after the ninth iteration, and the route check found run 50's corner-spacing marker again as the one interior marker, routed its two nets again and left none:
+
+::
+
+   FLW-1040 route check (5_4_eco, round 0): 831 markers, 1 away from the checker's tile edges and 830 on them, in 158 s
+   FLW-1049 route check (5_4_eco, round 0): wires of 2 nets removed (net23094 predictor_table/_00395_), routing again
+   FLW-1050 route check (5_4_eco, round 0): routed again in 24 min
+   FLW-1040 route check (5_4_eco, round 1): 830 markers, 0 away from the checker's tile edges and 830 on them, in 138 s
+   FLW-1046 route check (5_4_eco): 830 markers left on the checker's tile edges after 1 reroutes, listed in 5_4_eco_route_check_1.txt
+
+The last threshold swaps made 235 hold swaps, 206 of them on launching registers, and left setup at +0.5 ps at SS and hold at +10.9 ps at FF by the flow's own estimate. The final database was written at 01:44 UTC on 2027-01-01 and the GDS at 01:57 UTC, 5 hours 37 minutes after the start.
+
+``scripts/check_clock_tree`` on the final database and SPEF, run beside the sign-off, gave run 51's figures in ``func`` and the same in ``shift``:
+
+::
+
+   clock_tree: func  SS core_clk 28350 sinks  insertion  608.0 ps (...)  earliest  517.5 ps (...)  skew  90.5 ps
+   clock_tree: func  SS 47053 clock-tree pins against {core_clk 60 ring_clk 60}, worst slew 101.0 ps (clkbuf_memory_15/A), 213 over
+   clock_tree: func  TT 47053 clock-tree pins against {core_clk 60 ring_clk 60}, worst slew 96.6 ps (clkbuf_leaf_98_core_clk/A), 102 over
+   clock_tree: func  FF 47053 clock-tree pins against {core_clk 60 ring_clk 60}, worst slew 96.9 ps (clkbuf_leaf_98_core_clk/A), 92 over
+   clock_tree: shift SS 47053 clock-tree pins against {core_clk 60 ring_clk 60}, worst slew 101.0 ps (clkbuf_memory_15/A), 213 over
+   clock_tree: shift TT 47053 clock-tree pins against {core_clk 60 ring_clk 60}, worst slew 96.6 ps (clkbuf_leaf_98_core_clk/A), 102 over
+   clock_tree: shift FF 47053 clock-tree pins against {core_clk 60 ring_clk 60}, worst slew 96.9 ps (clkbuf_leaf_98_core_clk/A), 92 over
+   check_clock_tree: FAIL
+
+The sign-off command passes slew on these pins, because it judges them against the Liberty limit of 320 ps and not against the constraints' clock-path limit of 60 ps. The README lists them under *Known issues*.
+
+The sign-off was running when this record was written. Its first checks passed: lock, size, structure, design, bench (15 of 15), equivalence, coverage and mutants.

@@ -12,6 +12,8 @@ Main's RTL carries three changes after release 1.0. Each quarter of a neighbor s
 
 Run 51 is the layout of main's RTL: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit acc3c85, with its build folder seeded by a copy of run 50's flow results (runs/temporal_ceiling.rst, *Run 50* and *Run 51*). Make took every stage through the routed ECO's threshold swaps as done, so run 51 has run 49's synthesis, placement, clock tree and first routes, and run 50's routed ECO (two clock nets split, 122.7 um2 of data cells stepped down, hold buffers, all nets routed again), and it ran the last threshold swaps, which now also step launching registers to RVT, the finish stage and sign-off. An empty build folder was not run at acc3c85, and run 50's repair and route sessions ran at f1166cc, whose `flow/eco.tcl` is the same. Its sign-off reads **SIGNOFF FAIL**, so the design is not signed off. 26 checks pass, among them setup (+19.2 ps at SS) and hold (+8.4 ps at FF) in both modes, DRC, LVS, equivalence, the 22 gate-level runs, electrical, crossings, clocks, power (192.5 mW) and IR drop (2.57% on VDD). The routing check fails on one corner-spacing marker on M3 between `net23094` and `predictor_table/_00395_` at (176.859, 95.211) um, which the ECO's reroute on run 50 left and the detailed router counted as clean. That marker is no longer listed in `signoff/pending` (see *Open work*). Run 51 ran no route check. The goals stand open as on run 48. runs/signoff.csv is its record. Of the project's own checks, scan shift, the four-state run, the layers above M7 and the SLVT share (0.29%) pass, and the clock tree (skew 90.5 ps, insertion 608.0 ps, 213 pins over the clock slew limit, worst 101.0 ps) and the utilization after routing (60.2%) fail and stay listed.
 
+Run 55, one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 06f3acd with an empty build folder, wrote its final database and GDS at 01:57 UTC on 2027-01-01 with the flow's route check, and its sign-off was running when this was written (runs/temporal_ceiling.rst, *Run 55*). Its clock tree gives run 51's figures (see *Known issues*).
+
 Against run 48, the last layout whose sign-off read SIGNOFF OPEN (the RTL of commit c282768, without the scaler change, runs/list_rules.rst, *Run 48*), run 51 meets or beats every figure of the sign-off command at its worst corner (setup +19.2 against +11.2 ps, hold +8.4 against +7.0 ps, no pin over the slew limit against 2, IR drop 2.57% against 2.64%, 192.5 against 192.9 mW) and every listed miss of the own checks (clock skew 90.5 against 123.0 ps, insertion 608.0 against 618.5 ps, 213 against 218 clock pins over 60 ps with the worst at 101.0 against 144.7 ps, utilization 60.2% against 60.3%, SLVT share 0.29% against 0.33%, placed setup -65.6 against -117.2 ps). It falls behind run 48 on the routing check, which run 48 passed, so its verdict is FAIL where run 48's was OPEN, and its setup slack at FF, not the worst corner, is 4.0 ps lower (+199.2 against +203.2 ps).
 
 The table gives run 51's figures where it names run 51, and otherwise names the run that gave them. *Jird-MVRE integration notes* still give run 48's figures.
@@ -63,11 +65,26 @@ Other targets: `make place` (the flow through detailed placement), `make cts`, `
 
 The project needs the installed `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts and its asap7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout. The flow runs only on a copy of the platform without M8, M9, V7 and V8, made at build time by `flow/reduced_stack.py` (runs/reduced_stack.rst).
 
+## Known issues
+
+The clock tree misses the specification's clock slew of 60 ps. `constraints/func.sdc` and `constraints/shift.sdc` set it as the clock-path limit of both clocks, and it holds at every corner. The installed sign-off command judges slew only against the Liberty limit of 320 ps, so its electrical check passes and does not show these misses. `make check-clock-tree` measures them on the final database of run 55 (every pin of the clock network, with the flow's extraction), and they are listed here under sign-off's item names.
+
+| Item | Pins over 60 ps | Worst pin | Run |
+|---|---|---|---|
+| `jird_mvre:electrical:slew/func/SS` | 213 of 47,053 | 101.0 ps at `clkbuf_memory_15/A` | run 55 |
+| `jird_mvre:electrical:slew/func/TT` | 102 of 47,053 | 96.6 ps at `clkbuf_leaf_98_core_clk/A` | run 55 |
+| `jird_mvre:electrical:slew/func/FF` | 92 of 47,053 | 96.9 ps at `clkbuf_leaf_98_core_clk/A` | run 55 |
+| `jird_mvre:electrical:slew/shift/SS` | 213 of 47,053 | 101.0 ps at `clkbuf_memory_15/A` | run 55 |
+| `jird_mvre:electrical:slew/shift/TT` | 102 of 47,053 | 96.6 ps at `clkbuf_leaf_98_core_clk/A` | run 55 |
+| `jird_mvre:electrical:slew/shift/FF` | 92 of 47,053 | 96.9 ps at `clkbuf_leaf_98_core_clk/A` | run 55 |
+
+Both modes share one tree, so they give the same figures at each corner. The pins over the limit are inputs of clock buffers: the worst at SS is that of a line-buffer macro's clock buffer (`clkbuf_memory_15`), the worst at TT and FF that of a leaf buffer (`clkbuf_leaf_98_core_clk`), and others are leaf buffers of the register tree (such as `clkbuf_leaf_690_core_clk_regs` to `clkbuf_leaf_695_core_clk_regs`). The routed ECO splits only the clock nets with more than 110 ps at SS (two on run 55), so the nets between 60 and 110 ps are left as they are. The misses are not fixed. `signoff/pending` holds them under the own check's key `clock_slew` and not under these names, because the sign-off command finds no fault to list there. Run 51 gave the same figures in `func`.
+
 ## Open work
 
 - Routing check, one corner-spacing marker on M3 on runs 50 and 51 between `net23094` and `predictor_table/_00395_`, which the ECO's reroute left and the detailed router counted as clean. `signoff/pending` no longer lists it, since sign-off fails a pending row under which nothing fails and the flow's route check routed that marker's nets again on run 54; on run 51, which ran no route check, it stands as a miss, and run 51's verdict stays SIGNOFF FAIL. The flow runs the router's checker over the whole die after the route stage's detailed route and after the ECO's reroute, routes the nets of every marker away from the checker's tile edges and their reach again, and stops on such a marker that it cannot clear (`flow/route_check.tcl` at commit 0e69522, `make route-check-self-test`). Run 52 stopped in the clock tree stage when the machine that ran it was replaced, and has no result. Run 53, one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 334f0ec with an empty build folder, stopped in the route stage on that check as commit a75a266 wrote it, which took the checker's false markers along the edges of its reach for real ones (runs/temporal_ceiling.rst, *Run 53*); commit 0e69522 mends it. Run 54, a probe that continued run 53's build folder at 0e69522 from the route stage, passed the route stage's check with no interior marker, and after the ECO's reroute the check found run 50's corner-spacing marker as the one interior marker, routed its two nets again and left none (runs/temporal_ceiling.rst, *Run 54*); its sign-off had not run when this was written. No layout with the route check has finished with a sign-off, so run 51 stays the last layout that finished and the design is not signed off, and no `make signoff` from a clean checkout at 0e69522 or later has run.
 - Placed setup, -65.6 ps at SS on run 49's placement, which run 51 keeps, against the specification's -47 ps (run 48: -117.2 ps), on one path from `lookup_valid` in `neighbor_store` to `next_complete` in `collocated_store`. Repair after the clock tree clears it, and sign-off meets setup.
-- Clock tree skew and insertion delay, 90.5 ps and 608.0 ps at SS on run 51 (run 48: 123.0 ps and 618.5 ps), with 213 tree pins over the 60 ps clock slew limit, worst 101.0 ps (run 48: 218, worst 144.7 ps). The builder pads the free register tree and the store slices with delay buffers to meet its own figure for the AMVP builder's gated subtree, which the tree that it writes does not reach (a probe at the tree stage of run 47, not merged). The ECO splits the two clock nets over 110 ps of slew; the line-buffer clock buffers on the register-tree net that it splits still give the worst clock slews.
+- Clock tree skew and insertion delay, 90.5 ps and 608.0 ps at SS on run 51 (run 48: 123.0 ps and 618.5 ps), with 213 tree pins over the 60 ps clock slew limit, worst 101.0 ps (run 48: 218, worst 144.7 ps), which *Known issues* lists by mode and corner. The builder pads the free register tree and the store slices with delay buffers to meet its own figure for the AMVP builder's gated subtree, which the tree that it writes does not reach (a probe at the tree stage of run 47, not merged). The ECO splits the two clock nets over 110 ps of slew; the line-buffer clock buffers on the register-tree net that it splits still give the worst clock slews.
 - Utilization after routing, 60.2% on run 51 (run 48: 60.3%) against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement; the ECO's area recovery took back 122.7 um2.
 - Throughput, 99.4% and 3.01 cycles in the sustained workload (`test=workload`) after three attempts. Its CUs send identical merge requests, so the merge request behind each AMVP request takes a held collocated result, and its lost cycles lie at the CTU starts (review row R37). With a merge request of another CU shape behind each AMVP request, as mode decision sends them, every AMVP request costs the merge issue one cycle, and the shape traffic (`test=shapes`) gives 91.9% and 3.27 cycles (99.5% and 3.02 cycles with a second, identical merge request behind it, review row R52).
 - The Liberty models keep only the latest clock-to-output of each arc, so they read hold at the outputs up to 127.1 ps better than the routed block at SS on run 51 (run 48: 196.6 ps), and the chip must time those ports flat. The M7 supply straps of the west, east and notch-west edges stand inside the die edge, and the IR drop with the straps fed only at their ends has not been measured (run 51: 2.57% fed along their whole length).
