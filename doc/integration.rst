@@ -73,7 +73,7 @@ The setup is checked three times. The script stops if an edited file still names
 Parasitics and corners
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off times the block at SS, TT and FF. ASAP7 has one set of extraction rules, so one extraction serves all three corners, and ``jird_mvre.spef`` is that extraction. Note that sign-off extracts the layout again with the stock rules and its own via resistances. On run 41 the flow's extraction reads about 29 ps slower on sign-off's worst setup path at SS (-81.2 ps against sign-off's -52.2 ps, from ``neighbor_store/load_returning`` to the enable of a clock gate in the above-left store), so the views are pessimistic against sign-off by about that much. The comparison was not repeated on a later run. On run 48, 881 drivers have no parasitics in the SPEF. They were not listed. The 2,411 such drivers of run 30 were listed, and they drove nothing (unread inputs, unused memory outputs and the tree's dummy loads).
+Sign-off times the block at SS, TT and FF. ASAP7 has one set of extraction rules, so one extraction serves all three corners, and ``jird_mvre.spef`` is that extraction. Note that sign-off extracts the layout again with the stock rules and its own via resistances. On run 41 the flow's extraction reads about 29 ps slower on sign-off's worst setup path at SS (-81.2 ps against sign-off's -52.2 ps, from ``neighbor_store/load_returning`` to the enable of a clock gate in the above-left store), so the views are pessimistic against sign-off by about that much. The comparison was not repeated on a later run. On run 55, 907 drivers have no parasitics in the SPEF. They were not listed. The 2,411 such drivers of run 30 were listed, and they drove nothing (unread inputs, unused memory outputs and the tree's dummy loads).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -87,9 +87,9 @@ The input and output delays count from the clock port while the model is written
 
 The TT model uses the platform's TT libraries. The macros have one Liberty view, at typical, which the SS, TT and FF models all use, so every arc through a macro is an estimate. The block's own sign-off derates the macros by 10% each way, and the models carry no such derate.
 
-``scripts/check_timing_model`` places each model in a wrapper with the block's ports, times it with the same boundary constraints and the block's ``BUFx2_ASAP7_75t_R`` input drivers, and compares the worst slack of every port with the routed database's at the same corner. A positive difference means that the model reads better than the routed block. On run 48 no corner comes within the check's 5 ps:
+``scripts/check_timing_model`` places each model in a wrapper with the block's ports, times it with the same boundary constraints and the block's ``BUFx2_ASAP7_75t_R`` input drivers, and compares the worst slack of every port with the routed database's at the same corner. A positive difference means that the model reads better than the routed block. On run 55 no corner comes within the check's 5 ps:
 
-.. list-table:: Timing models against the routed timing, run 48
+.. list-table:: Timing models against the routed timing, run 55
    :header-rows: 1
    :widths: 16 16 12 16 12 16 12
 
@@ -101,35 +101,35 @@ The TT model uses the platform's TT libraries. The macros have one Liberty view,
      - FF (ps)
      - FF, over 5 ps
    * - Inputs, setup
-     - -3.2 to +25.4
-     - 142
-     - -8.7 to +11.0
-     - 52
-     - -6.0 to +5.7
-     - 15
-   * - Inputs, hold
-     - -18.8 to +3.3
-     - 178
-     - -10.5 to +5.7
-     - 52
-     - -5.8 to +6.1
-     - 13
-   * - Outputs, setup
-     - -14.9 to -0.2
-     - 43
-     - -10.3 to -0.2
-     - 22
-     - -7.1 to -0.1
+     - -3.0 to +15.2
+     - 146
+     - -8.2 to +7.9
+     - 31
+     - -6.9 to +4.6
      - 10
+   * - Inputs, hold
+     - -16.7 to +2.9
+     - 176
+     - -10.0 to +5.6
+     - 34
+     - -4.7 to +6.1
+     - 6
+   * - Outputs, setup
+     - -14.5 to -0.3
+     - 43
+     - -10.2 to -0.2
+     - 24
+     - -7.2 to -0.1
+     - 18
    * - Outputs, hold
-     - +12.1 to +196.6
+     - +12.1 to +127.1
      - 424
-     - +8.9 to +154.1
+     - +9.1 to +89.8
      - 424
-     - +6.9 to +124.8
+     - +7.0 to +67.6
      - 424
 
-The model is therefore not a sign-off view at the boundary. Its setup and hold arcs are single values taken with a sharp edge at the port, so they miss the slower edge that a driver gives on the long input nets (up to 25.4 ps of setup at SS on the hypothesis inputs, 23.8 ps on the write-back inputs and 19.5 ps on the CU request inputs). It keeps one clock-to-output an edge, the latest, and ``write_timing_model`` has no option for the earliest. Hold at the block's outputs therefore reads up to 196.6 ps too good at SS (124.8 ps at FF) on the valid and ready outputs (worst ``cand_valid``), whose earliest path is that much shorter than their latest. Time hold at the block's outputs, and setup at its inputs, with the netlist and the SPEF in a flat run, or leave that margin.
+The model is therefore not a sign-off view at the boundary. Its setup and hold arcs are single values taken with a sharp edge at the port, so they miss the slower edge that a driver gives on the long input nets (up to 15.2 ps of setup at SS on the CU request inputs, 15.0 ps on the write-back inputs and 12.3 ps on the hypothesis inputs). It keeps one clock-to-output an edge, the latest, and ``write_timing_model`` has no option for the earliest. Hold at the block's outputs therefore reads up to 127.1 ps too good at SS (67.6 ps at FF) on the valid and ready outputs (worst ``cand_valid``), whose earliest path is that much shorter than their latest. Time hold at the block's outputs, and setup at its inputs, with the netlist and the SPEF in a flat run, or leave that margin.
 
 Outline and notch
 -----------------
@@ -157,9 +157,9 @@ Supplies
 ``VDD`` and ``VSS`` enter on M7 at the boundary only, and no interior strap is a pin. There are two kinds of supply pin:
 
 - On the south, north and notch south edges every M7 strap ends in a pin of 0.544 x 1.0 um that touches the edge (one ``VSS`` pin near the inner corner of the notch south edge is 1.876 um deep). Run an M7 stub from the ring to each.
-- On the west, east and notch west edges, M7 straps run the whole length of the edge, and each is a pin over that length. They stand 0.27 to 3.8 um inside the edge in run 48, and the net that stands outermost differs from edge to edge (``VSS`` on the west edge, ``VDD`` on the east and notch west edges).
+- On the west, east and notch west edges, M7 straps run the whole length of the edge, and each is a pin over that length. They stand 0.27 to 3.8 um inside the edge in run 48 and run 55, whose pin tables are the same, and the net that stands outermost differs from edge to edge (``VSS`` on the west edge, ``VDD`` on the east and notch west edges).
 
-Every strap is a pin of its own, named ``VDD_1`` to ``VDD_192`` and ``VSS_193`` to ``VSS_384`` in run 48, in the abstract, the LVS netlist and the GDS labels, so connect them to the chip's supplies by name pattern. In ``jird_mvre_lvs.v`` each of them is joined to ``VDD`` or ``VSS`` by an ``assign``. The views of release 1.0 have 338 supply pins, ``VDD_1`` to ``VDD_169`` and ``VSS_170`` to ``VSS_338``, because run 44 still had the lower leg's M7 straps at a pitch of 3.648 um.
+Every strap is a pin of its own, named ``VDD_1`` to ``VDD_192`` and ``VSS_193`` to ``VSS_384`` in run 55, in the abstract, the LVS netlist and the GDS labels, so connect them to the chip's supplies by name pattern. In ``jird_mvre_lvs.v`` each of them is joined to ``VDD`` or ``VSS`` by an ``assign``. The views of release 1.0 have 338 supply pins, ``VDD_1`` to ``VDD_169`` and ``VSS_170`` to ``VSS_338``, because run 44 still had the lower leg's M7 straps at a pitch of 3.648 um.
 
 Note that the second kind does not touch the edge, so a ring along that edge cannot abut it. The obstructions cover the gap between each strap and its edge, because some of the block's own M7 wires run there. A strap of the second kind is therefore reached only at an end that lies on the south or north edge: the west edge straps at both ends, the east edge straps at the south edge, and the notch west straps at the north edge. Feed every pin.
 
@@ -186,11 +186,11 @@ Clocks
 
 Every path between the two clocks passes a synchronizer or is held until a synchronized request is seen, so the clocks may come from unrelated sources.
 
-The port budgets count from the clock's mean arrival at the block's registers, not from the clock pin. Balance the chip's clock to the mean insertion delay below, so that a neighbour's registers are clocked with the block's. The arrivals are measured at every register clock pin of the final database, with the functional constraints, the block's derates and the flow's extraction, one OpenROAD session with all three corners loaded. The figures below are the report of ``scripts/write_mode_sdc.tcl`` from ``make views`` on run 48.
+The port budgets count from the clock's mean arrival at the block's registers, not from the clock pin. Balance the chip's clock to the mean insertion delay below, so that a neighbour's registers are clocked with the block's. The arrivals are measured at every register clock pin of the final database, with the functional constraints, the block's derates and the flow's extraction, one OpenROAD session with all three corners loaded. The figures below are the report of ``scripts/write_mode_sdc.tcl`` from ``make views`` on run 55.
 
-A timing view written with several corners loaded can take the slow delays for the fast corner, which is why the Liberty models are written one corner a session. The arrival measurement does not suffer from this. On run 44 it was run again in functional mode with only the fast corner loaded and with only the slow one, and both clocks gave the same earliest, mean and latest arrivals as with all three corners loaded. Only the reference register chosen with the slow corner alone differed, which is expected, because the reference is chosen over every corner loaded. This comparison was not repeated on run 48.
+A timing view written with several corners loaded can take the slow delays for the fast corner, which is why the Liberty models are written one corner a session. The arrival measurement does not suffer from this. On run 44 it was run again in functional mode with only the fast corner loaded and with only the slow one, and both clocks gave the same earliest, mean and latest arrivals as with all three corners loaded. Only the reference register chosen with the slow corner alone differed, which is expected, because the reference is chosen over every corner loaded. This comparison was not repeated on a later run.
 
-.. list-table:: Clock arrival at the registers, functional mode, run 48
+.. list-table:: Clock arrival at the registers, functional mode, run 55
    :header-rows: 1
    :widths: 16 12 14 19 19 20
 
@@ -203,43 +203,43 @@ A timing view written with several corners loaded can take the slow delays for t
    * - ``core_clk``
      - SS
      - 28,334
-     - 459.5
-     - 520.9
-     - 571.6
+     - 480.7
+     - 511.1
+     - 565.8
    * - ``core_clk``
      - TT
      - 28,334
-     - 358.6
-     - 400.7
-     - 444.6
+     - 373.6
+     - 393.7
+     - 436.7
    * - ``core_clk``
      - FF
      - 28,334
-     - 302.5
-     - 334.2
-     - 374.2
+     - 309.2
+     - 328.6
+     - 365.6
    * - ``ring_clk``
      - SS
      - 149
-     - 105.4
-     - 108.3
-     - 111.8
+     - 105.2
+     - 107.0
+     - 109.6
    * - ``ring_clk``
      - TT
      - 149
-     - 76.1
-     - 79.1
-     - 82.6
+     - 76.3
+     - 78.1
+     - 80.5
    * - ``ring_clk``
      - FF
      - 149
-     - 60.5
-     - 63.5
-     - 67.2
+     - 60.7
+     - 62.6
+     - 64.9
 
 Each register's arrival is the middle of its early and late arrival. The figures include the ``BUFx2_ASAP7_75t_R`` driver that the constraints put at the clock pin, and the memories and clock gates are not counted as registers. ``make views`` writes them to ``build/handoff/checks/clocks_func.tsv`` and ``clocks_shift.tsv``.
 
-The insertion delay misses the specification's limit of 300 ps at SS in run 48 (mean 520.9 ps), and the arrivals at the registers spread over 112.1 ps at SS. ``make check-clock-tree`` on run 48, which measures the tree by its own rules, gives an insertion of 618.5 ps and a skew of 123.0 ps at SS in functional mode (485.6 ps and 99.3 ps at TT, 412.5 ps and 87.2 ps at FF), against the specification's 300 ps and 40 ps. Run 44, whose views are those of release 1.0, gave 655.5 ps and 137.2 ps at SS. Plan the chip's tree for these figures, not for the limit.
+The insertion delay misses the specification's limit of 300 ps at SS in run 55 (mean 511.1 ps), and the arrivals at the registers spread over 85.1 ps at SS. ``scripts/check_clock_tree`` on run 55, which measures the tree by its own rules, gives an insertion of 608.0 ps and a skew of 90.5 ps at SS in functional mode (469.2 ps and 68.5 ps at TT, 394.3 ps and 63.1 ps at FF), against the specification's 300 ps and 40 ps. It also finds 213 of the 47,053 pins of the clock network over the specification's clock slew of 60 ps at SS (worst 101.0 ps at ``clkbuf_memory_15/A``), 102 at TT and 92 at FF (worst 96.6 and 96.9 ps at ``clkbuf_leaf_98_core_clk/A``), the same in both modes. The Liberty models and the SPEF carry those slews. Run 44, whose views are those of release 1.0, gave 655.5 ps and 137.2 ps at SS. Plan the chip's tree for these figures, not for the limit.
 
 Resets
 ------
@@ -321,9 +321,9 @@ In scan shift every data port of the core clock is held to 40% of the 10 ns peri
 Constraints for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The committed constraints take the reference of their port budgets from ``at_mean_arrival`` in a Tcl file of the sign-off installation, which finds the register nearest the mean arrival. ``jird_mvre_func.sdc`` and ``jird_mvre_shift.sdc`` are the same constraints with that reference spelled out as ``-reference_pin`` on one register's clock pin, chosen with the slow, typical and fast corners loaded together. Read them in a flat chip-level run without the sign-off installation. Run 48 gives these reference pins, the same in both modes:
+The committed constraints take the reference of their port budgets from ``at_mean_arrival`` in a Tcl file of the sign-off installation, which finds the register nearest the mean arrival. ``jird_mvre_func.sdc`` and ``jird_mvre_shift.sdc`` are the same constraints with that reference spelled out as ``-reference_pin`` on one register's clock pin, chosen with the slow, typical and fast corners loaded together. Read them in a flat chip-level run without the sign-off installation. Run 55 gives these reference pins, the same in both modes:
 
-.. list-table:: Reference pins of the resolved constraints, run 48
+.. list-table:: Reference pins of the resolved constraints, run 55
    :header-rows: 1
    :widths: 10 12 48 30
 
@@ -333,12 +333,12 @@ The committed constraints take the reference of their port budgets from ``at_mea
      - Its arrival at SS, TT and FF (ps)
    * - func, shift
      - ``core_clk``
-     - ``neighbor_store/above_left_store/payload_inverted[5632]$_DFF_P_/CLK``
-     - 521.2, 400.4, 333.8
+     - ``amvp_builder/buffer[60]$_DFFE_PP_/CLK``
+     - 511.3, 393.5, 328.4
    * - func, shift
      - ``ring_clk``
-     - ``ring_node/request_data[27]$_DFFE_PP_/CLK``
-     - 108.3, 79.0, 63.3
+     - ``ring_node/spare[6]$_DFFE_PP_/CLK``
+     - 106.9, 78.1, 62.6
 
 The shift constraints leave ``scan_en`` free, so the registers behind clock gates count in shift mode as in functional mode, and both modes see the same 28,334 registers of ``core_clk`` with the same arrivals. Note that OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. If your own shift constraints hold ``scan_en`` at 1, only the ungated registers are timed and their mean arrival differs from the figures above.
 

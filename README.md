@@ -2,7 +2,7 @@
 
 Jird-MVRE builds the VVC merge and AMVP candidate lists for the inter mode decision of a 4K encoder core and gives it the rate, in 1/32 bit, of every motion hypothesis and merge index. It is one flat partition, `jird_mvre`, on ASAP7 with the metal stack cut to M7, to be closed at 943 ps (1.06 GHz) at SS, with 16 SRAM macros behind wrappers and two cost lanes.
 
-![Routed jird_mvre, run 51: the outline, the 16 macros, the cells shaded by unit and the pins by interface (made by `make layout-image` from run 51's final database)](runs/layout.png)
+![Routed jird_mvre, run 55: the outline, the 16 macros, the cells shaded by unit and the pins by interface (made by `make layout-image` from run 55's final database, with the title set to 'jird_mvre, run 55, final')](runs/layout.png)
 
 The documents are in doc/: *Jird-MVRE interface* (ports, beats, registers, list rules, ordering, resets), *Jird-MVRE specification* (units, pipeline, floorplan, clocking, grid and the derivation of the main sizes), *Jird-MVRE integration notes* (views, pins, supplies, clocks, budgets and test for the chip) and *Jird-MVRE design review*.
 
@@ -16,7 +16,7 @@ Run 55, one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone
 
 Against run 48, the last layout whose sign-off read SIGNOFF OPEN (the RTL of commit c282768, without the scaler change, runs/list_rules.rst, *Run 48*), run 51 meets or beats every figure of the sign-off command at its worst corner (setup +19.2 against +11.2 ps, hold +8.4 against +7.0 ps, no pin over the slew limit against 2, IR drop 2.57% against 2.64%, 192.5 against 192.9 mW) and every listed miss of the own checks (clock skew 90.5 against 123.0 ps, insertion 608.0 against 618.5 ps, 213 against 218 clock pins over 60 ps with the worst at 101.0 against 144.7 ps, utilization 60.2% against 60.3%, SLVT share 0.29% against 0.33%, placed setup -65.6 against -117.2 ps). It falls behind run 48 on the routing check, which run 48 passed, so its verdict is FAIL where run 48's was OPEN, and its setup slack at FF, not the worst corner, is 4.0 ps lower (+199.2 against +203.2 ps).
 
-The table gives run 51's figures where it names run 51, and otherwise names the run that gave them. *Jird-MVRE integration notes* still give run 48's figures.
+The table gives run 51's figures where it names run 51, and otherwise names the run that gave them. *Jird-MVRE integration notes* give run 55's views, clock arrivals, reference pins and pin tables, and run 48's figures elsewhere.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
