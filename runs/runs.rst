@@ -538,7 +538,7 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - *Collocated vectors at the top of the range*
    * - 55
      - main at commit 06f3acd (route check of d3c94a8), clean clone, empty build folder
-     - final database and GDS; sign-off running when recorded
+     - final database and GDS; sign-off running when recorded (bench, equivalence, gate-level runs, LVS, DRC, electrical and slack passed; routing not yet reported)
      - +0.5 (flow's estimate after the last threshold swaps, SS)
      - 0.0
      - +10.9 (flow's estimate, FF)

@@ -384,4 +384,21 @@ The last threshold swaps made 235 hold swaps, 206 of them on launching registers
 
 The sign-off command passes slew on these pins, because it judges them against the Liberty limit of 320 ps and not against the constraints' clock-path limit of 60 ps. The README lists them under *Known issues*.
 
-The sign-off was running when this record was written. Its first checks passed: lock, size, structure, design, bench (15 of 15), equivalence, coverage and mutants.
+The sign-off was running when this record was written, at 03:30 UTC, after 1 hour 32 minutes. These checks had passed, with the times from its start:
+
+::
+
+   PASS  bench        15 of 15 items passed, 107 s
+   PASS  equiv        6 of 6 items passed, 142 s
+   PASS  mutants      2 of 2 items passed, 321 s
+   PASS  crossings    10 of 10 items passed, 605 s
+   PASS  gatesim      22 of 22 items passed, 1254 s
+   PASS  lvs          7 of 7 items passed, 1265 s
+   PASS  drc          3 of 3 items passed, 2016 s
+   PASS  power        4 of 4 items passed, 2566 s
+   PASS  grid         7 of 7 items passed, 3061 s
+   PASS  placement    4 of 4 items passed, 3408 s
+   PASS  electrical   13 of 13 items passed, 3751 s
+   PASS  slack        42 of 42 items passed, 3767 s
+
+Lock, size, structure, design, coverage, rtl, parasitics and corners passed too. The routing check, whose failure on run 51's marker the route check was written to prevent, had not reported. ``scripts/check_scan_shift`` on the final netlist, run beside the sign-off, passed with 28,473 scan flops in 16 chains (1,889 flops in chains 0 to 9, 1,888 in chains 10 to 14 and 143 in chain 15).
