@@ -82,7 +82,7 @@ Both modes share one tree, so they give the same figures at each corner. The pin
 
 ## Open work
 
-- Routing check, one corner-spacing marker on M3 on runs 50 and 51 between `net23094` and `predictor_table/_00395_`, which the ECO's reroute left and the detailed router counted as clean. `signoff/pending` no longer lists it, since sign-off fails a pending row under which nothing fails and the flow's route check routed that marker's nets again on run 54; on run 51, which ran no route check, it stands as a miss, and run 51's verdict stays SIGNOFF FAIL. The flow runs the router's checker over the whole die after the route stage's detailed route and after the ECO's reroute, routes the nets of every marker away from the checker's tile edges and their reach again, and stops on such a marker that it cannot clear (`flow/route_check.tcl` at commit 0e69522, `make route-check-self-test`). Run 52 stopped in the clock tree stage when the machine that ran it was replaced, and has no result. Run 53, one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 334f0ec with an empty build folder, stopped in the route stage on that check as commit a75a266 wrote it, which took the checker's false markers along the edges of its reach for real ones (runs/temporal_ceiling.rst, *Run 53*); commit 0e69522 mends it. Run 54, a probe that continued run 53's build folder at 0e69522 from the route stage, passed the route stage's check with no interior marker, and after the ECO's reroute the check found run 50's corner-spacing marker as the one interior marker, routed its two nets again and left none (runs/temporal_ceiling.rst, *Run 54*); its sign-off had not run when this was written. No layout with the route check has finished with a sign-off, so run 51 stays the last layout that finished and the design is not signed off, and no `make signoff` from a clean checkout at 0e69522 or later has run.
+- Routing check, one corner-spacing marker on M3 on runs 50 and 51 between `net23094` and `predictor_table/_00395_`, which the ECO's reroute left and the detailed router counted as clean. `signoff/pending` no longer lists it, since sign-off fails a pending row under which nothing fails and the flow's route check routed that marker's nets again on run 54; on run 51, which ran no route check, it stands as a miss, and run 51's verdict stays SIGNOFF FAIL. The flow runs the router's checker over the whole die after the route stage's detailed route and after the ECO's reroute, routes the nets of every marker away from the checker's tile edges and their reach again, and stops on such a marker that it cannot clear (`flow/route_check.tcl` at commit 0e69522, `make route-check-self-test`). Run 52 stopped in the clock tree stage when the machine that ran it was replaced, and has no result. Run 53, one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 334f0ec with an empty build folder, stopped in the route stage on that check as commit a75a266 wrote it, which took the checker's false markers along the edges of its reach for real ones (runs/temporal_ceiling.rst, *Run 53*); commit 0e69522 mends it. Run 54, a probe that continued run 53's build folder at 0e69522 from the route stage, passed the route stage's check with no interior marker, and after the ECO's reroute the check found run 50's corner-spacing marker as the one interior marker, routed its two nets again and left none (runs/temporal_ceiling.rst, *Run 54*); its sign-off was not run. Run 55, one `make signoff` from a clean clone of commit 06f3acd with an empty build folder, repeated run 54's route checks and finished its layout (runs/temporal_ceiling.rst, *Run 55*). Its sign-off had not given a verdict when this was written, so run 51 stays the last layout with a sign-off verdict and the design is not signed off.
 - Placed setup, -65.6 ps at SS on run 49's placement, which run 51 keeps, against the specification's -47 ps (run 48: -117.2 ps), on one path from `lookup_valid` in `neighbor_store` to `next_complete` in `collocated_store`. Repair after the clock tree clears it, and sign-off meets setup.
 - Clock tree skew and insertion delay, 90.5 ps and 608.0 ps at SS on run 51 (run 48: 123.0 ps and 618.5 ps), with 213 tree pins over the 60 ps clock slew limit, worst 101.0 ps (run 48: 218, worst 144.7 ps), which *Known issues* lists by mode and corner. The builder pads the free register tree and the store slices with delay buffers to meet its own figure for the AMVP builder's gated subtree, which the tree that it writes does not reach (a probe at the tree stage of run 47, not merged). The ECO splits the two clock nets over 110 ps of slew; the line-buffer clock buffers on the register-tree net that it splits still give the worst clock slews.
 - Utilization after routing, 60.2% on run 51 (run 48: 60.3%) against 52% plus 5 points. The tree's buffers, the hold cells and the repairs add about 8 points after placement; the ECO's area recovery took back 122.7 um2.
