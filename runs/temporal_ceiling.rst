@@ -384,7 +384,7 @@ The last threshold swaps made 235 hold swaps, 206 of them on launching registers
 
 The sign-off command passes slew on these pins, because it judges them against the Liberty limit of 320 ps and not against the constraints' clock-path limit of 60 ps. The README lists them under *Known issues*.
 
-The sign-off was running when this record was written, at 03:30 UTC, after 1 hour 32 minutes. These checks had passed, with the times from its start:
+The sign-off was running when this record was written. These checks had passed, with the times from its start:
 
 ::
 
@@ -400,5 +400,7 @@ The sign-off was running when this record was written, at 03:30 UTC, after 1 hou
    PASS  placement    4 of 4 items passed, 3408 s
    PASS  electrical   13 of 13 items passed, 3751 s
    PASS  slack        42 of 42 items passed, 3767 s
+   PASS  clocks       16 of 16 items passed, 6933 s
+   PASS  sdc          21 of 21 items passed, 6934 s
 
-Lock, size, structure, design, coverage, rtl, parasitics and corners passed too. The routing check, whose failure on run 51's marker the route check was written to prevent, had not reported. ``scripts/check_scan_shift`` on the final netlist, run beside the sign-off, passed with 28,473 scan flops in 16 chains (1,889 flops in chains 0 to 9, 1,888 in chains 10 to 14 and 143 in chain 15).
+Lock, size, structure, design, coverage, rtl, parasitics, corners, exceptions and constrained passed too. At 04:00 UTC, after 2 hours 2 minutes, the routing check, whose failure on run 51's marker the route check was written to prevent, had not reported, and neither had IR drop nor the goals. ``scripts/check_scan_shift`` on the final netlist, run beside the sign-off, passed with 28,473 scan flops in 16 chains (1,889 flops in chains 0 to 9, 1,888 in chains 10 to 14 and 143 in chain 15).
