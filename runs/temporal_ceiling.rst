@@ -402,5 +402,7 @@ The sign-off was running when this record was written. These checks had passed, 
    PASS  slack        42 of 42 items passed, 3767 s
    PASS  clocks       16 of 16 items passed, 6933 s
    PASS  sdc          21 of 21 items passed, 6934 s
+   PASS  ir           2 of 2 items passed, 7263 s
+   PASS  macros       15 of 15 items passed, 7329 s
 
-Lock, size, structure, design, coverage, rtl, parasitics, corners, exceptions and constrained passed too. At 04:00 UTC, after 2 hours 2 minutes, the routing check, whose failure on run 51's marker the route check was written to prevent, had not reported, and neither had IR drop nor the goals. ``scripts/check_scan_shift`` on the final netlist, run beside the sign-off, passed with 28,473 scan flops in 16 chains (1,889 flops in chains 0 to 9, 1,888 in chains 10 to 14 and 143 in chain 15).
+Lock, size, structure, design, coverage, rtl, parasitics, corners, exceptions and constrained passed too. At 04:08 UTC, after 2 hours 10 minutes, the routing check, whose failure on run 51's marker the route check was written to prevent, had not reported, and neither had the goals. The run's verdict is therefore not recorded, and runs/signoff.csv still holds run 51's record. ``scripts/check_scan_shift`` on the final netlist, run beside the sign-off, passed with 28,473 scan flops in 16 chains (1,889 flops in chains 0 to 9, 1,888 in chains 10 to 14 and 143 in chain 15).

@@ -12,7 +12,7 @@ Main's RTL carries three changes after release 1.0. Each quarter of a neighbor s
 
 Run 51 is the layout of main's RTL: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit acc3c85, with its build folder seeded by a copy of run 50's flow results (runs/temporal_ceiling.rst, *Run 50* and *Run 51*). Make took every stage through the routed ECO's threshold swaps as done, so run 51 has run 49's synthesis, placement, clock tree and first routes, and run 50's routed ECO (two clock nets split, 122.7 um2 of data cells stepped down, hold buffers, all nets routed again), and it ran the last threshold swaps, which now also step launching registers to RVT, the finish stage and sign-off. An empty build folder was not run at acc3c85, and run 50's repair and route sessions ran at f1166cc, whose `flow/eco.tcl` is the same. Its sign-off reads **SIGNOFF FAIL**, so the design is not signed off. 26 checks pass, among them setup (+19.2 ps at SS) and hold (+8.4 ps at FF) in both modes, DRC, LVS, equivalence, the 22 gate-level runs, electrical, crossings, clocks, power (192.5 mW) and IR drop (2.57% on VDD). The routing check fails on one corner-spacing marker on M3 between `net23094` and `predictor_table/_00395_` at (176.859, 95.211) um, which the ECO's reroute on run 50 left and the detailed router counted as clean. That marker is no longer listed in `signoff/pending` (see *Open work*). Run 51 ran no route check. The goals stand open as on run 48. runs/signoff.csv is its record. Of the project's own checks, scan shift, the four-state run, the layers above M7 and the SLVT share (0.29%) pass, and the clock tree (skew 90.5 ps, insertion 608.0 ps, 213 pins over the clock slew limit, worst 101.0 ps) and the utilization after routing (60.2%) fail and stay listed.
 
-Run 55, one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 06f3acd with an empty build folder, wrote its final database and GDS at 01:57 UTC on 2027-01-01 with the flow's route check, and its sign-off was running when this was written (runs/temporal_ceiling.rst, *Run 55*). By 04:00 UTC bench, equivalence, mutants, crossings, the 22 gate-level runs, LVS, DRC, power, grid, placement, electrical, slack, clocks and the constraint checks had passed, and the routing check, IR drop and the goals had not reported. Its clock tree gives run 51's figures (see *Known issues*), and scan shift passes.
+Run 55, one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 06f3acd with an empty build folder, wrote its final database and GDS at 01:57 UTC on 2027-01-01 with the flow's route check, and its sign-off was running when this was written (runs/temporal_ceiling.rst, *Run 55*). By 04:08 UTC bench, equivalence, mutants, crossings, the 22 gate-level runs, LVS, DRC, power, IR drop, grid, placement, electrical, slack, clocks, macros and the constraint checks had passed, and the routing check and the goals had not reported. Its clock tree gives run 51's figures (see *Known issues*), and scan shift passes.
 
 Against run 48, the last layout whose sign-off read SIGNOFF OPEN (the RTL of commit c282768, without the scaler change, runs/list_rules.rst, *Run 48*), run 51 meets or beats every figure of the sign-off command at its worst corner (setup +19.2 against +11.2 ps, hold +8.4 against +7.0 ps, no pin over the slew limit against 2, IR drop 2.57% against 2.64%, 192.5 against 192.9 mW) and every listed miss of the own checks (clock skew 90.5 against 123.0 ps, insertion 608.0 against 618.5 ps, 213 against 218 clock pins over 60 ps with the worst at 101.0 against 144.7 ps, utilization 60.2% against 60.3%, SLVT share 0.29% against 0.33%, placed setup -65.6 against -117.2 ps). It falls behind run 48 on the routing check, which run 48 passed, so its verdict is FAIL where run 48's was OPEN, and its setup slack at FF, not the worst corner, is 4.0 ps lower (+199.2 against +203.2 ps).
 
