@@ -5,19 +5,16 @@ You place ``jird_mvre`` as a hard block twice in the SoC, once in each encoder c
 
 The hand-off views of release 1.0 are those of run 44, one ``make signoff`` from a clean clone with the routed ECO. Run 44 is not signed off, because setup misses by 6.9 ps at SS on one endpoint and 64 pins are over the slew limit at SS.
 
-The figures in these notes come from run 48, the newest routed run of main, at a die side of S = 272.16 um, unless a figure names another run. Run 48 is one ``make signoff`` from a clean clone of commit c282768 with an empty build folder. Its RTL carries the candidate-list and reset-crossing change of review rows R45 to R51, and its shift constraints leave ``scan_en`` free with ``scan_mode`` held at 1. Main's power grid gives the lower leg's M7 straps the left leg's pitch of 2.752 um, so the block has 384 supply pins, where the views of release 1.0 have 338 (run record *Supply grid of the lower leg*). The sign-off of run 48 was cut short and run again, as the whole ``make signoff``, in the same build folder at commit 0b55c41, which changes no RTL, constraint or flow script. That second run rebuilt no stage of the database and streamed the GDS again from the same final DEF.
+The figures in these notes come from run 55, the layout of main, at a die side of S = 272.16 um, unless a figure names another run. Run 55 is one ``make signoff`` from a clean clone of commit 06f3acd with an empty build folder; the commits after it change only the testbench and the documents. Its RTL carries the candidate-list and reset-crossing change of review rows R45 to R51 and the temporal scalers' reading of a stored 131071 as 131072 (review row R45), and its shift constraints leave ``scan_en`` free with ``scan_mode`` held at 1. Main's power grid gives the lower leg's M7 straps the left leg's pitch of 2.752 um, so the block has 384 supply pins, where the views of release 1.0 have 338 (run record *Supply grid of the lower leg*). The sign-off of run 55 was cut short and run again, as the whole ``make signoff``, in a new clone of the same commit on the same build folder. That second run rebuilt no stage of the database and streamed the GDS again from the same final DEF.
 
-Run 48 reads SIGNOFF OPEN and is not signed off either. Its final netlist passes sign-off's equivalence check and all 22 gate-level runs. Setup and hold are met at every corner in both modes (setup +11.2 ps at SS, hold +7.0 ps at FF), and LVS, DRC, routing and the static IR drop pass. Two sign-off checks stay open:
+Run 55 reads SIGNOFF OPEN and is not signed off. Its final netlist passes sign-off's equivalence check and all 22 gate-level runs. Setup and hold are met at every corner in both modes (setup +19.2 ps at SS, hold +8.4 ps at FF), no pin is over the slew limit, and LVS, DRC, routing and the static IR drop pass. One sign-off check stays open: the throughput goals miss, with a hypothesis rate of 99.4% against 100% and a merge list every 3.01 cycles against 3.0.
 
-- The electrical check finds 2 pins at 320.9 ps against the slew limit of 320 ps at SS, in both modes, at the inputs of two buffers on the above-left store's nets.
-- The throughput goals miss, with a hypothesis rate of 99.4% against 100% and a merge list every 3.01 cycles against 3.0.
-
-The project's own checks for scan shift, four-state outputs, GDS layers and SLVT share (0.33%) pass on run 48. The clock tree check fails on skew and insertion (see Clocks_) and on 218 tree pins over its 60 ps slew limit at SS, and the utilization after routing is 60.3% against 52% plus 5 points, so ``make signoff`` ends with an error after the sign-off. In the views, the timing models fail their port check at all three corners (see `Timing models`_). signoff/pending lists these misses. The figures that rest on the typical-only SRAM views are estimates.
+The project's own checks for scan shift, four-state outputs, GDS layers and SLVT share (0.29%) pass on run 55. The clock tree check fails on skew and insertion (see Clocks_) and on 213 tree pins over its 60 ps slew limit at SS, and the utilization after routing is 60.2% against 52% plus 5 points, so ``make signoff`` ends with an error after the sign-off. In the views, the timing models fail their port check at all three corners (see `Timing models`_). signoff/pending lists these misses. The figures that rest on the typical-only SRAM views are estimates.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database into ``build/handoff/``. It never starts the flow. It reads ``6_final.*`` in the flow's results folder, or in the folder given as ``VIEWS_RESULTS``, and stops if one of them is missing. Give it ``NUM_CORES`` to set the threads of each OpenROAD session. On run 48 it took 29 minutes at four threads, beside run 48's sign-off.
+``make views`` builds every view from the final database into ``build/handoff/``. It never starts the flow. It reads ``6_final.*`` in the flow's results folder, or in the folder given as ``VIEWS_RESULTS``, and stops if one of them is missing. Give it ``NUM_CORES`` to set the threads of each OpenROAD session. On run 48 it took 29 minutes at four threads, beside run 48's sign-off; on run 55 it took 40 minutes at four threads, beside run 55's first sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +51,7 @@ Hand-off views
      - ``pin_order.cfg``, ``reduced_stack.py``
      - Copies of ``flow/pin_order.cfg`` and ``flow/reduced_stack.py``
 
-The reports of the checks are written to ``build/handoff/checks/``. Every check runs even when an earlier one fails, and ``make views`` fails at the end if any of them did. Each check has a ``--self-test`` that shows it failing on a bad input. Each self-test was run on run 44's views and caught its fault. The self-tests were not run again on run 48's views (run record *Hand-off views*).
+The reports of the checks are written to ``build/handoff/checks/``. Every check runs even when an earlier one fails, and ``make views`` fails at the end if any of them did. Each check has a ``--self-test`` that shows it failing on a bad input. Each self-test was run on run 44's views and caught its fault. The self-tests were run again on run 55's views, and each caught its fault (run record *Hand-off views*, *Run 55*).
 
 Reduced-stack setup
 ~~~~~~~~~~~~~~~~~~~
@@ -68,7 +65,7 @@ The block is built on a copy of the installed ASAP7 platform from which M8, M9, 
 
 ``--kit`` defaults to ``$FLOW_HOME/platforms/asap7``. The script links every file of the kit into ``DIR`` and writes edited copies of six of them. It removes V7, M8, V8, M9, V9 and Pad with their vias and via rules from the technology LEF, the via resistances of V7 and V8 from ``setRC.tcl`` (the kit gives M8 and M9 no layer RC), every extraction table of metals 8 to 10 and every table with a neighbour above M7 from ``rcx_patterns.rules``, the tracks of M8, M9 and Pad from ``make_tracks.tcl``, and the layer map entries, connections and display entries of those layers from the KLayout files. The flow's own routing-layer range stops at M7 (``MAX_ROUTING_LAYER``). The DRC and LVS decks are linked unchanged. A second run compares a digest of the kit files and the script and returns at once when nothing has changed. Use the same copy for the chip, so that the block's and the chip's layer tables agree.
 
-The setup is checked three times. The script stops if an edited file still names a removed layer. ``scripts/check_gds_layers`` counts the shapes above M7 in the final GDS against the stock platform's layer table and fails on any (0 in run 48). ``scripts/check_abstract`` fails on any layer above M7 in the abstract.
+The setup is checked three times. The script stops if an edited file still names a removed layer. ``scripts/check_gds_layers`` counts the shapes above M7 in the final GDS against the stock platform's layer table and fails on any (0 in run 55). ``scripts/check_abstract`` fails on any layer above M7 in the abstract.
 
 Parasitics and corners
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -163,9 +160,9 @@ Every strap is a pin of its own, named ``VDD_1`` to ``VDD_192`` and ``VSS_193`` 
 
 Note that the second kind does not touch the edge, so a ring along that edge cannot abut it. The obstructions cover the gap between each strap and its edge, because some of the block's own M7 wires run there. A strap of the second kind is therefore reached only at an end that lies on the south or north edge: the west edge straps at both ends, the east edge straps at the south edge, and the notch west straps at the north edge. Feed every pin.
 
-The static drop limit is 3% of 0.70 V, 21 mV, per rail, and it is the block's share alone. Drops add across the levels of the hierarchy, so the chip's ring, grid and package need their own share on top of the block's. Sign-off measured 2.64% (18.5 mV) on ``VDD`` and 2.58% (18.1 mV) on ``VSS`` on run 48, with the workload's activity, 3 mW assumed for each SRAM macro, and the supply pins as the only sources. That leaves about 2.5 mV of the block's share unused. The worst nodes lie in the lower leg, about 91 um north of its south edge on ``VDD`` and 72 um on ``VSS``. The views of release 1.0 come from run 44, whose lower leg has the sparser M7 straps, and that run gave 2.95% (20.7 mV) on ``VDD`` and 2.90% (20.3 mV) on ``VSS``. The figure is an estimate, because the SRAM power is assumed. It also takes each edge strap as a source over its whole length, while the chip can feed those straps only at their ends, and the drop with that feed was not measured.
+The static drop limit is 3% of 0.70 V, 21 mV, per rail, and it is the block's share alone. Drops add across the levels of the hierarchy, so the chip's ring, grid and package need their own share on top of the block's. Sign-off measured 2.57% (18.0 mV) on ``VDD`` and 2.52% (17.6 mV) on ``VSS`` on run 55, with the workload's activity, 3 mW assumed for each SRAM macro, and the supply pins as the only sources. That leaves about 3 mV of the block's share unused. The worst nodes lie at (97.5, 93.7) um on ``VDD``, at the clock tree's dummy load ``clkload114``, and at (101.1, 84.2) um on ``VSS``, at the clock buffer ``clkbuf_9_151__f_core_clk_regs``, measured from the die's lower left corner. Run 48 gave 2.64% (18.5 mV) and 2.58% (18.1 mV). The views of release 1.0 come from run 44, whose lower leg has the sparser M7 straps, and that run gave 2.95% (20.7 mV) on ``VDD`` and 2.90% (20.3 mV) on ``VSS``. The figure is an estimate, because the SRAM power is assumed. It also takes each edge strap as a source over its whole length, while the chip can feed those straps only at their ends, and the drop with that feed was not measured.
 
-The block draws 192.9 mW on the workload at TT (run 48, sign-off power check, with the typical SRAM views), which is an estimate too. Run 44 drew 191.9 mW.
+The block draws 192.5 mW on the workload at TT (run 55, sign-off power check, with the typical SRAM views), which is an estimate too. Run 48 drew 192.9 mW. Run 44 drew 191.9 mW.
 
 Clocks
 ------
@@ -385,7 +382,7 @@ In functional operation tie ``scan_en`` and ``scan_mode`` low. In shift both clo
      - 143
      - Inverted
 
-The chains hold 28,473 scan flops in run 48, and the lengths change with every synthesis. The netlist of release 1.0 (run 44) has 28,420, with 1,886 flops in chains 0 to 4, 1,885 in chains 5 to 14 and 140 in chain 15. In run 48 ``make check-scan-shift`` flushed all 16 chains of the final netlist with the lengths above. The synchronizer flops of the two resets are on no chain. Reset the block once through ``core_rst_n`` and ``ring_rst_n``, then hold both high for the whole test, so that those flops stay released while the rest is shifted.
+The chains hold 28,473 scan flops in run 55, and the lengths change with every synthesis. The netlist of release 1.0 (run 44) has 28,420, with 1,886 flops in chains 0 to 4, 1,885 in chains 5 to 14 and 140 in chain 15. In run 55 ``make check-scan-shift`` flushed all 16 chains of the final netlist with the lengths above. The synchronizer flops of the two resets are on no chain. Reset the block once through ``core_rst_n`` and ``ring_rst_n``, then hold both high for the whole test, so that those flops stay released while the rest is shifted.
 
 Sign-off times ``scan_en`` in the scan shift mode against both 10 ns shift clocks, with the same input budget as the scan inputs, 4 ns (40% of the shift period) after the clock's mean arrival at the registers, and a minimum delay of 0. In functional mode it is held at 0 and is not timed at the functional period. Drive it from the tester by these rules:
 
@@ -402,7 +399,7 @@ The SRAM macros have a typical Liberty view only (218 ps clock to output, 50 ps 
 - setup and hold on every path into and out of the macros, which sign-off derates by 10% each way
 - every arc of the timing models that passes through a macro, and the clock tree paths that end at the macros' clock pins
 - the hold buffers on the macro inputs and the cell count that includes them
-- the block's power (192.9 mW) and the static drop (2.64%), both from run 48, which assume 3 mW for each macro
+- the block's power (192.5 mW) and the static drop (2.57%), both from run 55, which assume 3 mW for each macro
 
 Pin tables
 ----------

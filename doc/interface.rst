@@ -459,7 +459,7 @@ Reset values are zero, except ``CONTROL``, which resets to 0x05A (AMVR off, five
 Candidate lists
 ---------------
 
-The lists follow H.266, clause 8.5.2, with the limits of this block: every reference is a short-term picture, one slice covers the picture, the merge estimation region is 4 x 4 and only the regular merge mode is built. The testbench checks every list and every AMVP source set against a reference model of the rules below, and all 11 bench runs pass in run 51's sign-off, on the RTL and on the synthesized and final netlists of that layout. That bench holds the four directed cases of collocated components that compress to 131072.
+The lists follow H.266, clause 8.5.2, with the limits of this block: every reference is a short-term picture, one slice covers the picture, the merge estimation region is 4 x 4 and only the regular merge mode is built. The testbench checks every list and every AMVP source set against a reference model of the rules below, and all 11 bench runs pass in run 55's sign-off, on the RTL and on the synthesized and final netlists of that layout. That bench holds the four directed cases of collocated components that compress to 131072.
 
 The neighbors of a CU at (``x``, ``y``) of size ``w`` x ``h``, in 4-sample units, are A1 (``x``-1, ``y``+``h``-1), B1 (``x``+``w``-1, ``y``-1), B0 (``x``+``w``, ``y``-1), A0 (``x``-1, ``y``+``h``) and B2 (``x``-1, ``y``-1). A neighbor is available when it lies in the picture, has been written back in the current picture and its motion uses a list. A0 is unavailable when it lies in the next CTU row.
 

@@ -268,7 +268,7 @@ Throughput
 
 An AMVP build issues one reference a cycle, so the 8 references of a CU (4 in each list) take 8 cycles, and the set is complete about 20 cycles after the AMVP request is accepted. There are two predictor sets and two request buffers, so the build of the next CU runs while the current CU's hypotheses are costed. A CU of 12 x ``LANES`` hypotheses keeps the lanes busy for 12 cycles, which hides the 8 cycles of the build. To keep the lanes busy, send the AMVP request of the next CU well ahead of its first hypothesis, for example as soon as the current CU's hypotheses start. Shorter CUs lower the hypothesis rate, and the testbench reports that rate in a second run.
 
-The figures depend on the request that follows each AMVP request on the CU stream. A merge request can be issued in the cycle after an AMVP request only when it takes a held collocated result, and otherwise it waits one more cycle (see `Merge path`_). The table gives the testbench figures of three request orders at ``LANES`` = 2. The sustained window of the shape traffic covers the CTUs between the first and the last of each picture. In every order merge requests are sent at full rate, two candidates are read from every list, no output is stalled and every collocated entry is written ahead. The figures are those of the bench runs of run 51's sign-off, recorded in runs/signoff.csv (runs 48 and 49 gave the same), where the workload's hypothesis rate and merge interval miss the requirement and stand open.
+The figures depend on the request that follows each AMVP request on the CU stream. A merge request can be issued in the cycle after an AMVP request only when it takes a held collocated result, and otherwise it waits one more cycle (see `Merge path`_). The table gives the testbench figures of three request orders at ``LANES`` = 2. The sustained window of the shape traffic covers the CTUs between the first and the last of each picture. In every order merge requests are sent at full rate, two candidates are read from every list, no output is stalled and every collocated entry is written ahead. The figures are those of the bench runs of run 55's sign-off, recorded in runs/signoff.csv (runs 48, 49 and 51 gave the same), where the workload's hypothesis rate and merge interval miss the requirement and stand open.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,36 @@
 Hand-off views
 ==============
 
-The views have been built on six runs. Run 44 gives the views of release 1.0, and run 48, with the candidate-list and reset-crossing RTL, is the newest routed run. Run 47, with the lower leg's denser M7 grid, run 46, with the slice controls of review row R43 and the routed ECO's fourth session, run 41, the layout of run 44 before the ECO, and run 30, at S = 270.54 um, are kept below as records. Run 30's section tells how ``make views`` came to be and what it found then.
+The views have been built on run 55, the layout of main, and on the runs kept below as records. Run 44 gives the views of release 1.0. Run 48, with the candidate-list and reset-crossing RTL before the temporal scalers' change, run 47, with the lower leg's denser M7 grid, run 46, with the slice controls of review row R43 and the routed ECO's fourth session, run 41, the layout of run 44 before the ECO, and run 30, at S = 270.54 um, are kept below as records. Run 30's section tells how ``make views`` came to be and what it found then.
+
+Run 55
+------
+
+``make views NUM_CORES=4`` ran in a clone of main whose Makefile and view scripts are those of commit 06f3acd, with its own build folder, on run 55's final results given as ``VIEWS_RESULTS``, from 02:03 to 02:43 UTC on 2027-01-01 beside run 55's first sign-off. Both abstracts have 1,334 pins, as on run 48. The GDS layer check (0 shapes above M7), both abstracts (notch free) and the constraints of both modes pass, and the netlists and SPEF are written. The three timing models fail their port check for the cause given for run 44 below, with 789 of 1,812 port checks over 5 ps at SS, 513 at TT and 458 at FF:
+
+.. code-block:: text
+
+   check_timing_model: slow: 1812 port checks compared, worst difference +127.05 ps at cand_valid hold
+   check_timing_model: slow: inputs setup  482 ports, model minus routed    -2.95 to   +15.17 ps, 146 over 5 ps
+   check_timing_model: slow: inputs hold   482 ports, model minus routed   -16.68 to    +2.86 ps, 176 over 5 ps
+   check_timing_model: slow: outputs setup  424 ports, model minus routed   -14.54 to    -0.25 ps, 43 over 5 ps
+   check_timing_model: slow: outputs hold   424 ports, model minus routed   +12.05 to  +127.05 ps, 424 over 5 ps
+   check_timing_model: typical: 1812 port checks compared, worst difference +89.77 ps at cand_valid hold
+   check_timing_model: fast: 1812 port checks compared, worst difference +67.56 ps at cand_valid hold
+   views: failed checks: timing_model_slow timing_model_typical timing_model_fast
+
+The mean clock arrival of the ``core_clk`` registers is 511.1, 393.7 and 328.6 ps at SS, TT and FF in func (run 48: 520.9, 400.7 and 334.2 ps). ``read_spef`` leaves 907 drivers without parasitics in each corner's model session (run 48: 881); they were not listed. The supply pins are ``VDD_1`` to ``VDD_192`` and ``VSS_193`` to ``VSS_384``, as on run 48. ``make pin-tables`` wrote the pin tables again from run 55's final DEF, and they differ from run 48's only in their source line.
+
+The self-tests of the view checks were run on these views at 07:10 UTC on 2027-01-01, after the build folder of the views' clone had outlived the clone: ``check_gds_layers --self-test`` on ``jird_mvre.gds``, ``check_abstract --self-test`` on both abstracts against run 55's final DEF, and ``check_timing_model --self-test`` at each corner with the arguments of ``make views``, its list of the corner's Liberty files pointed at the same platform copy in that build folder. Each caught its fault:
+
+.. code-block:: text
+
+   check_gds_layers: self-test PASS, the M8 shape was caught
+   check_abstract: self-test PASS, all three faults were caught        (jird_mvre.lef)
+   check_abstract: self-test PASS, all three faults were caught        (jird_mvre_overlap.lef)
+   check_timing_model: self-test PASS, the moved arc of col_data[0] was caught     (slow)
+   check_timing_model: self-test PASS, the moved arc of cand_ready was caught      (typical)
+   check_timing_model: self-test PASS, the moved arc of cand_ready was caught      (fast)
 
 Run 48
 ------

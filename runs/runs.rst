@@ -537,14 +537,14 @@ One row per run that reached a stage. For a placed run, WNS and TNS are setup at
      - not recorded
      - *Collocated vectors at the top of the range*
    * - 55
-     - main at commit 06f3acd (route check of d3c94a8), clean clone, empty build folder
-     - final database and GDS; sign-off running when recorded (bench, equivalence, gate-level runs, LVS, DRC, electrical and slack passed; routing not yet reported)
-     - +0.5 (flow's estimate after the last threshold swaps, SS)
-     - 0.0
-     - +10.9 (flow's estimate, FF)
+     - main at commit 06f3acd (route check of d3c94a8), clean clone, empty build folder, one ``make signoff``; its sign-off given again by the same ``make signoff`` in a new clone of 06f3acd on the same build folder, which rebuilt no database
+     - sign-off (SIGNOFF OPEN: goals open, 27 checks passed, routing with no marker); own checks: clock tree and utilization (60.2%) fail
+     - -65.6 (placed); +0.5 (flow's estimate after the last threshold swaps, SS); +19.2 (sign-off, worst corner)
+     - -86.8 (placed); 0 (sign-off)
+     - -2.0 (placed, FF); +10.9 (flow's estimate, FF); +8.4 (sign-off, worst corner)
      - 0
-     - 0 (route stage and ECO); route check: 726 tile-edge markers (route stage), 1 interior marker (run 50's) routed again and 830 tile-edge markers left (ECO)
-     - not recorded
+     - 0 (route stage and ECO); route check: 726 tile-edge markers (route stage), 1 interior marker (run 50's) routed again and 830 tile-edge markers left (ECO); sign-off routing: 0
+     - 26,734 (sign-off)
      - *Collocated vectors at the top of the range*
 
 Run 1 served only to develop the scripts before the RTL existed; its design is not part of the project. Run 3 shows that the cell count is the RTL's and not the synthesis script's (207,324 cells against 216,126), so the flow keeps the area script.

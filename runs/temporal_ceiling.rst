@@ -384,25 +384,44 @@ The last threshold swaps made 235 hold swaps, 206 of them on launching registers
 
 The sign-off command passes slew on these pins, because it judges them against the Liberty limit of 320 ps and not against the constraints' clock-path limit of 60 ps. The README lists them under *Known issues*.
 
-The sign-off was running when this record was written. These checks had passed, with the times from its start:
+The first sign-off, started at 01:58 UTC, was stopped after 04:07 UTC, with the routing check and the goals still to report; every other check had passed by then. The clone was lost, and the build folder was kept. At 04:59 UTC ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` was given again in a new clone of commit 06f3acd at the same path, on the same build folder. The flow inputs and the platform copy matched by content, so make found every stage from synthesis to the finish stage up to date and rebuilt no database; it wrote the merged GDS again from the same final DEF (21 s), as on run 48's second sign-off, and then ran the whole sign-off and the project's checks. Make's log of both parts is kept with the build folder and not committed. The sign-off ended at 06:46 UTC:
 
 ::
 
-   PASS  bench        15 of 15 items passed, 107 s
-   PASS  equiv        6 of 6 items passed, 142 s
-   PASS  mutants      2 of 2 items passed, 321 s
-   PASS  crossings    10 of 10 items passed, 605 s
-   PASS  gatesim      22 of 22 items passed, 1254 s
-   PASS  lvs          7 of 7 items passed, 1265 s
-   PASS  drc          3 of 3 items passed, 2016 s
-   PASS  power        4 of 4 items passed, 2566 s
-   PASS  grid         7 of 7 items passed, 3061 s
-   PASS  placement    4 of 4 items passed, 3408 s
-   PASS  electrical   13 of 13 items passed, 3751 s
-   PASS  slack        42 of 42 items passed, 3767 s
-   PASS  clocks       16 of 16 items passed, 6933 s
-   PASS  sdc          21 of 21 items passed, 6934 s
-   PASS  ir           2 of 2 items passed, 7263 s
-   PASS  macros       15 of 15 items passed, 7329 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  structure    7 of 7 items passed, 56 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  equiv        6 of 6 items passed, 90 s
+   PASS  bench        15 of 15 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 171 s
+   PASS  mutants      2 of 2 items passed, 645 s
+   PASS  gatesim      22 of 22 items passed, 700 s
+   PASS  rtl          7 of 7 items passed, 1077 s
+   PASS  drc          3 of 3 items passed, 1722 s
+   PASS  grid         7 of 7 items passed, 1800 s
+   PASS  placement    4 of 4 items passed, 1809 s
+   PASS  electrical   13 of 13 items passed, 2061 s
+   PASS  parasitics   3 of 3 items passed, 2064 s
+   PASS  slack        42 of 42 items passed, 2070 s
+   PASS  corners      11 of 11 items passed, 2070 s
+   PASS  lvs          7 of 7 items passed, 2410 s
+   PASS  power        4 of 4 items passed, 3928 s
+   PASS  exceptions   3 of 3 items passed, 5444 s
+   PASS  constrained  19 of 19 items passed, 5445 s
+   PASS  clocks       16 of 16 items passed, 5445 s
+   PASS  sdc          21 of 21 items passed, 5446 s
+   PASS  crossings    10 of 10 items passed, 5742 s
+   PASS  ir           2 of 2 items passed, 5888 s
+   PASS  macros       15 of 15 items passed, 6010 s
+   PASS  routing      7 of 7 items passed, 6275 s
+   OPEN  goals        2 of 4 items passed, 0 s
+   SIGNOFF OPEN jird_mvre (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Lock, size, structure, design, coverage, rtl, parasitics, corners, exceptions and constrained passed too. At 04:08 UTC, after 2 hours 10 minutes, the routing check, whose failure on run 51's marker the route check was written to prevent, had not reported, and neither had the goals. The run's verdict is therefore not recorded, and runs/signoff.csv still holds run 51's record. ``scripts/check_scan_shift`` on the final netlist, run beside the sign-off, passed with 28,473 scan flops in 16 chains (1,889 flops in chains 0 to 9, 1,888 in chains 10 to 14 and 143 in chain 15).
+The routing check reports 0 rule violations, 0 opens of 177,910 signal nets, 0 shorts and no net above M7. The goals are open on the workload's hypothesis rate (99.4% against 100%) and merge interval (3.01 against 3.0 cycles), which ``signoff/pending`` lists. Setup is +19.2 ps at SS and hold +8.4 ps at FF, worst over both modes; the worst slew is 283.9 ps at SS, 282.0 ps at TT and 293.4 ps at FF against 320 ps; the IR drop is 2.57% (18.0 mV) on VDD at ``clkload114`` (97.47, 93.69) um and 2.52% (17.6 mV) on VSS at ``clkbuf_9_151__f_core_clk_regs`` (101.142, 84.24) um; power is 192.5 mW on the workload at TT; 177,306 cells are placed with 26,734 um2 of cell area and 1,367,981 um of signal wire. The equivalence of the final netlist with the RTL rests on 20,000 random cycles for 412 of 88,127 compare points, as on run 51. ``--record`` wrote runs/signoff.csv, whose 21 figures are the same as run 51's.
+
+The project's checks that ``make signoff`` runs after the sign-off gave: scan shift PASS (28,473 scan flops in 16 chains: 1,889 flops in chains 0 to 9, 1,888 in chains 10 to 14 and 143 in chain 15), four-state PASS, layers above M7 PASS (0 shapes), SLVT share PASS (513 of 177,306 cells, 0.29%), the clock tree FAIL (skew 90.5 ps and insertion 608.0 ps at SS, 213 pins over 60 ps, worst 101.0 ps, as listed above) and the utilization after routing FAIL (60.2%, 26,712 um2 of 44,346 um2). Make therefore ended with an error after the sign-off, as on runs 48 and 51.
+
+``make timing`` and ``make check-floorplan`` on run 55's placed database, run beside the second sign-off, give setup WNS -65.6 ps and TNS -86.8 ps at SS in ``func`` (worst path from ``neighbor_store/lookup_valid`` to ``collocated_store/next_complete``, depth 17), hold -2.0 ps at FF before hold repair, and a placed utilization of 52.7% (23,373 um2 of 44,346 um2), with every other floorplan check passing.
+
+Against run 48, run 55 passes every check that run 48 passed and the electrical check that run 48 failed, and meets or beats run 48 on setup and hold at the worst corner, slew, IR drop, power, wire length, cell area, the SLVT share, the clock skew, insertion and slew, the utilization after routing, the placed setup and the timing models' difference (+127.1 against +196.6 ps). Setup at FF, which is not the worst corner, is 4.0 ps lower (+199.2 against +203.2 ps), the placed utilization 0.2 points higher (52.7% against 52.5%) and the synthesized cell count 349 higher (164,979 against 164,630), each within its bar on both runs.
