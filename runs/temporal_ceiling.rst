@@ -384,7 +384,7 @@ The last threshold swaps made 235 hold swaps, 206 of them on launching registers
 
 The sign-off command passes slew on these pins, because it judges them against the Liberty limit of 320 ps and not against the constraints' clock-path limit of 60 ps. The README lists them under *Known issues*.
 
-The first sign-off, started at 01:58 UTC, was stopped after 04:07 UTC, with the routing check and the goals still to report; every other check had passed by then. The clone was lost, and the build folder was kept. At 04:59 UTC ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` was given again in a new clone of commit 06f3acd at the same path, on the same build folder. The flow inputs and the platform copy matched by content, so make found every stage from synthesis to the finish stage up to date and rebuilt no database; it wrote the merged GDS again from the same final DEF (21 s), as on run 48's second sign-off, and then ran the whole sign-off and the project's checks. Make's log of both parts is kept with the build folder and not committed. The sign-off ended at 06:46 UTC:
+The first sign-off, started at 01:58 UTC, was stopped after 04:07 UTC, with the routing check and the goals still to report; every other check had passed by then. The clone was lost, and the build folder was kept. At 04:59 UTC ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` was given again in a new clone of commit 06f3acd at the same path, on the same build folder. The flow inputs and the platform copy matched by content, so make found every stage from synthesis to the finish stage up to date and rebuilt no database; it wrote the merged GDS again from the same final DEF (21 s), as on run 48's second sign-off, and then ran the whole sign-off and the project's checks. The new GDS and the copy of the first that ``make views`` had taken at 02:03 UTC differ in 1,326 bytes, all in the library header and at the starts of structures, where GDS keeps its time stamps; ``klayout.db.LayoutDiff().compare`` with no flags finds them identical (223 cells, 38 layers), and it reports a difference when one box is added to a copy. Make's log of both parts is kept with the build folder and not committed. The sign-off ended at 06:46 UTC:
 
 ::
 
