@@ -12,7 +12,7 @@ Main's RTL carries three changes after release 1.0. Each quarter of a neighbor s
 
 Run 55 is the layout of main's RTL, constraints and flow: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of commit 06f3acd with an empty build folder (runs/temporal_ceiling.rst, *Run 55*). The commits after 06f3acd change only the testbench, the documents and the run records. Make built every stage once in that build folder, from synthesis through the routed ECO, with the flow's route check after the route stage and after the ECO's reroute, to the GDS. Its first sign-off was stopped before the routing check and the goals had reported, so the same `make signoff` was given again in a new clone of 06f3acd on the same build folder: make rebuilt no stage of the database, streamed the GDS again from the same final DEF, and ran the whole sign-off and the project's checks. Its sign-off reads **SIGNOFF OPEN**, so the design is not signed off. 27 checks pass, among them routing with no marker, setup (+19.2 ps at SS) and hold (+8.4 ps at FF) in both modes, DRC, LVS, equivalence, the 22 gate-level runs, electrical, crossings, clocks, power (192.5 mW) and IR drop (2.57% on VDD). The goals stay open on the workload's hypothesis rate and merge interval, which `signoff/pending` lists. runs/signoff.csv is its record. Of the project's own checks, scan shift, the four-state run, the layers above M7 and the SLVT share (0.29%) pass, and the clock tree (skew 90.5 ps, insertion 608.0 ps, 213 pins over the clock slew limit, worst 101.0 ps) and the utilization after routing (60.2%) fail and stay listed, so `make signoff` ends with an error after the sign-off.
 
-Against run 48, the last layout whose sign-off read SIGNOFF OPEN before the scaler change (commit c282768, runs/list_rules.rst, *Run 48*), run 55 passes every check that run 48 passed and also the electrical check that run 48 failed, and meets or beats every figure of the sign-off command at its worst corner (setup +19.2 against +11.2 ps, hold +8.4 against +7.0 ps, no pin over the slew limit against 2, IR drop 2.57% against 2.64%, 192.5 against 192.9 mW, 1.368 against 1.383 million um of wire) and every listed miss (clock skew 90.5 against 123.0 ps, insertion 608.0 against 618.5 ps, 213 against 218 clock pins over 60 ps with the worst at 101.0 against 144.7 ps, utilization 60.2% against 60.3%, SLVT share 0.29% against 0.33%, placed setup -65.6 against -117.2 ps, timing models off by up to +127.1 against +196.6 ps). Three figures are lower, each within its bar on both runs: setup at FF, which is not the worst corner (+199.2 against +203.2 ps), the utilization at placement (52.7% against 52.5%, both within the floorplan check), and the synthesized cell count (164,979 against 164,630 cells, which the scaler change adds).
+Against run 48, the last layout whose sign-off read SIGNOFF OPEN before the scaler change (commit c282768, runs/list_rules.rst, *Run 48*), run 55 passes every check that run 48 passed and also the electrical check that run 48 failed, and meets or beats every figure of the sign-off command at its worst corner (setup +19.2 against +11.2 ps, hold +8.4 against +7.0 ps, no pin over the slew limit against 2, IR drop 2.57% against 2.64%, 192.5 against 192.9 mW, 1.368 against 1.383 million um of wire) and every listed miss (clock skew 90.5 against 123.0 ps, insertion 608.0 against 618.5 ps, 213 against 218 clock pins over 60 ps with the worst at 101.0 against 144.7 ps, utilization 60.2% against 60.3%, SLVT share 0.29% against 0.33%, placed setup -65.6 against -117.2 ps, timing models off by up to +127.1 against +196.6 ps). Three figures are worse, each within its bar on both runs: setup at FF, which is not the worst corner (+199.2 against +203.2 ps), the utilization at placement (52.7% against 52.5%, both within the floorplan check), and the synthesized cell count (164,979 against 164,630 cells, which the scaler change adds).
 
 The table gives run 55's figures unless a row names another run. *Jird-MVRE integration notes* give run 55's figures and views.
 
